@@ -1,0 +1,152 @@
+Seille-EQ interface
+===================
+
+Seille-EQ takes two 12-bit complex sample streams on a valid-qualified bus,
+returns two equalized 14-bit complex streams, and is controlled over a 32-bit
+AHB-Lite slave on its own clock. This description gives everything that is
+seen at the ports and registers, and the outcome wherever requests meet on one
+address or resource. The arithmetic is in the Seille-EQ specification.
+
+Ports
+-----
+
+=================  =====  =====  ==========  ==========================================
+port               dir    width  clock       function
+=================  =====  =====  ==========  ==========================================
+``core_clk``       in     1                  core clock, 1.0 GHz
+``core_rst_n``     in     1      async       core reset, active low
+``in_valid``       in     1      core_clk    a sample of each stream is on the bus
+``in_s0_i``        in     12     core_clk    stream 0, in-phase, Q1.11
+``in_s0_q``        in     12     core_clk    stream 0, quadrature
+``in_s1_i``        in     12     core_clk    stream 1, in-phase
+``in_s1_q``        in     12     core_clk    stream 1, quadrature
+``out_valid``      out    1      core_clk    one pulse per accepted symbol
+``out_s0_i``       out    14     core_clk    output 0, in-phase, Q1.13
+``out_s0_q``       out    14     core_clk    output 0, quadrature
+``out_s1_i``       out    14     core_clk    output 1, in-phase
+``out_s1_q``       out    14     core_clk    output 1, quadrature
+``hclk``           in     1                  fabric clock, 400 MHz
+``hresetn``        in     1      async       fabric reset, active low
+``hsel``           in     1      hclk        AHB-Lite slave select
+``haddr``          in     16     hclk        byte address
+``htrans``         in     2      hclk        transfer type
+``hwrite``         in     1      hclk        write
+``hsize``          in     3      hclk        transfer size, only 3'b010 is accepted
+``hwdata``         in     32     hclk        write data
+``hready``         in     1      hclk        previous transfer done
+``hrdata``         out    32     hclk        read data
+``hreadyout``      out    1      hclk        transfer done
+``hresp``          out    1      hclk        1 for ERROR
+``test_mode``      in     1      static      1 in scan test, bypasses reset synchronizers
+``scan_en``        in     1      static      1 shifts the scan chains
+``scan_in``        in     16     both        chain inputs, bit 15 on hclk
+``scan_out``       out    16     both        chain outputs, bit 15 on hclk
+=================  =====  =====  ==========  ==========================================
+
+Every output is driven by a flop.
+
+Sample and output buses
+-----------------------
+
+A sample is accepted on a rising edge of ``core_clk`` where ``in_valid`` is 1,
+the core is out of reset, and the last accepted ``in_valid`` is at least four
+cycles earlier. An ``in_valid`` less than four cycles after the last accepted
+one is dropped and sets ``STATUS.drop``. There is no back-pressure. Gaps of
+any length are allowed.
+
+For every accepted symbol ``out_valid`` is 1 for exactly one cycle, with both
+outputs of that symbol on ``out_s0_*`` and ``out_s1_*``. The latency from the
+accepting edge to the edge on which ``out_valid`` is first seen high is a
+fixed number of cycles, ``OUT_LATENCY`` in ``rtl/seille_eq_pkg.sv``. Outputs
+come in the order of the inputs. Between pulses the output data hold their
+last value.
+
+Register map
+------------
+
+Every register is 32 bits wide and is accessed with 32-bit transfers only.
+Bits not listed read as 0 and ignore writes.
+
+=======  ===========  ======  ===========================================  ============
+offset   name         access  fields                                       reset
+=======  ===========  ======  ===========================================  ============
+0x0000   ID           R       [31:16] 0x5E1E, [15:8] 0x01, [3:0] T         0x5E1E0107
+0x0004   CTRL         RW      [0] freeze, [7:4] profile                    0x00000001
+0x0008   STEP         RW      [3:0] mu linear, [11:8] mu nonlinear         0x00000F0F
+0x000C   STATUS       R/W1C   [0] drop (sticky, write 1 clears),           0x00000000
+                              [1] adapting (read only)
+0x0010   SYMBOLS      R       accepted symbols since core reset, wraps     0x00000000
+0x0040   PROFILE0     RW      [2:0] constellation code, [11:8] shift s     see below
+...      ...
+0x007C   PROFILE15    RW      as PROFILE0
+=======  ===========  ======  ===========================================  ============
+
+``PROFILEp`` resets to code ``p mod 8`` with that code's reset shift from the
+specification's slicer table. ``adapting`` is 1 when the last accepted symbol
+was allowed to update (freeze 0 and the hold-off passed). Writes to ID,
+SYMBOLS and the read-only STATUS bit are ignored and answer OKAY.
+
+Kernel window
+-------------
+
+The kernel of slot ``s`` (0 to 63) of profile ``P`` (0 to 15) is at
+``0x1000 + 0x100 P + 4 s``, with I in bits 15:0 and Q in bits 31:16 (Q2.14).
+Slot ``s`` belongs to unit ``s / 4`` and phase ``s % 4``. Slots of absent
+linear units read as 0 and ignore writes.
+
+Responses
+---------
+
+========================================================  ========================
+transfer                                                   response
+========================================================  ========================
+IDLE or BUSY, or ``hsel`` low                              OKAY, no wait state
+``hsize`` other than 3'b010, or ``haddr[1:0]`` not 0       ERROR
+address outside 0x0000..0x00FF and 0x1000..0x1FFF          ERROR
+unlisted offset in 0x0000..0x00FF                          ERROR
+any access while either bridge half is in reset            ERROR
+register or kernel access                                  OKAY after wait states
+========================================================  ========================
+
+An ERROR takes two cycles, ``hreadyout`` low then high, with ``hresp`` high in
+both. Every access that answers OKAY has taken effect; every access that
+answers ERROR has had no effect.
+
+A register access takes a few ``hclk`` cycles through the bridge. A kernel
+write also waits while its SRAM is under update. A kernel read is served
+within three symbols under line-rate traffic, and at once when no symbol is in
+flight.
+
+Where requests meet
+-------------------
+
+=====================================================  =================================================
+case                                                   outcome
+=====================================================  =================================================
+host write and filter read of one word in one cycle    the write is delayed one cycle; that symbol uses
+                                                       the old value. Whether the first symbol to see the
+                                                       new value is that one or the next is free.
+host write to a word of an SRAM under update           the write waits for the update to end; the host
+                                                       value then overwrites the updated one
+host write before that SRAM's update window            the update adds its increment to the host value
+host read of a kernel under traffic                    returns the word with every update that ended
+                                                       before the read was served
+CTRL.profile written in mid-symbol                     symbols accepted after the write use the new
+                                                       profile for all reads, write-backs and the slicer;
+                                                       a symbol already accepted keeps its own. The first
+                                                       symbol on the new profile is free, the switch is
+                                                       not undone.
+CTRL.freeze written                                    sampled at each accepted ``in_valid``; updates of
+                                                       symbols already accepted complete
+STEP written under traffic                             increments computed after the write use the new
+                                                       step; which symbol is first is free
+profile change, core reset                             no update until 16 symbols have been accepted on
+                                                       the new profile
+``in_valid`` less than four cycles after the last one  dropped, ``STATUS.drop`` set
+core reset alone                                       registers reset, pipeline cleared, ``out_valid`` 0,
+                                                       SRAM contents kept, accesses answer ERROR until
+                                                       both bridge halves are out of reset
+fabric reset alone                                     the core keeps equalizing with its registers; the
+                                                       access in flight is lost with the master's reset
+access in the first cycle after either reset ends      ERROR until both bridge halves are ready, then OKAY
+=====================================================  =================================================

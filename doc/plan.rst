@@ -1,0 +1,365 @@
+Seille-EQ specification
+=======================
+
+Seille-EQ is a 2x2 third-order Volterra equalizer for the two spatial streams
+of one polarization of a line-of-sight MIMO link. It is one flat block,
+``seille_eq``, in ASAP7, clocked at 1.0 GHz. Each stream delivers a 12-bit
+complex sample at most once every four core cycles (250 MBd), and the block
+returns two equalized 14-bit complex samples for every accepted input symbol.
+A normalized LMS engine adapts the coefficients from the slicer's error. A
+32-bit AHB-Lite slave on its own clock sets the steps, the ACM profile and the
+freeze bit, and preloads and reads back the kernels.
+
+Port and register behaviour is specified in the Seille-EQ interface
+description. This document gives the arithmetic, the pipeline, the floorplan
+and the clocking.
+
+Function
+--------
+
+For symbol ``n`` the block computes, for each output ``o`` in {0, 1}::
+
+   y_o[n] = sum_k ( h_o0[k] x0[n-k] + h_o1[k] x1[n-k] )      k = 0 .. T-1
+          + sum_t ( g_o[t] z_t[n] )                          t = 0 .. 15
+
+where ``x0`` and ``x1`` are the input streams, ``h`` the linear kernels,
+``z_t`` the sixteen third-order terms and ``g_o[t]`` their coefficients after
+two-term rounding. ``T`` is the parameter ``LINEAR_TAPS`` (7).
+
+Number formats
+~~~~~~~~~~~~~~
+
+All values are two's complement. ``Qa.b`` has ``a`` integer bits including
+the sign and ``b`` fraction bits.
+
+============================  ========  ==========  ==========================
+Quantity                      Width     Format      Notes
+============================  ========  ==========  ==========================
+input sample, each part       12        Q1.11
+kernel, each part             16        Q2.14       I in bits 15:0, Q in 31:16
+product term, each part       16        Q3.13       saturated
+partial sum, each part        24        Q8.16       one unit, one output
+output sample, each part      14        Q1.13       rounded and saturated
+error, each part              15        Q2.13
+regressor, each part          8         Q1.7        history SRAMs
+============================  ========  ==========  ==========================
+
+``floor(v / 2^s)`` is an arithmetic right shift. ``round(v / 2^s)`` is
+``floor((v + 2^(s-1)) / 2^s)`` for ``s`` of 1 or more, and ``v`` for ``s`` of
+0. ``sat_w(v)`` clamps ``v`` to the ``w``-bit two's complement range.
+
+Products and terms
+~~~~~~~~~~~~~~~~~~
+
+The product generator forms eight products per symbol,
+``p_j[n] = x_a[n-da] * x_b[n-db] * conj(x_c[n-dc])``, each in two complex
+multiplies::
+
+   m1  = x_a * x_b                      exact, LSB 2^-22
+   m1r = sat_16(round(m1 / 2^9))        Q2.13 per part
+   m2  = m1r * conj(x_c)                exact, LSB 2^-24
+   p_j = sat_16(round(m2 / 2^11))       Q3.13 per part
+
+The term positions are ``z_{2j}[n] = p_j[n]`` and ``z_{2j+1}[n] = p_j[n-1]``,
+so every product serves two terms and each term serves both outputs
+(Jiang et al., Real-Time Deployment of Simplified Volterra Nonlinear Equalizer
+in High-Speed PON, section II.A). The products below were kept by the
+threshold pruning of section II.B of that paper, run by the reference model on
+its channel (``model/prune.py``). The candidate set is every product
+``x_a x_b conj(x_c)`` with delays 0 to 2 on either stream.
+
+===  ========  ========  =========  ======================================
+j    x_a       x_b       conj(x_c)  meaning
+===  ========  ========  =========  ======================================
+0    x0[n-1]   x0[n-1]   x0[n-1]    self-compression of stream 0
+1    x1[n-1]   x1[n-1]   x1[n-1]    self-compression of stream 1
+2    x0[n-1]   x1[n-1]   x1[n-1]    stream 0 scaled by power of stream 1
+3    x1[n-1]   x0[n-1]   x0[n-1]    stream 1 scaled by power of stream 0
+4    x0[n-1]   x0[n-1]   x0[n-2]    stream 0 memory term
+5    x1[n-1]   x1[n-1]   x1[n-2]    stream 1 memory term
+6    x0[n]     x0[n-1]   x0[n-1]    stream 0 leading term
+7    x1[n]     x1[n-1]   x1[n-1]    stream 1 leading term
+===  ========  ========  =========  ======================================
+
+The table lives in ``rtl/seille_eq_pkg.sv`` and in ``model/seille_model.py``.
+
+Kernel slots
+~~~~~~~~~~~~
+
+There are 64 kernel slots per profile, ``slot = 4u + p``, for unit index ``u``
+(0 to 15) and phase ``p`` (0 to 3). Slot ``(u, p)`` of profile ``P`` lives in
+kernel SRAM ``K[u/2]``, word ``4P + p``, bits ``32(u%2)+31 : 32(u%2)``.
+
+=========  =====  ====================  ===================  ====================
+unit       u      phase 0               phase 1              phases 2, 3
+=========  =====  ====================  ===================  ====================
+linear k   k      h_00[k], x0[n-k]      h_01[k], x1[n-k]     h_10[k], h_11[k]
+nonlinear  8+k    g_0[2k], z_2k         g_0[2k+1], z_2k+1    g_1[2k], g_1[2k+1]
+=========  =====  ====================  ===================  ====================
+
+Phases 0 and 1 build the partial sum of output 0, phases 2 and 3 that of
+output 1. The linear units always use K0 to K3 and the nonlinear units K4 to
+K7, whatever ``T`` is. Slots of absent linear units (``u`` from ``T`` to 7)
+read as zero, ignore host writes and are never updated.
+
+Linear unit
+~~~~~~~~~~~
+
+In phase ``p`` unit ``k`` multiplies ``x_{p%2}[n-k]`` by its kernel ``h``
+exactly (LSB 2^-25). The two products of one output are added, and the sum
+``S`` gives the partial sum ``sat_24(floor(S / 2^9))`` (LSB 2^-16).
+
+Nonlinear unit and two-term rounding
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each part of a nonlinear kernel is rounded to the nearest centre of the
+reference's clustering rule (section II.C of the paper cited above): 0,
+``2^-n`` or ``2^-n + 2^-m`` with ``1 <= n, m <= 10`` and ``n != m``. The sign
+is applied to the whole value. Magnitudes below ``2^-11`` give 0. A magnitude
+exactly halfway between two centres goes to the larger one. Since the largest
+centre is 0.75, every magnitude above it gives 0.75.
+
+With the rounded parts ``gr`` and ``gi`` the unit forms
+``z * g = (zr gr - zi gi) + j (zr gi + zi gr)`` by shifts and adds, exactly
+(LSB 2^-23). The two phases of one output are added, and the sum ``S`` gives
+``sat_24(floor(S / 2^7))``.
+
+Merge tree and output
+~~~~~~~~~~~~~~~~~~~~~
+
+The ``T + 8`` partial sums of an output are added exactly into ``S`` and the
+output sample is ``sat_14(floor((S + 4) / 8))``. Output 0 is held until output
+1 is ready, and both are driven with one ``out_valid`` pulse.
+
+Slicer and error
+~~~~~~~~~~~~~~~~
+
+The active profile's table entry gives a constellation code and a half
+spacing ``2^s`` in output LSBs. Each axis is sliced on its own square grid of
+``L`` levels::
+
+   i = clamp(floor(y / 2^(s+1)), -L/2, L/2-1)
+   d = (2i + 1) * 2^s
+
+=====  ==============  ====  =======================  =========  ===
+code   constellation   L     removed corner (levels)  reset s    
+=====  ==============  ====  =======================  =========  ===
+0      QPSK            2     none                     12
+1      16-QAM          4     none                     11
+2      32-QAM cross    6     1 x 1                    10
+3      64-QAM          8     none                     10
+4      128-QAM cross   12    2 x 2                    9
+5      256-QAM         16    none                     9
+6      512-QAM cross   24    4 x 4                    8
+7      1024-QAM        32    none                     8
+=====  ==============  ====  =======================  =========  ===
+
+In a cross constellation the outer ``c`` levels of both axes together form
+the removed corner. Let ``a = i`` for ``i >= 0`` and ``a = -i-1`` otherwise.
+If both axes give ``a >= L/2 - c``, the decision moves to the nearer of the
+two allowed points, one axis set to the level with ``a = L/2 - c - 1`` and
+the other kept. The distances are compared exactly. A tie moves the I axis.
+
+The error is ``e = d - y`` (Q2.13, 15 bits). Both outputs share one slicer,
+output 0 first.
+
+Update engine
+~~~~~~~~~~~~~
+
+Symbols are counted from the core reset. The symbol count modulo 8 selects
+the kernel SRAM ``j`` that symbol ``n`` updates, so each kernel is updated once
+in eight symbols. For each of its eight slots ``(u, p)`` the increment is::
+
+   c = conj(r) * e                       exact, each part 24 bits
+   delta = round(c / 2^(mu + nu))        each part
+   h_new = sat(h_read + delta)
+
+``r`` is the slot's regressor of symbol ``n - D`` and ``e`` the error of
+output ``p/2`` of symbol ``n - D``. ``mu`` is the linear step for units 0 to 7
+and the nonlinear step for units 8 to 15. ``D`` is 8. ``sat`` clamps a linear
+kernel part to 16 bits and a nonlinear part to -14335 .. 14335 (inside
+-0.875 .. 0.875).
+
+The regressor of a linear slot is ``x_{p%2}[n-k]`` and that of a nonlinear
+slot is ``z_{2k+p%2}[n]``, reduced to 8 bits per part::
+
+   linear:     r = floor(x / 2^4)
+   nonlinear:  r = sat_8(floor(z / 2^6))
+
+``nu`` is ``floor(log2(P))`` (0 for ``P`` of 0) of a 17-bit power estimate
+``P``, updated once per accepted symbol from the regressors of ``x0[n]`` and
+``x1[n]``::
+
+   w = rr0^2 + ri0^2 + rr1^2 + ri1^2
+   P = P + floor((w - P) / 2^4)
+
+An update at symbol ``n`` uses ``P`` as left by symbol ``n-1``.
+
+An update at symbol ``n`` happens only if freeze is 0 at the acceptance of
+symbol ``n`` and the ``H = 16`` symbols before ``n`` were all accepted under
+the profile of symbol ``n`` since the last core reset. ``H`` covers ``D`` and
+the delay line (``T - 1`` symbols plus one), so increments, errors and
+regressors all come from symbols of the current setting. The symbol's filter
+read of a word returns the value before its update. The updated value is
+seen from symbol ``n + 1``.
+
+Kernel read-modify-write
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+All 16 units run in lockstep. Each kernel SRAM is read at phases 0 to 3 of a
+symbol, in four consecutive cycles, at word ``{profile, phase}``. The profile
+is sampled with each accepted ``in_valid`` and travels with the symbol.
+
+=======  ===========================================================
+cycle    kernel SRAM under update
+=======  ===========================================================
+t        read of word {profile, p} issued
+t+1      read data registered for the units; saturated sum registered
+t+2      write edge
+t+4      next read of the same word (next symbol)
+=======  ===========================================================
+
+The increments are computed during the symbol before, from the history and
+the error buffer, and held in increment registers. The cycle ``t+3`` is spare.
+
+The write port is shared by the update and the host. A host write to a kernel
+SRAM waits while that SRAM is under update, from one cycle before its first
+read to its last write. The arbiter never writes a word in the cycle in which
+the filter reads that word, and then delays the write by one cycle, so an
+SRAM never reads and writes one address in one cycle.
+
+Each kernel SRAM has a 64-bit copy register that holds word ``{profile, 0}``
+of the symbol profile. Every phase-0 read and every write of that word loads
+it. A host read of a kernel SRAM takes the phase-0 read slot of a symbol in
+which the copy is valid for that symbol's profile and in which the SRAM is
+neither under update nor finishing the write-back of the symbol before. The
+two units and the update adder then use the copy. With no symbol in flight
+and no write pending, a host read uses the idle read port at once.
+
+Regressor history and error buffer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In phase ``p`` of symbol ``n`` the 16 regressors of phase ``p`` are written to
+word ``4(n mod 16) + p`` of the history SRAMs: ``H[i]`` holds units ``4i`` to
+``4i+3``, unit ``4i+m`` in bits ``16m+15 : 16m`` (I in the low byte). The
+update engine reads the four words of symbol ``n - D`` from ``H[j/2]`` during
+symbol ``n - 1``.
+
+The errors of both outputs are kept in an 8-entry buffer indexed by the symbol
+count modulo 8, so that regressor and error of one symbol are always read
+together, whatever the gaps between symbols.
+
+Pipeline
+--------
+
+An accepted ``in_valid`` at cycle ``t0`` registers the samples. The delay line
+shifts once per symbol. The product generator uses its four complex
+multipliers over four cycles. All units then run phases 0 to 3 at cycles
+``t0 + 8`` to ``t0 + 11`` (kernel reads issued), and the merge tree, output
+register and slicer follow. The error of symbol ``n`` is in the error buffer
+at most 28 cycles after its ``in_valid``, which ``D = 8`` requires.
+
+Units and their connections
+---------------------------
+
+Every unit is on ``core_clk`` except the AHB slave and the fabric half of the
+bridge. ``rst`` below is the core domain's synchronous reset, active high.
+Buses of several lanes pack lane ``u`` at bits ``w u + w - 1 : w u``.
+
+=========================  ==================================================
+module                     contents
+=========================  ==================================================
+``seille_eq``              top: ports, reset synchronizers, scan ports
+``seille_eq_pkg``          parameters, formats, product table
+``seille_eq_datapath``     capture, delay line, product generator, units,
+                           merge tree and output registers, slicer
+``seille_eq_storage``      kernel store, regressor history, update engine
+``seille_eq_host``         AHB-Lite slave, bridge halves, control registers
+=========================  ==================================================
+
+The datapath issues one kernel read per phase for all units together. In the
+cycle of phase ``p`` of a symbol it presents, as flop outputs:
+
+==================  =====  ====================================================
+signal              width  meaning
+==================  =====  ====================================================
+``ph_valid``        1      a phase of an accepted symbol
+``ph_phase``        2      the phase
+``ph_sym``          4      symbol count since core reset, modulo 16
+``ph_profile``      4      profile sampled when the symbol was accepted
+``ph_freeze``       1      freeze sampled when the symbol was accepted
+``ph_regressor``    256    the 16 regressors of this phase, 16 bits per unit
+==================  =====  ====================================================
+
+``seille_eq_storage`` returns ``kernel`` (512 bits, 32 bits per unit) as flop
+outputs two cycles later (``KERNEL_LATENCY``). The slicer returns
+``err_valid``, ``err_sym`` and the errors ``err_0`` and ``err_1`` (30 bits each,
+Q in the upper 15) once per symbol. The host block passes kernel accesses as
+a held request (``host_req_valid``, ``host_req_write``, ``host_req_addr``
+{profile, slot}, ``host_req_wdata``) that ends with a one-cycle
+``host_resp_valid`` and ``host_resp_rdata``.
+
+Clocks, resets and test
+-----------------------
+
+================  ==============  ==========  ======================================
+clock             port            frequency   domain
+================  ==============  ==========  ======================================
+core              ``core_clk``    1.0 GHz     everything but the AHB slave
+fabric            ``hclk``        400 MHz     AHB slave and its half of the bridge
+scan shift        both            100 MHz     both, from the tester
+================  ==============  ==========  ======================================
+
+``core_clk`` and ``hclk`` are asynchronous.
+
+Each domain's reset is asserted asynchronously into a two-flop reset
+synchronizer, which releases it on the domain's clock. Two more flops without
+a reset follow, so that assertion and release both reach the logic on a clock
+edge. Datapath flops have no reset. Control flops take this synchronous
+reset, and it is ORed into every clock-gate enable, so a gated control flop
+still sees its reset.
+
+A core reset alone clears the control registers and the pipeline, drops
+samples and holds ``out_valid`` low. The SRAM contents are kept. A fabric
+reset alone leaves the core equalizing with its registers.
+
+The bridge halves are each held in reset by their own domain's reset and by
+the other domain's reset event. A reset event is latched in its domain and
+held until the other half acknowledges, through a synchronizer, that it has
+been reset, so no held request is replayed after a reset of one domain alone,
+however short. The AHB address phase is captured by flops without reset, and
+the slave answers ERROR to every access that arrives before both bridge halves
+are out of reset.
+
+The crossings are the request and response handshakes (toggle synchronizers
+with held data), the reset-event and acknowledge signals, and the two reset
+synchronizers. No other signal crosses.
+
+Clock gates are kit ICG cells behind a wrapper, with the test enable on
+``scan_en``. The design is full scan with 16 chains, 15 on ``core_clk`` and 1
+on ``hclk``. The reset synchronizers are left out of the chains and bypassed
+by ``test_mode``. In mode ``func``, ``scan_en`` and ``test_mode`` are 0. In
+mode ``shift`` they are 1 and both clocks run at 10 ns.
+
+Floorplan
+---------
+
+Data flows from west to east. The west band holds the capture registers, the
+delay line and the product generator. The kernel SRAMs stand upright
+(orientation N or FN) in two rows on the core edges, spread at about 30 um
+pitch from x = 30 um to x = 130 um, each with its pin edge toward the two
+units it feeds: K0 to K3 on the south edge, K4 to K7 on the north edge. The
+history SRAMs H0 to H3 sit in the south-east corner beside the update engine.
+The merge tree and slicer take the centre-east, and the output registers the
+north-east just south-west of the keep-out. The north edge east of x = 130 um
+stays free of macros for the rev B output bus.
+
+A 20 x 20 um keep-out at the north-east corner carries a hard placement
+blockage and routing blockages on M1 to M7. Signals route on M1 to M7; M8 and
+M9 carry only the power mesh, with the block's supply pins on M9.
+
+Size
+----
+
+The plan is about 52,000 cells before scan. ``LINEAR_TAPS`` is set at the
+first synthesis to the value nearest that count.
