@@ -70,7 +70,7 @@ Bits not listed read as 0 and ignore writes.
 =======  ===========  ======  ===========================================  ============
 offset   name         access  fields                                       reset
 =======  ===========  ======  ===========================================  ============
-0x0000   ID           R       [31:16] 0x5E1E, [15:8] 0x01, [3:0] T         0x5E1E0107
+0x0000   ID           R       [31:16] 0x5E1E, [15:8] 0x01, [3:0] T         0x5E1E0105
 0x0004   CTRL         RW      [0] freeze, [7:4] profile                    0x00000001
 0x0008   STEP         RW      [3:0] mu linear, [11:8] mu nonlinear         0x00000F0F
 0x000C   STATUS       R/W1C   [0] drop (sticky, write 1 clears),           0x00000000
@@ -109,13 +109,18 @@ register or kernel access                                  OKAY after wait state
 ========================================================  ========================
 
 An ERROR takes two cycles, ``hreadyout`` low then high, with ``hresp`` high in
-both. Every access that answers OKAY has taken effect; every access that
-answers ERROR has had no effect.
+both. Every access that answers OKAY has taken effect. Every access that
+answers ERROR has had no effect, except a kernel write in flight when the core
+is reset, which may already have been written.
 
-A register access takes a few ``hclk`` cycles through the bridge. A kernel
-write also waits while its SRAM is under update. A kernel read is served
-within three symbols under line-rate traffic, and at once when no symbol is in
-flight.
+While ``hresetn`` is low, ``hreadyout`` is high from the fourth ``hclk`` edge
+after it falls, and ``hresp`` is low from the fifth.
+
+A register access takes six wait states, or up to eight when a synchronizer
+resolves late. A kernel access takes as long plus the storage's own time, and
+a kernel write also waits while its SRAM is under update. A kernel read is
+served within three symbols under line-rate traffic, and at once when no
+symbol is in flight.
 
 Where requests meet
 -------------------
@@ -143,10 +148,16 @@ STEP written under traffic                             increments computed after
 profile change, core reset                             no update until 16 symbols have been accepted on
                                                        the new profile
 ``in_valid`` less than four cycles after the last one  dropped, ``STATUS.drop`` set
+drop in the cycle of a write that clears it            ``STATUS.drop`` stays set
+``SYMBOLS`` read while a symbol is accepted            the count before or after it; which one is free
 core reset alone                                       registers reset, pipeline cleared, ``out_valid`` 0,
                                                        SRAM contents kept, accesses answer ERROR until
                                                        both bridge halves are out of reset
+core reset during an access                            ERROR, or OKAY if the core answered it before the
+                                                       reset; a kernel write may have been written in
+                                                       either case
 fabric reset alone                                     the core keeps equalizing with its registers; the
                                                        access in flight is lost with the master's reset
+                                                       and may or may not have taken effect
 access in the first cycle after either reset ends      ERROR until both bridge halves are ready, then OKAY
 =====================================================  =================================================

@@ -24,7 +24,8 @@ For symbol ``n`` the block computes, for each output ``o`` in {0, 1}::
 
 where ``x0`` and ``x1`` are the input streams, ``h`` the linear kernels,
 ``z_t`` the sixteen third-order terms and ``g_o[t]`` their coefficients after
-two-term rounding. ``T`` is the parameter ``LINEAR_TAPS`` (7).
+two-term rounding. ``T`` is the parameter ``LINEAR_TAPS``, 5 in this design
+(see Size).
 
 Number formats
 ~~~~~~~~~~~~~~
@@ -66,7 +67,11 @@ so every product serves two terms and each term serves both outputs
 in High-Speed PON, section II.A). The products below were kept by the
 threshold pruning of section II.B of that paper, run by the reference model on
 its channel (``model/prune.py``). The candidate set is every product
-``x_a x_b conj(x_c)`` with delays 0 to 2 on either stream.
+``x_a x_b conj(x_c)`` with delays 0 to 2 on either stream, 126 in all. On
+that channel the full third-order kernel reaches an error of -30.8 dB and the
+linear part alone -25.8 dB. The pruning ranks the products by the size of
+their weights and keeps the eight largest, which with their second delay
+reach -28.8 dB.
 
 ===  ========  ========  =========  ======================================
 j    x_a       x_b       conj(x_c)  meaning
@@ -75,10 +80,10 @@ j    x_a       x_b       conj(x_c)  meaning
 1    x1[n-1]   x1[n-1]   x1[n-1]    self-compression of stream 1
 2    x0[n-1]   x1[n-1]   x1[n-1]    stream 0 scaled by power of stream 1
 3    x1[n-1]   x0[n-1]   x0[n-1]    stream 1 scaled by power of stream 0
-4    x0[n-1]   x0[n-1]   x0[n-2]    stream 0 memory term
-5    x1[n-1]   x1[n-1]   x1[n-2]    stream 1 memory term
-6    x0[n]     x0[n-1]   x0[n-1]    stream 0 leading term
-7    x1[n]     x1[n-1]   x1[n-1]    stream 1 leading term
+4    x0[n-2]   x0[n-1]   x0[n-1]    stream 0 memory term
+5    x1[n-2]   x1[n-1]   x1[n-1]    stream 1 memory term
+6    x0[n-1]   x0[n-1]   x1[n-1]    stream 0 squared against stream 1
+7    x1[n-1]   x1[n-1]   x0[n-1]    stream 1 squared against stream 0
 ===  ========  ========  =========  ======================================
 
 The table lives in ``rtl/seille_eq_pkg.sv`` and in ``model/seille_model.py``.
@@ -100,7 +105,8 @@ nonlinear  8+k    g_0[2k], z_2k         g_0[2k+1], z_2k+1    g_1[2k], g_1[2k+1]
 Phases 0 and 1 build the partial sum of output 0, phases 2 and 3 that of
 output 1. The linear units always use K0 to K3 and the nonlinear units K4 to
 K7, whatever ``T`` is. Slots of absent linear units (``u`` from ``T`` to 7)
-read as zero, ignore host writes and are never updated.
+read as zero, ignore host writes and are never updated. An SRAM that holds
+only such slots (K3 at ``T = 5``) is not built.
 
 Linear unit
 ~~~~~~~~~~~
@@ -135,7 +141,8 @@ Slicer and error
 ~~~~~~~~~~~~~~~~
 
 The active profile's table entry gives a constellation code and a half
-spacing ``2^s`` in output LSBs. Each axis is sliced on its own square grid of
+spacing ``2^s`` in output LSBs. The entry is read when the symbol is
+accepted, so a later write of the table does not change it. Each axis is sliced on its own square grid of
 ``L`` levels::
 
    i = clamp(floor(y / 2^(s+1)), -L/2, L/2-1)
@@ -160,15 +167,17 @@ If both axes give ``a >= L/2 - c``, the decision moves to the nearer of the
 two allowed points, one axis set to the level with ``a = L/2 - c - 1`` and
 the other kept. The distances are compared exactly. A tie moves the I axis.
 
-The error is ``e = d - y`` (Q2.13, 15 bits). Both outputs share one slicer,
-output 0 first.
+The error is ``e = sat_15(d - y)`` (Q2.13). It can only saturate with a shift
+``s`` of 14 or 15. Both outputs share one slicer, output 0 first.
 
 Update engine
 ~~~~~~~~~~~~~
 
-Symbols are counted from the core reset. The symbol count modulo 8 selects
-the kernel SRAM ``j`` that symbol ``n`` updates, so each kernel is updated once
-in eight symbols. For each of its eight slots ``(u, p)`` the increment is::
+Symbols are counted from the core reset. The first symbol accepted after it
+is symbol 0, and symbol ``n`` leaves ``SYMBOLS`` at ``n + 1``. The symbol
+count modulo 8 selects the kernel SRAM ``j`` that symbol ``n`` updates, so
+each kernel is updated once in eight symbols. For each of its eight slots
+``(u, p)`` the increment is::
 
    c = conj(r) * e                       exact, each part 24 bits
    delta = round(c / 2^(mu + nu))        each part
@@ -193,7 +202,10 @@ slot is ``z_{2k+p%2}[n]``, reduced to 8 bits per part::
    w = rr0^2 + ri0^2 + rr1^2 + ri1^2
    P = P + floor((w - P) / 2^4)
 
-An update at symbol ``n`` uses ``P`` as left by symbol ``n-1``.
+An update at symbol ``n`` uses ``P`` as left by symbol ``n-1``. A core reset
+clears ``P``, and every accepted symbol updates it, whether it adapts or not.
+The steps of an update at symbol ``n`` are sampled in the last phase of
+symbol ``n - 1``.
 
 An update at symbol ``n`` happens only if freeze is 0 at the acceptance of
 symbol ``n`` and the ``H = 16`` symbols before ``n`` were all accepted under
@@ -222,19 +234,29 @@ t+4      next read of the same word (next symbol)
 The increments are computed during the symbol before, from the history and
 the error buffer, and held in increment registers. The cycle ``t+3`` is spare.
 
-The write port is shared by the update and the host. A host write to a kernel
-SRAM waits while that SRAM is under update, from one cycle before its first
-read to its last write. The arbiter never writes a word in the cycle in which
-the filter reads that word, and then delays the write by one cycle, so an
-SRAM never reads and writes one address in one cycle.
+The write port is shared by the update and the host. A host write changes
+only the 32 bits of its slot. It waits while the SRAM is under update, from
+its first read to its last write, and an SRAM is under update only in a
+symbol that updates it. The arbiter decides in the cycle of the write, so a
+host write in the cycle before the first read reaches the SRAM before that
+read, and the update adds its increment to the host value. The arbiter never
+writes a word in the cycle in which the filter reads that word, and then
+delays the write by one cycle, so an SRAM never reads and writes one address
+in one cycle.
 
 Each kernel SRAM has a 64-bit copy register that holds word ``{profile, 0}``
 of the symbol profile. Every phase-0 read and every write of that word loads
 it. A host read of a kernel SRAM takes the phase-0 read slot of a symbol in
 which the copy is valid for that symbol's profile and in which the SRAM is
 neither under update nor finishing the write-back of the symbol before. The
-two units and the update adder then use the copy. With no symbol in flight
-and no write pending, a host read uses the idle read port at once.
+two units then use the copy. The update adder never needs it, since an SRAM
+under update gives no slot. In a cycle without a phase of a symbol and with
+no write-back pending for the SRAM, a host read uses the idle read port at
+once, and it waits for such a cycle otherwise.
+
+The response comes one cycle after a host write reaches the SRAM and two
+cycles after a host read is served. An access to a slot of an absent linear
+unit touches no SRAM and is answered at once, a read with 0.
 
 Regressor history and error buffer
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -247,7 +269,10 @@ symbol ``n - 1``.
 
 The errors of both outputs are kept in an 8-entry buffer indexed by the symbol
 count modulo 8, so that regressor and error of one symbol are always read
-together, whatever the gaps between symbols.
+together, whatever the gaps between symbols. The error of symbol ``n`` must
+arrive no earlier than the last phase of symbol ``n - 1`` and before the
+first phase of symbol ``n + 7``. The 28-cycle bound of the pipeline keeps it
+inside both.
 
 Pipeline
 --------
@@ -258,6 +283,41 @@ multipliers over four cycles. All units then run phases 0 to 3 at cycles
 ``t0 + 8`` to ``t0 + 11`` (kernel reads issued), and the merge tree, output
 register and slicer follow. The error of symbol ``n`` is in the error buffer
 at most 28 cycles after its ``in_valid``, which ``D = 8`` requires.
+
+Cycles count from the accepting edge ``t0``. A register loaded at edge
+``t0 + k`` holds its value in cycle ``t0 + k``, and the next stage samples it
+at edge ``t0 + k + 1``. The datapath runs as follows.
+
+==========================  =======================================================
+cycle                       datapath
+==========================  =======================================================
+``t0``                      samples in the capture registers, spacing check
+``t0 + 1``                  delay line shifted, profile, freeze and slicer entry
+                            held for the symbol
+``t0 + 2`` to ``t0 + 5``    multiplier ``q`` takes the first multiplies of products
+                            ``q`` and ``q + 4``, then their second multiplies
+``t0 + 7``                  all eight products in the product delay line
+``t0 + 8`` to ``t0 + 11``   ``ph_valid``, phases 0 to 3 (``PHASE_OFFSET`` = 8)
+``t0 + 10`` to ``t0 + 13``  kernels at the units (``KERNEL_LATENCY`` = 2)
+``t0 + 13``, ``t0 + 15``    partial sums of output 0, then of output 1
+``t0 + 15``, ``t0 + 17``    merged outputs 0 and 1
+``t0 + 17``                 ``out_valid`` (``OUT_LATENCY`` = 18)
+``t0 + 21``                 ``err_valid`` with both errors (``ERROR_LATENCY`` = 22)
+==========================  =======================================================
+
+``OUT_LATENCY`` and ``ERROR_LATENCY`` count to the edge that first samples the
+valid high, so ``out_valid`` is seen at ``t0 + 18`` and ``err_valid`` at
+``t0 + 22``. The nonlinear units round their kernel in the cycle it arrives and
+shift and add the term in the next, so both kinds of unit hold their partial
+sums at the same cycles.
+
+The spacing of accepted samples is counted afresh after a core reset, so the
+first ``in_valid`` after the reset is accepted. The delay line and the product
+history have no reset and keep their contents through a core reset with no
+symbol in flight, so the following outputs are exact. After power-up, or after
+a core reset that cuts an accepted symbol short, the outputs of the next
+``max(T, 4) - 1`` symbols depend on samples from before the reset and are not
+defined. The hold-off keeps them out of every update.
 
 Units and their connections
 ---------------------------
@@ -294,7 +354,11 @@ signal              width  meaning
 ``seille_eq_storage`` returns ``kernel`` (512 bits, 32 bits per unit) as flop
 outputs two cycles later (``KERNEL_LATENCY``). The slicer returns
 ``err_valid``, ``err_sym`` and the errors ``err_0`` and ``err_1`` (30 bits each,
-Q in the upper 15) once per symbol. The host block passes kernel accesses as
+Q in the upper 15) once per symbol. The host block gives the datapath
+``ctrl_profile``, ``ctrl_freeze`` and the profile table (112 bits, entry ``p``
+as ``{shift[3:0], code[2:0]}``), and takes ``accept_pulse`` and ``drop_pulse``,
+each a one-cycle flop output in the cycle after the edge that accepted or
+dropped an ``in_valid``. The host block passes kernel accesses as
 a held request (``host_req_valid``, ``host_req_write``, ``host_req_addr``
 {profile, slot}, ``host_req_wdata``) that ends with a one-cycle
 ``host_resp_valid`` and ``host_resp_rdata``.
@@ -316,8 +380,10 @@ Each domain's reset is asserted asynchronously into a two-flop reset
 synchronizer, which releases it on the domain's clock. Two more flops without
 a reset follow, so that assertion and release both reach the logic on a clock
 edge. Datapath flops have no reset. Control flops take this synchronous
-reset, and it is ORed into every clock-gate enable, so a gated control flop
-still sees its reset.
+reset, and it is ORed into the enable of every clock gate that drives one, so
+a gated control flop still sees its reset. The datapath gates drive data
+registers only, and the reset stays out of their enables, so a core reset
+keeps the delay line, the product history and the output samples.
 
 A core reset alone clears the control registers and the pipeline, drops
 samples and holds ``out_valid`` low. The SRAM contents are kept. A fabric
@@ -331,12 +397,44 @@ however short. The AHB address phase is captured by flops without reset, and
 the slave answers ERROR to every access that arrives before both bridge halves
 are out of reset.
 
+Each half sends two levels to the other through two-flop synchronizers, its
+reset event and its acknowledge. The event rises in the first cycle of the
+half's own reset, in the same cycle in which its toggles are cleared, and
+falls when the acknowledge is seen. The other half is held in reset while it
+sees the event, and its acknowledge is that view one flop later, so it rises
+only after its own toggles are cleared. The half that raised the event stays
+in reset until the acknowledge has fallen again. A reset that comes while an earlier acknowledge is still high raises its event
+once that acknowledge has fallen, so every event reaches the other half as a
+new edge. The request and response toggles pass through three flops, so an
+event raised together with a cleared toggle always arrives first.
+
+Each half stays in reset for two more cycles of its own clock after its
+handshakes end. After a core reset the core half is released at most five
+core cycles after the fabric acknowledge falls, and the fabric half can take
+its first transfer only three ``hclk`` cycles after that fall. Every access
+that the slave takes after the handshake therefore finds the core half out of
+reset.
+
+A half that enters reset drops its open request. The slave then answers ERROR,
+and the core half ignores the response. This also ends an access that the
+slave took in the few cycles before the event of a core reset reached it. A kernel access that the control
+registers have already passed to the storage is completed there, and the next
+request waits for it.
+
+The slave's response flops have no reset either. The master drives IDLE
+during reset, which returns them to OKAY, so ``hreadyout`` is high from the
+fourth ``hclk`` edge after ``hresetn`` falls. While the reset synchronizer
+still holds the slave after ``hresetn`` rises, and through the handshake,
+every transfer is answered with ERROR.
+
 The crossings are the request and response handshakes (toggle synchronizers
 with held data), the reset-event and acknowledge signals, and the two reset
 synchronizers. No other signal crosses.
 
 Clock gates are kit ICG cells behind a wrapper, with the test enable on
-``scan_en``. The design is full scan with 16 chains, 15 on ``core_clk`` and 1
+``scan_en``. In the control registers, CTRL, STEP and the profile table share
+one gate opened by a register write, and ``SYMBOLS`` has one opened by each
+accepted symbol. The design is full scan with 16 chains, 15 on ``core_clk`` and 1
 on ``hclk``. The reset synchronizers are left out of the chains and bypassed
 by ``test_mode``. In mode ``func``, ``scan_en`` and ``test_mode`` are 0. In
 mode ``shift`` they are 1 and both clocks run at 10 ns.
@@ -362,4 +460,22 @@ Size
 ----
 
 The plan is about 52,000 cells before scan. ``LINEAR_TAPS`` is set at the
-first synthesis to the value nearest that count.
+first synthesis to the value nearest that count. The first synthesis gave
+these counts before scan, at the slow corner with registers kept:
+
+=====  =========  =====  ======
+taps   cells      flops  macros
+=====  =========  =====  ======
+5      56,202     7,843  11
+6      58,923     8,195  11
+7      62,197     8,555  12
+8      63,402     8,907  12
+=====  =========  =====  ======
+
+``LINEAR_TAPS`` is therefore 5, 8% above the plan. A tap costs about 2,700
+to 3,300 cells, so the planned 7 taps would have been 20% above it. With 5
+taps every slot of kernel SRAM K3 belongs to an absent linear unit (units 6
+and 7), so K3 has no function and is not built: the block holds 11 SRAM
+macros, K0 to K2, K4 to K7 and H0 to H3, where the plan counted 12. Its place
+in the south row stays free. The linear path has five taps per path
+(``h[0]`` to ``h[4]``).
