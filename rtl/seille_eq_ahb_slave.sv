@@ -1,0 +1,111 @@
+// AHB-Lite slave
+
+module seille_eq_ahb_slave (
+  input  logic        clk,
+  input  logic        rst,
+
+  // AHB-Lite
+  input  logic        hsel,
+  input  logic [15:0] haddr,
+  input  logic [1:0]  htrans,
+  input  logic        hwrite,
+  input  logic [2:0]  hsize,
+  input  logic [31:0] hwdata,
+  input  logic        hready,
+  output logic [31:0] hrdata,
+  output logic        hreadyout,
+  output logic        hresp,
+
+  // Fabric half of the bridge
+  input  logic        bridge_rst,
+  output logic        accept,
+  output logic        accept_write,
+  output logic [10:0] accept_address,
+  output logic        launch,
+  output logic [31:0] launch_wdata,
+  input  logic        response,
+  input  logic [31:0] response_rdata
+);
+
+  logic [5:0] word;
+  logic       register_hit;
+  logic       kernel_hit;
+  logic       legal;
+  logic       transfer;
+  logic       error_first;
+  logic       waiting;
+  logic       launching;
+
+  // Decode the address phase
+  assign word = haddr[7:2];
+  assign register_hit = (haddr[15:8] == 8'h00) && ((word <= 6'd4) || (word[5:4] == 2'b01));
+  assign kernel_hit = haddr[15:12] == 4'h1;
+  assign legal = (hsize == 3'b010) && (haddr[1:0] == 2'b00) && (register_hit || kernel_hit);
+  assign transfer = hsel && (htrans == 2'b10 || htrans == 2'b11) && hready && hreadyout;
+  assign error_first = !hreadyout && hresp;
+
+  // Forward only while the whole bridge is out of reset
+  assign accept = transfer && legal && !bridge_rst;
+  assign accept_write = hwrite;
+  assign accept_address = {kernel_hit, haddr[11:2]};
+
+  // These flops have no reset, so that a transfer in the first cycles after
+  // hresetn rises is still answered. The master's IDLE during reset clears
+  // them, and every transfer before the bridge is ready ends in ERROR.
+  always_ff @(posedge clk) begin
+    // Finish an ERROR
+    if (error_first) begin
+      hreadyout <= 1'b1;
+      hresp <= 1'b1;
+      waiting <= 1'b0;
+
+    // Wait for the core, or give up when the bridge is reset
+    end else if (waiting) begin
+      if (bridge_rst) begin
+        hreadyout <= 1'b0;
+        hresp <= 1'b1;
+        waiting <= 1'b0;
+      end else if (response) begin
+        hreadyout <= 1'b1;
+        hresp <= 1'b0;
+        waiting <= 1'b0;
+      end
+
+    // Take a new transfer
+    end else if (accept) begin
+      hreadyout <= 1'b0;
+      hresp <= 1'b0;
+      waiting <= 1'b1;
+
+    // Refuse it
+    end else if (transfer) begin
+      hreadyout <= 1'b0;
+      hresp <= 1'b1;
+      waiting <= 1'b0;
+
+    // Stay idle
+    end else begin
+      hreadyout <= 1'b1;
+      hresp <= 1'b0;
+      waiting <= 1'b0;
+    end
+  end
+
+  // Launch in the first data-phase cycle, when the write data is valid
+  always_ff @(posedge clk) begin
+    launching <= accept;
+  end
+
+  assign launch = launching && !bridge_rst;
+  assign launch_wdata = hwdata;
+
+  // Return the read data
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      hrdata <= 32'd0;
+    end else if (waiting && response) begin
+      hrdata <= response_rdata;
+    end
+  end
+
+endmodule

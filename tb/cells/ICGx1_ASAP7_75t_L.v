@@ -1,0 +1,21 @@
+// Kit clock gate model
+
+module ICGx1_ASAP7_75t_L (
+  input  wire CLK,
+  input  wire ENA,
+  input  wire SE,
+  output wire GCLK
+);
+
+  reg enable_latch;
+
+  // Hold the enable while the clock is high
+  always_latch begin
+    if (!CLK) begin
+      enable_latch = ENA | SE;
+    end
+  end
+
+  assign GCLK = CLK & enable_latch;
+
+endmodule
