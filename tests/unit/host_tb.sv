@@ -1,0 +1,1032 @@
+// Host block unit bench
+
+module host_tb;
+
+  // Clocks, asynchronous with a slow phase drift
+  logic core_clk = 1'b0;
+  logic hclk = 1'b0;
+
+  initial begin
+    #0.173;
+    forever #0.5 core_clk = !core_clk;
+  end
+
+  initial begin
+    #0.41;
+    forever #1.251 hclk = !hclk;
+  end
+
+  // Faults that each check must catch
+  string fault = "none";
+  int    seed = 1;
+
+  // Resets
+  logic core_rst_n = 1'b0;
+  logic hresetn = 1'b0;
+  logic core_rst;
+  logic fabric_rst;
+
+  seille_eq_reset_sync u_core_reset (
+    .clk       (core_clk),
+    .rst_n     (core_rst_n),
+    .test_mode (1'b0),
+    .rst       (core_rst)
+  );
+
+  seille_eq_reset_sync u_fabric_reset (
+    .clk       (hclk),
+    .rst_n     (hresetn),
+    .test_mode (1'b0),
+    .rst       (fabric_rst)
+  );
+
+  // AHB bus
+  logic        hsel = 1'b0;
+  logic [15:0] haddr = 16'd0;
+  logic [1:0]  htrans = 2'b00;
+  logic        hwrite = 1'b0;
+  logic [2:0]  hsize = 3'b010;
+  logic [31:0] hwdata = 32'd0;
+  logic [31:0] dut_hrdata;
+  logic        dut_hreadyout;
+  logic        dut_hresp;
+  logic [31:0] bus_hrdata;
+  logic        bus_hreadyout;
+  logic        bus_hresp;
+
+  // Core side
+  logic         drop_pulse = 1'b0;
+  logic         drop_on_write = 1'b0;
+  logic         drop_input;
+  logic         accept_pulse = 1'b0;
+  logic         adapting = 1'b0;
+  logic [3:0]   ctrl_profile;
+  logic         ctrl_freeze;
+  logic [111:0] profile_table;
+  logic [3:0]   mu_linear;
+  logic [3:0]   mu_nonlinear;
+  logic         host_req_valid;
+  logic         host_req_write;
+  logic [9:0]   host_req_addr;
+  logic [31:0]  host_req_wdata;
+  logic         host_resp_valid = 1'b0;
+  logic [31:0]  host_resp_rdata = 32'd0;
+
+  seille_eq_host #(
+    .LINEAR_TAPS (7)
+  ) dut (
+    .core_clk        (core_clk),
+    .core_rst        (core_rst),
+    .hclk            (hclk),
+    .fabric_rst      (fabric_rst),
+    .scan_en         (1'b0),
+    .hsel            (hsel),
+    .haddr           (haddr),
+    .htrans          (htrans),
+    .hwrite          (hwrite),
+    .hsize           (hsize),
+    .hwdata          (hwdata),
+    .hready          (bus_hreadyout),
+    .hrdata          (dut_hrdata),
+    .hreadyout       (dut_hreadyout),
+    .hresp           (dut_hresp),
+    .drop_pulse      (drop_input),
+    .accept_pulse    (accept_pulse),
+    .ctrl_profile    (ctrl_profile),
+    .ctrl_freeze     (ctrl_freeze),
+    .profile_table   (profile_table),
+    .mu_linear       (mu_linear),
+    .mu_nonlinear    (mu_nonlinear),
+    .adapting        (adapting),
+    .host_req_valid  (host_req_valid),
+    .host_req_write  (host_req_write),
+    .host_req_addr   (host_req_addr),
+    .host_req_wdata  (host_req_wdata),
+    .host_resp_valid (host_resp_valid),
+    .host_resp_rdata (host_resp_rdata)
+  );
+
+  // Raise a drop exactly in the cycle of a STATUS write when asked
+  assign drop_input = drop_pulse || (drop_on_write && dut.u_control.register_write && dut.u_control.select_status);
+
+  // Bus as the master sees it, spoiled on purpose by some faults
+  assign bus_hrdata = dut_hrdata ^ ((fault == "rdata") ? 32'h0000_0100 : 32'h0);
+  assign bus_hresp = (fault == "error_tail" && dut_hreadyout) ? 1'b0
+                   : (fault == "reset_quiet" && !hresetn) ? 1'b1
+                   : (fault == "unknown" && !hresetn) ? 1'bx
+                   : dut_hresp;
+  assign bus_hreadyout = (fault == "error_shape" && dut_hresp) ? 1'b1
+                       : (fault == "reset_ready" && !hresetn) ? 1'b0
+                       : dut_hreadyout;
+
+  // Failure reporting
+  int failures = 0;
+
+  // What the run reached
+  int count_okay = 0;
+  int count_illegal = 0;
+  int count_quiet = 0;
+  int count_reset_error = 0;
+  int count_lost = 0;
+  int count_first = 0;
+  int register_waits_min = 1000;
+  int register_waits_max = 0;
+
+  function automatic void fail(string message);
+    failures++;
+    $display("%0.1f ns: FAIL %s", $realtime, message);
+  endfunction
+
+  // Transfers and results
+  typedef struct {
+    int          id;
+    logic        selected;
+    logic [1:0]  trans;
+    logic        write;
+    logic [15:0] address;
+    logic [2:0]  size;
+    logic [31:0] wdata;
+    realtime     issued;
+    bit          first_after_reset;
+    bit          core_half_in_reset;
+  } transfer_t;
+
+  typedef struct {
+    transfer_t   request;
+    bit          error;
+    bit          lost;
+    logic [31:0] rdata;
+    int          waits;
+    realtime     completed;
+  } result_t;
+
+  transfer_t request_queue[$];
+  result_t   result_by_id[int];
+  int        next_id = 1;
+
+  // Reset bookkeeping
+  realtime core_reset_time = -1.0e9;
+  realtime fabric_reset_time = -1.0e9;
+  bit      window_open = 1'b1;
+  realtime window_closed_time = 0.0;
+  realtime arm_time = -1.0e9;
+
+  // Register model
+  logic        model_freeze;
+  logic [3:0]  model_profile;
+  logic [3:0]  model_mu_linear;
+  logic [3:0]  model_mu_nonlinear;
+  logic [6:0]  model_table [16];
+  bit          model_drop;
+  bit          uncertain [64];
+  logic [31:0] uncertain_value [64];
+  int          symbols_count = 0;
+  int          drop_pulses = 0;
+
+  localparam logic [3:0] RESET_SHIFT [8] = '{4'd12, 4'd11, 4'd10, 4'd10, 4'd9, 4'd9, 4'd8, 4'd8};
+
+  function automatic void model_reset();
+    model_freeze = 1'b1;
+    model_profile = 4'd0;
+    model_mu_linear = 4'hF;
+    model_mu_nonlinear = 4'hF;
+    for (int p = 0; p < 16; p++) begin
+      model_table[p] = {RESET_SHIFT[p % 8], 3'(p % 8)};
+    end
+    model_drop = 1'b0;
+    for (int w = 0; w < 64; w++) begin
+      uncertain[w] = 1'b0;
+    end
+  endfunction
+
+  function automatic logic [31:0] model_read(int word);
+    case (word)
+      0: return 32'h5E1E_0107;
+      1: return {24'd0, model_profile, 3'd0, model_freeze};
+      2: return {20'd0, model_mu_nonlinear, 4'd0, model_mu_linear};
+      3: return {30'd0, adapting, model_drop};
+      default: return {20'd0, model_table[word - 16][6:3], 5'd0, model_table[word - 16][2:0]};
+    endcase
+  endfunction
+
+  function automatic void model_write(int word, logic [31:0] data);
+    case (word)
+      1: begin
+        model_freeze = data[0];
+        model_profile = data[7:4];
+      end
+      2: begin
+        model_mu_linear = data[3:0];
+        model_mu_nonlinear = data[11:8];
+      end
+      3: begin
+        if (data[0]) begin
+          model_drop = 1'b0;
+        end
+      end
+      default: begin
+        if (word >= 16 && word < 32) begin
+          model_table[word - 16] = {data[11:8], data[2:0]};
+        end
+      end
+    endcase
+    uncertain[word] = 1'b0;
+  endfunction
+
+  // Kernel store model
+  logic [31:0] kernel_memory [1024];
+  bit          tag_written [65536];
+  logic [9:0]  tag_address [65536];
+  bit          tag_issued [65536];
+  int          next_tag = 1;
+  int          storage_requests = 0;
+  int          storage_writes = 0;
+  bit          tag_refused [65536];
+
+  // Address map
+  function automatic bit is_register(logic [15:0] address);
+    return address[15:8] == 8'h00 && (address[7:2] <= 6'd4 || address[7:6] == 2'b01);
+  endfunction
+
+  function automatic bit is_kernel(logic [15:0] address);
+    return address[15:12] == 4'h1;
+  endfunction
+
+  function automatic bit is_legal(transfer_t t);
+    return t.size == 3'b010 && t.address[1:0] == 2'b00 && (is_register(t.address) || is_kernel(t.address));
+  endfunction
+
+  function automatic bit is_active(transfer_t t);
+    return t.selected && t.trans[1];
+  endfunction
+
+  // Read format of a register write
+  function automatic logic [31:0] written_value(int word, logic [31:0] data);
+    case (word)
+      1: return {24'd0, data[7:4], 3'd0, data[0]};
+      2: return {20'd0, data[11:8], 4'd0, data[3:0]};
+      default: return {20'd0, data[11:8], 5'd0, data[2:0]};
+    endcase
+  endfunction
+
+  function automatic bit is_setting(int word);
+    return word == 1 || word == 2 || (word >= 16 && word < 32);
+  endfunction
+
+  // Judge every finished transfer
+  function automatic void check_result(result_t r);
+    transfer_t   t = r.request;
+    int          word = int'(t.address[7:2]);
+    int          kernel_index = int'(t.address[11:2]);
+    bit          crossed_core;
+    bit          crossed_fabric;
+    logic [31:0] expected;
+
+    crossed_core = t.issued < core_reset_time && r.completed >= core_reset_time;
+    crossed_fabric = t.issued < fabric_reset_time && r.completed >= fabric_reset_time;
+
+    if (t.first_after_reset) begin
+      count_first++;
+    end
+
+    // Transfers dropped by the master's reset may or may not have acted
+    if (r.lost) begin
+      count_lost++;
+      if (is_active(t) && is_legal(t) && t.write && is_register(t.address) && is_setting(word)) begin
+        uncertain[word] = 1'b1;
+        uncertain_value[word] = written_value(word, t.wdata);
+      end
+      return;
+    end
+
+    // Quiet transfers
+    if (!is_active(t)) begin
+      count_quiet++;
+      if (r.error || r.waits != 0) begin
+        fail($sformatf("transfer %0d: IDLE, BUSY or unselected got error %0d after %0d waits", t.id, r.error, r.waits));
+      end
+      return;
+    end
+
+    // Illegal transfers
+    if (!is_legal(t)) begin
+      count_illegal++;
+      if (!r.error) begin
+        fail($sformatf("transfer %0d: illegal access to %h size %0d answered OKAY", t.id, t.address, t.size));
+      end
+      return;
+    end
+
+    // Legal transfers answered ERROR
+    if (r.error) begin
+      count_reset_error++;
+      if (!window_open && t.issued > window_closed_time) begin
+        fail($sformatf("transfer %0d: legal access to %h answered ERROR outside a reset", t.id, t.address));
+      end
+      if (t.write && is_kernel(t.address) && !crossed_core && !crossed_fabric) begin
+        if (tag_written[int'(t.wdata[31:16])]) begin
+          fail($sformatf("transfer %0d: kernel write answered ERROR but was written", t.id));
+        end
+        tag_refused[int'(t.wdata[31:16])] = 1'b1;
+      end
+      return;
+    end
+
+    // The first access after a reset can never be ready
+    if (t.first_after_reset) begin
+      fail($sformatf("transfer %0d: access in the first cycle after a reset answered OKAY", t.id));
+    end
+
+    // Neither can one taken while the core half was in reset
+    if (t.core_half_in_reset) begin
+      fail($sformatf("transfer %0d: access taken while the core half was in reset answered OKAY", t.id));
+    end
+
+    count_okay++;
+
+    // Close the reset window
+    if (window_open && t.issued > core_reset_time && t.issued > fabric_reset_time) begin
+      window_open = 1'b0;
+      window_closed_time = r.completed;
+    end
+
+    // Kernel window
+    if (is_kernel(t.address)) begin
+      if (t.write) begin
+        if (kernel_memory[kernel_index] !== t.wdata) begin
+          fail($sformatf("transfer %0d: kernel write to %h answered OKAY but not stored", t.id, t.address));
+        end
+      end else if (r.rdata !== kernel_memory[kernel_index]) begin
+        fail($sformatf("transfer %0d: kernel read of %h gave %h, stored %h", t.id, t.address, r.rdata, kernel_memory[kernel_index]));
+      end
+      return;
+    end
+
+    // Register access time
+    if (!window_open) begin
+      register_waits_min = r.waits < register_waits_min ? r.waits : register_waits_min;
+      register_waits_max = r.waits > register_waits_max ? r.waits : register_waits_max;
+    end
+
+    // Register writes, which a core reset may have undone
+    if (t.write) begin
+      if (crossed_core) begin
+        if (is_setting(word)) begin
+          uncertain[word] = 1'b1;
+          uncertain_value[word] = written_value(word, t.wdata);
+        end
+      end else begin
+        model_write(word, t.wdata);
+      end
+      return;
+    end
+
+    // Register reads
+    if (crossed_core) begin
+      return;
+    end
+    if (word == 4) begin
+      if (r.rdata < t.wdata || r.rdata > 32'(symbols_count)) begin
+        fail($sformatf("transfer %0d: SYMBOLS read %0d outside %0d..%0d", t.id, r.rdata, t.wdata, symbols_count));
+      end
+      return;
+    end
+    expected = model_read(word);
+    if (r.rdata === expected) begin
+      uncertain[word] = 1'b0;
+    end else if (uncertain[word] && r.rdata === uncertain_value[word]) begin
+      model_write(word, r.rdata);
+    end else begin
+      fail($sformatf("transfer %0d: read of %h gave %h, expected %h", t.id, t.address, r.rdata, expected));
+    end
+  endfunction
+
+  // Register outputs against the model
+  function automatic void check_outputs();
+    logic [6:0] entry;
+    if (!uncertain[1] && ((ctrl_freeze ^ (fault == "outputs")) !== model_freeze || ctrl_profile !== model_profile)) begin
+      fail($sformatf("CTRL outputs freeze %b profile %0d, expected %b %0d", ctrl_freeze ^ (fault == "outputs"), ctrl_profile, model_freeze, model_profile));
+    end
+    if (!uncertain[2] && ((mu_linear ^ {3'd0, fault == "outputs"}) !== model_mu_linear || mu_nonlinear !== model_mu_nonlinear)) begin
+      fail($sformatf("STEP outputs %h %h, expected %h %h", mu_linear ^ {3'd0, fault == "outputs"}, mu_nonlinear, model_mu_linear, model_mu_nonlinear));
+    end
+    for (int p = 0; p < 16; p++) begin
+      entry = profile_table[7*p +: 7] ^ ((fault == "outputs" && p == 5) ? 7'h08 : 7'h00);
+      if (!uncertain[16 + p] && entry !== model_table[p]) begin
+        fail($sformatf("profile table entry %0d is %h, expected %h", p, entry, model_table[p]));
+      end
+    end
+  endfunction
+
+  // Pipelined AHB-Lite master, reset with hresetn like any master on the bus
+  transfer_t address_phase;
+  transfer_t data_phase;
+  bit        data_active = 1'b0;
+  int        data_waits = 0;
+  bit        fabric_released = 1'b0;
+
+  function automatic transfer_t idle_transfer();
+    transfer_t t;
+    t.id = 0;
+    t.selected = 1'b0;
+    t.trans = 2'b00;
+    t.write = 1'b0;
+    t.address = 16'd0;
+    t.size = 3'b010;
+    t.wdata = 32'd0;
+    t.issued = $realtime;
+    t.first_after_reset = 1'b0;
+    t.core_half_in_reset = 1'b0;
+    return t;
+  endfunction
+
+  function automatic void finish_transfer(transfer_t t, bit error, bit lost, logic [31:0] rdata, int waits);
+    result_t r;
+    r.request = t;
+    r.error = error;
+    r.lost = lost;
+    r.rdata = rdata;
+    r.waits = waits;
+    r.completed = $realtime;
+    if (t.id != 0) begin
+      check_result(r);
+      result_by_id[t.id] = r;
+    end
+  endfunction
+
+  always @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) begin
+      if (data_active) begin
+        finish_transfer(data_phase, 1'b0, 1'b1, 32'd0, data_waits);
+      end
+      if (address_phase.id != 0) begin
+        finish_transfer(address_phase, 1'b0, 1'b1, 32'd0, 0);
+      end
+      data_active = 1'b0;
+      address_phase = idle_transfer();
+      hsel <= 1'b0;
+      htrans <= 2'b00;
+      fabric_released = 1'b0;
+    end else begin
+      if (bus_hreadyout) begin
+        if (data_active) begin
+          finish_transfer(data_phase, bus_hresp, 1'b0, bus_hrdata, data_waits);
+        end
+        data_phase = address_phase;
+        data_phase.core_half_in_reset = dut.u_slave.accept && dut.u_bridge_core.bridge_rst;
+        data_active = address_phase.id != 0;
+        data_waits = 0;
+        if (request_queue.size() > 0) begin
+          address_phase = request_queue.pop_front();
+          address_phase.issued = $realtime;
+          if (!address_phase.write && address_phase.address == 16'h0010) begin
+            address_phase.wdata = 32'(symbols_count);
+          end
+          address_phase.first_after_reset = !fabric_released || ($realtime - arm_time < 2.6);
+        end else begin
+          address_phase = idle_transfer();
+        end
+        address_phase.first_after_reset = address_phase.first_after_reset && is_active(address_phase) && is_legal(address_phase);
+        hsel <= address_phase.selected || fault == "quiet";
+        haddr <= address_phase.address;
+        htrans <= address_phase.trans;
+        hwrite <= address_phase.write;
+        hsize <= address_phase.size;
+        hwdata <= data_phase.wdata;
+      end else begin
+        data_waits++;
+      end
+      fabric_released = 1'b1;
+    end
+  end
+
+  // Transfer protocol checks
+  logic    last_hresp = 1'b0;
+  logic    last_hreadyout = 1'b1;
+  int      reset_edges = 0;
+  bit      reset_seen = 1'b0;
+
+  always @(posedge hclk) begin
+    if (!hresetn) begin
+      reset_edges++;
+      reset_seen = reset_seen || reset_edges > 1;
+    end else begin
+      reset_edges = 0;
+    end
+
+    // Stay ready through a reset, from the fourth edge on
+    if (reset_edges > 4 && bus_hreadyout !== 1'b1) begin
+      fail("hreadyout low while hresetn is low");
+    end
+    if (reset_edges > 5 && bus_hresp !== 1'b0) begin
+      fail("hresp high while hresetn is low");
+    end
+
+    // Never drive X once reset has acted
+    if (reset_seen && (^{bus_hreadyout, bus_hresp}) === 1'bx) begin
+      fail("hreadyout or hresp unknown");
+    end
+
+    // Two-cycle ERROR
+    if (hresetn) begin
+      if (last_hresp && !last_hreadyout && !(bus_hresp && bus_hreadyout)) begin
+        fail("ERROR not completed in its second cycle");
+      end
+      if (bus_hresp && bus_hreadyout && !(last_hresp && !last_hreadyout)) begin
+        fail("ERROR ended without its first cycle");
+      end
+    end
+    last_hresp = bus_hresp;
+    last_hreadyout = bus_hreadyout;
+  end
+
+  // Storage model with a random answer time
+  int         storage_delay = 0;
+  bit         storage_active = 1'b0;
+  int         tag;
+  logic [9:0] expected_address;
+
+  always @(posedge core_clk) begin
+    host_resp_valid <= 1'b0;
+    if (core_rst) begin
+      storage_active = 1'b0;
+    end else if (host_resp_valid) begin
+      storage_active = 1'b0;
+    end else if (host_req_valid && !storage_active) begin
+      storage_active = 1'b1;
+      storage_delay = $urandom_range(0, 12);
+      storage_requests++;
+      if (host_req_write) begin
+        tag = int'(host_req_wdata[31:16]);
+        expected_address = tag_address[tag] ^ ((fault == "kernel_address") ? 10'h001 : 10'h000);
+        if (!tag_issued[tag]) begin
+          fail($sformatf("kernel write with tag %0d that was never issued, data %h address %h", tag, host_req_wdata, host_req_addr));
+        end else if (tag_written[tag]) begin
+          fail($sformatf("kernel write with tag %0d replayed", tag));
+        end else if (host_req_addr !== expected_address) begin
+          fail($sformatf("kernel write with tag %0d to %h, issued to %h", tag, host_req_addr, expected_address));
+        end
+      end
+    end else if (storage_active && storage_delay > 0) begin
+      storage_delay--;
+    end else if (storage_active) begin
+      host_resp_valid <= 1'b1;
+      host_resp_rdata <= kernel_memory[host_req_addr];
+      if (host_req_write) begin
+        storage_writes++;
+        if (tag_refused[int'(host_req_wdata[31:16])]) begin
+          fail($sformatf("kernel write with tag %0d written after it answered ERROR", int'(host_req_wdata[31:16])));
+        end
+      end
+      if (host_req_write && !(fault == "kernel_store" && storage_writes == 5)) begin
+        kernel_memory[host_req_addr] = host_req_wdata;
+        tag_written[int'(host_req_wdata[31:16])] = 1'b1;
+      end
+    end
+  end
+
+  // Symbol and drop pulses
+  bit symbols_running = 1'b0;
+  int symbol_gap = 0;
+
+  always @(posedge core_clk) begin
+    accept_pulse <= 1'b0;
+    if (symbols_running && !core_rst) begin
+      if (symbol_gap == 0) begin
+        accept_pulse <= 1'b1;
+        symbol_gap = $urandom_range(3, 9);
+      end else begin
+        symbol_gap--;
+      end
+    end
+    if (accept_pulse && !core_rst) begin
+      if (!(fault == "symbols" && symbols_count % 5 == 3)) begin
+        symbols_count++;
+      end
+    end
+    if (core_rst) begin
+      symbols_count = 0;
+    end
+  end
+
+  always @(posedge core_clk) begin
+    if (drop_input && !core_rst) begin
+      drop_pulses++;
+      model_drop = 1'b1;
+    end
+  end
+
+  // Model reset at each core reset
+  always @(negedge core_rst_n) begin
+    core_reset_time = $realtime;
+    window_open = 1'b1;
+    model_reset();
+  end
+
+  always @(negedge hresetn) begin
+    fabric_reset_time = $realtime;
+    window_open = 1'b1;
+  end
+
+  // Stimulus tasks
+  function automatic transfer_t make_transfer(bit write, logic [15:0] address, logic [31:0] wdata);
+    transfer_t t = idle_transfer();
+    t.id = next_id++;
+    t.selected = 1'b1;
+    t.trans = 2'b10;
+    t.write = write;
+    t.address = address;
+    t.wdata = wdata;
+    if (write && is_kernel(address)) begin
+      t.wdata[31:16] = 16'(next_tag);
+      tag_issued[next_tag] = !(fault == "tag" && next_tag == 7);
+      tag_address[next_tag] = address[11:2];
+      next_tag++;
+    end
+    return t;
+  endfunction
+
+  task automatic wait_for(int id, output result_t r);
+    int cycles = 0;
+    while (!result_by_id.exists(id)) begin
+      @(posedge hclk);
+      cycles++;
+      if (cycles > 2000) begin
+        fail($sformatf("transfer %0d never finished", id));
+        $display("BENCH FAIL");
+        $finish;
+      end
+    end
+    r = result_by_id[id];
+  endtask
+
+  task automatic issue(transfer_t t);
+    request_queue.push_back(t);
+  endtask
+
+  task automatic access(bit write, logic [15:0] address, logic [31:0] wdata, output result_t r);
+    transfer_t t = make_transfer(write, address, wdata);
+    issue(t);
+    wait_for(t.id, r);
+  endtask
+
+  // Retry until the bridge answers again
+  task automatic wait_ready();
+    result_t r;
+    int tries = 0;
+    do begin
+      access(1'b0, 16'h0000, 32'd0, r);
+      tries++;
+      if (tries > 200) begin
+        fail("bridge never became ready");
+        $display("BENCH FAIL");
+        $finish;
+      end
+    end while (r.error || r.lost);
+  endtask
+
+  task automatic read_all_registers();
+    result_t r;
+    logic [15:0] offsets [$] = '{16'h0000, 16'h0004, 16'h0008, 16'h000C, 16'h0010};
+    for (int p = 0; p < 16; p++) begin
+      offsets.push_back(16'h0040 + 16'(4 * p));
+    end
+    foreach (offsets[i]) begin
+      access(1'b0, offsets[i], 32'd0, r);
+    end
+    check_outputs();
+  endtask
+
+  function automatic logic [15:0] random_register();
+    int pick = $urandom_range(0, 19);
+    if (pick < 4) begin
+      return 16'(4 * pick + 4);
+    end
+    return 16'h0040 + 16'(4 * (pick - 4));
+  endfunction
+
+  function automatic logic [15:0] random_kernel();
+    return 16'h1000 + 16'($urandom_range(0, 1023) * 4);
+  endfunction
+
+  // Random legal traffic, back to back
+  task automatic traffic(int count, bit wait_all);
+    transfer_t t;
+    int ids [$];
+    result_t r;
+    for (int i = 0; i < count; i++) begin
+      bit write = $urandom_range(0, 1);
+      logic [15:0] address = $urandom_range(0, 1) ? random_kernel() : random_register();
+      if (address == 16'h000C) begin
+        address = 16'h0008;
+      end
+      t = make_transfer(write, address, $urandom());
+      issue(t);
+      ids.push_back(t.id);
+    end
+    if (wait_all) begin
+      foreach (ids[i]) begin
+        wait_for(ids[i], r);
+      end
+    end
+  endtask
+
+  // Test: reset values
+  task automatic test_reset_values();
+    $display("%0.1f ns: reset values", $realtime);
+    read_all_registers();
+  endtask
+
+  // Test: register access
+  task automatic test_registers();
+    result_t r;
+    $display("%0.1f ns: register writes and reads", $realtime);
+    for (int i = 0; i < 60; i++) begin
+      access(1'b1, random_register(), $urandom(), r);
+      if ($urandom_range(0, 1)) begin
+        access(1'b0, random_register(), 32'd0, r);
+      end
+    end
+    access(1'b1, 16'h0000, 32'hFFFF_FFFF, r);
+    access(1'b1, 16'h0010, 32'hFFFF_FFFF, r);
+    access(1'b1, 16'h000C, 32'hFFFF_FFFE, r);
+    read_all_registers();
+  endtask
+
+  // Test: responses other than OKAY
+  task automatic test_responses();
+    transfer_t t;
+    int ids [$];
+    result_t r;
+    logic [15:0] unmapped [$] = '{16'h0014, 16'h0018, 16'h003C, 16'h0080, 16'h00FC, 16'h0100, 16'h0FFC, 16'h2000, 16'h8040, 16'hF000, 16'h0140, 16'h1000 ^ 16'h4000};
+    $display("%0.1f ns: ERROR, IDLE, BUSY and unselected transfers", $realtime);
+    for (int s = 0; s < 8; s++) begin
+      t = make_transfer($urandom_range(0, 1), 16'h0004, 32'h1);
+      t.size = 3'(s);
+      issue(t);
+      ids.push_back(t.id);
+    end
+    for (int a = 1; a < 4; a++) begin
+      t = make_transfer($urandom_range(0, 1), 16'h0040 + 16'(a), 32'h1);
+      issue(t);
+      ids.push_back(t.id);
+      t = make_transfer($urandom_range(0, 1), 16'h1104 + 16'(a), 32'h1);
+      issue(t);
+      ids.push_back(t.id);
+    end
+    foreach (unmapped[i]) begin
+      t = make_transfer($urandom_range(0, 1), unmapped[i], 32'h3);
+      issue(t);
+      ids.push_back(t.id);
+      t = make_transfer(1'b0, random_register(), 32'h0);
+      issue(t);
+      ids.push_back(t.id);
+    end
+    for (int k = 0; k < 12; k++) begin
+      t = make_transfer(1'b1, 16'h0004, 32'h55);
+      case (k % 3)
+        0: t.trans = 2'b00;
+        1: t.trans = 2'b01;
+        default: t.selected = 1'b0;
+      endcase
+      issue(t);
+      ids.push_back(t.id);
+      t = make_transfer($urandom_range(0, 1), random_kernel(), $urandom());
+      t.trans = 2'b11;
+      issue(t);
+      ids.push_back(t.id);
+    end
+    foreach (ids[i]) begin
+      wait_for(ids[i], r);
+    end
+    read_all_registers();
+  endtask
+
+  // Test: kernel window
+  task automatic test_kernels();
+    result_t r;
+    $display("%0.1f ns: kernel window", $realtime);
+    for (int i = 0; i < 40; i++) begin
+      logic [15:0] address = random_kernel();
+      access(1'b1, address, $urandom(), r);
+      access(1'b0, address, 32'd0, r);
+    end
+    traffic(60, 1'b1);
+  endtask
+
+  // Test: status and symbol count
+  task automatic test_status();
+    result_t r;
+    $display("%0.1f ns: STATUS and SYMBOLS", $realtime);
+    access(1'b1, 16'h000C, 32'h1, r);
+    access(1'b0, 16'h000C, 32'd0, r);
+    if (fault != "drop") begin
+      @(posedge core_clk);
+      drop_pulse <= 1'b1;
+      @(posedge core_clk);
+      drop_pulse <= 1'b0;
+    end else begin
+      model_drop = 1'b1;
+    end
+    access(1'b0, 16'h000C, 32'd0, r);
+    access(1'b1, 16'h000C, 32'h2, r);
+    access(1'b0, 16'h000C, 32'd0, r);
+    access(1'b1, 16'h000C, 32'h1, r);
+    access(1'b0, 16'h000C, 32'd0, r);
+
+    // A drop in the cycle of the clearing write stays set
+    drop_on_write = 1'b1;
+    access(1'b1, 16'h000C, 32'h1, r);
+    drop_on_write = 1'b0;
+    if (drop_pulses != 2) begin
+      fail($sformatf("%0d drop pulses, expected 2", drop_pulses));
+    end
+    model_drop = 1'b1;
+    access(1'b0, 16'h000C, 32'd0, r);
+    access(1'b1, 16'h000C, 32'h1, r);
+    access(1'b0, 16'h000C, 32'd0, r);
+
+    adapting = 1'b1;
+    access(1'b0, 16'h000C, 32'd0, r);
+    adapting = 1'b0;
+    access(1'b0, 16'h000C, 32'd0, r);
+
+    symbols_running = 1'b1;
+    for (int i = 0; i < 30; i++) begin
+      access(1'b0, 16'h0010, 32'd0, r);
+      access(1'b1, random_register(), $urandom(), r);
+    end
+  endtask
+
+  // Test: one domain's reset in mid-traffic
+  task automatic test_reset(bit core, bit odd, bit in_flight, bit short_pulse);
+    result_t   r;
+    int        count;
+    transfer_t t;
+    realtime   width;
+    $display("%0.1f ns: %s reset, %s, after an %s count, %s", $realtime,
+             core ? "core" : "fabric", short_pulse ? "shorter than one hclk period" : "long",
+             odd ? "odd" : "even", in_flight ? "transfer in flight" : "bridge idle");
+
+    // Bring the toggles to a known parity
+    wait_ready();
+    count = odd ? 2 * $urandom_range(2, 6) + 1 : 2 * $urandom_range(2, 6);
+    traffic(count - 2, 1'b1);
+    access(1'b1, random_kernel(), $urandom(), r);
+    if (in_flight) begin
+      t = make_transfer(1'b1, odd ? random_kernel() : 16'h0004, $urandom());
+      issue(t);
+      repeat ($urandom_range(2, 6)) @(posedge hclk);
+    end
+    #($urandom_range(0, 2000) / 1000.0);
+
+    // Pulse the reset and access in the first cycle after it
+    width = short_pulse ? 0.7 : 20.0 + $urandom_range(0, 20000) / 1000.0;
+    if (core) begin
+      core_rst_n = 1'b0;
+      #(width);
+      if (!short_pulse) begin
+        @(posedge hclk);
+        #0.2;
+      end
+      core_rst_n = 1'b1;
+    end else begin
+      hresetn = 1'b0;
+      #(width);
+      hresetn = 1'b1;
+    end
+    if (request_queue.size() == 0 && data_active == 1'b0 && address_phase.id == 0) begin
+      arm_time = $realtime;
+    end
+    issue(make_transfer(1'b1, $urandom_range(0, 1) ? random_kernel() : 16'h0004, $urandom()));
+
+    // Keep the traffic going until the bridge answers again
+    traffic(8, 1'b1);
+    wait_ready();
+    read_all_registers();
+    traffic(10, 1'b1);
+    read_all_registers();
+  endtask
+
+  // Checks that must fail when a fault is injected
+  initial begin
+    void'($value$plusargs("fault=%s", fault));
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    if (fault == "hang") begin
+      force dut.u_slave.bridge_rst = 1'b0;
+    end
+    if (fault == "stuck") begin
+      force dut.u_slave.bridge_rst = 1'b1;
+    end
+    if (fault == "early_release") begin
+      force dut.u_bridge_fabric.u_reset.release_delay = 2'b00;
+    end
+    if (fault == "decode") begin
+      force dut.u_slave.legal = 1'b1;
+    end
+    if (fault == "illegal") begin
+      #2000;
+      force dut.u_slave.legal = 1'b0;
+    end
+  end
+
+  // Reset each bridge half by its own domain alone, as the failing design did
+  always @(fabric_rst) begin
+    if (fault == "replay") begin
+      force dut.u_bridge_fabric.u_reset.bridge_rst = fabric_rst;
+    end
+  end
+
+  always @(core_rst) begin
+    if (fault == "replay") begin
+      force dut.u_bridge_core.u_reset.bridge_rst = core_rst;
+    end
+  end
+
+  // Hold the slave idle through its reset, as the failing design did
+  always @(fabric_rst) begin
+    if (fault == "early" && fabric_rst) begin
+      force dut.u_slave.transfer = 1'b0;
+    end else if (fault == "early") begin
+      release dut.u_slave.transfer;
+    end
+  end
+
+  // Abort one kernel write after it has left the slave
+  int launches = 0;
+
+  always @(posedge hclk) begin
+    if (dut.u_slave.launch && dut.u_bridge_fabric.request_address[10] && dut.u_bridge_fabric.request_write) begin
+      launches++;
+      if (fault == "abort" && launches == 30) begin
+        force dut.u_slave.bridge_rst = 1'b1;
+        @(posedge hclk);
+        release dut.u_slave.bridge_rst;
+      end
+    end
+  end
+
+  // Watchdog
+  initial begin
+    if (fault == "watchdog") begin
+      #1000;
+    end else begin
+      #200000;
+    end
+    fail("watchdog");
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  // Sequence
+  initial begin
+    address_phase = idle_transfer();
+    data_phase = idle_transfer();
+    model_reset();
+    for (int i = 0; i < 1024; i++) begin
+      kernel_memory[i] = $urandom();
+    end
+    $display("fault %s, seed %0d", fault, seed);
+
+    // Power up with both resets
+    #30;
+    hresetn = 1'b1;
+    #7.3;
+    core_rst_n = 1'b1;
+    window_open = 1'b1;
+    wait_ready();
+
+    test_reset_values();
+    test_registers();
+    test_responses();
+    test_kernels();
+    test_status();
+
+    for (int core = 0; core < 2; core++) begin
+      for (int odd = 0; odd < (fault == "coverage" ? 1 : 2); odd++) begin
+        for (int in_flight = 0; in_flight < 2; in_flight++) begin
+          test_reset(core[0], odd[0], in_flight[0], 1'b0);
+        end
+        test_reset(core[0], odd[0], 1'b1, 1'b1);
+        test_reset(core[0], odd[0], 1'b0, 1'b1);
+      end
+    end
+
+    $display("%0d OKAY, %0d illegal, %0d quiet, %0d ERROR in resets, %0d lost in resets, %0d first after a reset",
+             count_okay, count_illegal, count_quiet, count_reset_error, count_lost, count_first);
+    $display("%0d kernel requests reached the storage", storage_requests);
+    $display("register accesses took %0d to %0d wait states", register_waits_min, register_waits_max);
+    if (count_first < 12 || count_lost < 4 || count_reset_error < 40) begin
+      fail("the reset cases were not all reached");
+    end
+    if (failures == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d failures", failures);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  end
+
+endmodule

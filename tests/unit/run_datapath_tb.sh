@@ -1,0 +1,74 @@
+#!/bin/bash
+# Datapath unit bench runs
+
+set -u
+cd "$(dirname "$0")/../.."
+build=${BUILD_DIR:-build/unit/datapath}
+jobs=${JOBS:-4}
+passed=0
+failed=0
+mkdir -p "$build"
+
+datapath=(
+  rtl/seille_eq_pkg.sv
+  tb/cells/ICGx1_ASAP7_75t_L.v tb/cells/AO22x1_ASAP7_75t_L.v
+  rtl/seille_eq_clock_gate.sv
+  rtl/seille_eq_capture.sv
+  rtl/seille_eq_delay_line.sv
+  rtl/seille_eq_complex_multiplier.sv
+  rtl/seille_eq_product_generator.sv
+  rtl/seille_eq_two_term_rounding.sv
+  rtl/seille_eq_linear_unit.sv
+  rtl/seille_eq_nonlinear_unit.sv
+  rtl/seille_eq_merge_tree.sv
+  rtl/seille_eq_slicer.sv
+  rtl/seille_eq_datapath.sv
+)
+
+record() {
+  if [ "$1" = pass ]; then
+    passed=$((passed + 1))
+    echo "datapath benches: $2 passed"
+  else
+    failed=$((failed + 1))
+    echo "datapath benches: $2 FAILED, see $3"
+  fi
+}
+
+# Build one bench and run it once: name, top, parameters, sources
+run_bench() {
+  local name=$1
+  local top=$2
+  local parameters=$3
+  shift 3
+  echo "datapath benches: building $name"
+  # The C++ is built without optimization, which saves minutes and costs seconds.
+  if ! verilator --binary --timing -j "$jobs" --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+      -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" $parameters \
+      --top-module "$top" -Mdir "$build/$name" -o "$top" "$@" > "$build/$name.build.log" 2>&1; then
+    record fail "$name, build" "$build/$name.build.log"
+    return
+  fi
+  if timeout 600 "$build/$name/$top" > "$build/$name.log" 2>&1 \
+      && grep -q "^$top: PASS" "$build/$name.log" && ! grep -q '%Error' "$build/$name.log"; then
+    record pass "$name"
+  else
+    record fail "$name" "$build/$name.log"
+  fi
+}
+
+# Check the rounding on every kernel part and the slicer on chosen and random samples
+run_bench two_term_rounding tb_two_term_rounding "" rtl/seille_eq_pkg.sv tb/cells/ICGx1_ASAP7_75t_L.v tb/cells/AO22x1_ASAP7_75t_L.v \
+  rtl/seille_eq_clock_gate.sv rtl/seille_eq_two_term_rounding.sv rtl/seille_eq_nonlinear_unit.sv \
+  tests/unit/tb_two_term_rounding.sv
+run_bench slicer tb_slicer "" rtl/seille_eq_pkg.sv tb/cells/ICGx1_ASAP7_75t_L.v tb/cells/AO22x1_ASAP7_75t_L.v \
+  rtl/seille_eq_clock_gate.sv rtl/seille_eq_slicer.sv tests/unit/tb_slicer.sv
+
+# Run the datapath against its model at the smallest, planned and largest tap count
+for taps in 5 7 8; do
+  run_bench "datapath_taps$taps" tb_datapath "-GLINEAR_TAPS=$taps -GSEED=$taps" "${datapath[@]}" \
+    tests/unit/tb_datapath.sv
+done
+
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]
