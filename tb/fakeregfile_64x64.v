@@ -27,6 +27,7 @@ module fakeregfile_64x64 (
   integer    read_collision;
   integer    write_collision;
   integer    word;
+  reg        armed;
 
   // Power up unknown
   initial begin
@@ -41,6 +42,7 @@ module fakeregfile_64x64 (
     read_count = 0;
     read_collision = -1;
     write_collision = -1;
+    armed = 1'b0;
   end
 
   // Read port
@@ -53,11 +55,19 @@ module fakeregfile_64x64 (
       read_word <= memory[raddr_in];
       if (write_seen && write_time == $time && write_address === raddr_in) begin
         read_collision = read_count;
-        $error("%m: word %0d read and written in one cycle", raddr_in);
+        if (armed) $error("%m: word %0d read and written in one cycle", raddr_in);
       end
     end else if (ren_in !== 1'b0) begin
       read_word <= {64{1'bx}};
     end
+  end
+
+  // Arm the collision check once the write enable has been low
+  // From a random power-up state the enables and addresses are random until
+  // the core reset reaches the control flops, and the contents are unknown
+  // anyway, so a collision before then returns X without an error.
+  always @(posedge wclk) begin
+    if (wen_in === 1'b0) armed = 1'b1;
   end
 
   // Write port, bits with mask 1 only
@@ -75,7 +85,7 @@ module fakeregfile_64x64 (
       end
       if (read_seen && read_time == $time && read_address === waddr_in) begin
         write_collision = read_count;
-        $error("%m: word %0d read and written in one cycle", waddr_in);
+        if (armed) $error("%m: word %0d read and written in one cycle", waddr_in);
       end
     end else if (wen_in !== 1'b0) begin
       for (word = 0; word < 64; word = word + 1) begin
