@@ -10,9 +10,10 @@ run_synthesis = SYNTH_TOP=$(TOP) SYNTH_OUT=$(1) SYNTH_RTL="$(RTL)" SYNTH_SDC=$(F
 # Layout
 # Stop at anything dropped or guessed, such as a constraint that matches
 # nothing. The two resets are the only inputs without an input delay, because
-# they are bounded by set_max_delay.
-LAYOUT_ALLOW = 'STA-9760:2 input port(s) missing set_input_delay'
-run_layout = LAYOUT_SCRIPT=$(1) LAYOUT_CHECKS="$(3)" laypnr --no-guess --allow $(LAYOUT_ALLOW) \
+# they are bounded by set_max_delay. The detailed router's note that it
+# checks no density rule (DRT-9890) passes too: the kit has none.
+LAYOUT_ALLOW = --allow 'STA-9760:2 input port(s) missing set_input_delay' --allow DRT-9890
+run_layout = LAYOUT_SCRIPT=$(1) LAYOUT_CHECKS="$(3)" laypnr --no-guess $(LAYOUT_ALLOW) \
 	-exit -no_splash -threads $(THREADS) -log $(2) tools/layout_stage.tcl > /dev/null
 
 # Simulation
