@@ -34,7 +34,11 @@ set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 
 # Drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# A timing view for the top level is written without the driver, because
+# the top times its own drivers; the view script sets views_for_top.
+if {![info exists ::views_for_top] || !$::views_for_top} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 
 # Sample inputs, west edge

@@ -1,0 +1,26 @@
+# Seille-EQ hand-off views
+
+VIEW_DIR = $(BUILD)/views
+VIEW_CORNERS = SS TT FF
+VIEW_FILES = $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(TOP)_$(corner).lib)
+
+.PHONY: views
+
+# Write each corner's views in a session of its own
+$(VIEW_DIR)/%.sha: $(ROUTED_STAGE).odb flow/views.tcl $(FUNC_SDC) $(LAYOUT_COMMON) FORCE
+	$(call update_stamp,$(THREADS))
+
+$(VIEW_DIR)/$(TOP)_%.lib: $(VIEW_DIR)/%.sha
+	@echo "views: $* corner"
+	VIEW_CORNER=$* VIEW_STAGE=$(notdir $(ROUTED_STAGE)) VIEW_DIR=$(VIEW_DIR) $(LAYOUT_ENV) \
+		$(call run_layout,flow/views.tcl,$(VIEW_DIR)/views_$*.log,) \
+		|| { tail -20 $(VIEW_DIR)/views_$*.log; exit 1; }
+	@test -s $@ || { echo "views: $@ was not written"; exit 1; }
+
+# Hand the GDS over beside the other views
+$(VIEW_DIR)/$(TOP).gds: $(GDS_FILE)
+	@mkdir -p $(@D)
+	cp $< $@
+
+views: $(VIEW_FILES) $(VIEW_DIR)/$(TOP).gds
+	@ls -l $(VIEW_DIR)

@@ -1,0 +1,608 @@
+# Seille-EQ floorplan check
+
+source [file join [file dirname [info script]] .. flow settings.tcl]
+
+# Targets of the specification
+set target_utilization 52.0
+set target_aspect 1.5
+set target_keepout 20.0
+set target_chains 16
+set target_host_chain 15
+set target_channel 10.0
+set free_north_from 130.0
+set planned_core_width 192.0
+
+set layout_dir [expr {[info exists ::env(LAYOUT_DIR)] ? $::env(LAYOUT_DIR) : "build/layout"}]
+set tweak [expr {[info exists ::env(CHECK_FLOORPLAN_TWEAK)] ? $::env(CHECK_FLOORPLAN_TWEAK) : ""}]
+set passed 0
+set failed 0
+
+proc report {ok item detail} {
+    global passed failed
+    if {$ok} {
+        incr passed
+        puts "PASS $item: $detail"
+    } else {
+        incr failed
+        puts "FAIL $item: $detail"
+    }
+}
+
+# Run one item, so that an item that can't run fails alone
+proc item {name body} {
+    if {[catch {uplevel 1 $body} message]} {
+        report 0 $name "could not run: $message"
+    }
+}
+
+# Read a layout into a database of its own
+proc read_layout {def_file} {
+    global platform_dir vt_tags macro_master
+    if {![file exists $def_file]} {
+        error "$def_file is missing"
+    }
+    set db [odb::dbDatabase_create]
+    odb::read_lef $db $platform_dir/lef/asap7_tech_1x_201209.lef
+    foreach tag $vt_tags {
+        odb::read_lef $db $platform_dir/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
+    }
+    odb::read_lef $db $platform_dir/lef/$macro_master.lef
+    odb::read_def [$db getTech] $def_file
+    return [[$db getChip] getBlock]
+}
+
+proc um {block value} {
+    expr {double($value) / [$block getDbUnitsPerMicron]}
+}
+
+proc overlap {a b} {
+    expr {max(0, min([$a xMax], [$b xMax]) - max([$a xMin], [$b xMin])) *
+          double(max(0, min([$a yMax], [$b yMax]) - max([$a yMin], [$b yMin])))}
+}
+
+proc keepout_box {block} {
+    global target_keepout
+    set die [$block getDieArea]
+    set size [expr {round($target_keepout * [$block getDbUnitsPerMicron])}]
+    odb::new_Rect [expr {[$die xMax] - $size}] [expr {[$die yMax] - $size}] [$die xMax] [$die yMax]
+}
+
+proc layer_index {name} {
+    if {![regexp {^M(\d)$} $name -> index]} {
+        error "unknown layer $name"
+    }
+    return $index
+}
+
+# Read the layouts
+set layouts [dict create floorplan 2_scan.def global 4_1_global.def placed 4_place.def]
+dict for {stage file} $layouts {
+    if {[catch {read_layout $layout_dir/$file} block]} {
+        report 0 "read $stage" $block
+        dict set layouts $stage ""
+    } else {
+        dict set layouts $stage $block
+    }
+}
+set placed [dict get $layouts placed]
+
+# Spoil the placed layout on request
+# This shows that the check fails on a bad input: the first kernel SRAM is
+# turned on its side and moved off the M4 tracks.
+if {$tweak eq "macro" && $placed ne ""} {
+    foreach inst [$placed getInsts] {
+        if {[string match $kernel_pattern [$inst getName]] && [$inst isBlock]} {
+            lassign [$inst getLocation] x y
+            $inst setPlacementStatus PLACED
+            $inst setLocationOrient R90
+            $inst setLocation [expr {$x + 5}] [expr {$y + 7}]
+            puts "tweak: turned [$inst getName] to R90 and moved it off the tracks"
+            break
+        }
+    }
+} elseif {$tweak ne ""} {
+    report 0 tweak "unknown tweak '$tweak'"
+}
+
+# Utilization at the floorplan
+item utilization {
+    set block [dict get $layouts floorplan]
+    set core [$block getCoreArea]
+    set used 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master getType] in {CORE_WELLTAP ENDCAP_PRE ENDCAP}} {
+            continue
+        }
+        set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
+    }
+    set utilization [expr {100.0 * $used / (double([$core dx]) * [$core dy])}]
+    set aspect [expr {double([$core dx]) / [$core dy]}]
+    report [expr {abs($utilization - $target_utilization) <= 2.0}] utilization \
+        [format "%.1f%% of a %.1f x %.1f um core at the floorplan, target %.0f%%" $utilization \
+            [um $block [$core dx]] [um $block [$core dy]] $target_utilization]
+    report [expr {abs($aspect - $target_aspect) <= 0.05}] aspect [format "core width over height %.3f" $aspect]
+}
+
+# Keep-out
+item keep-out {
+    set block $placed
+    set keepout [keepout_box $block]
+    set intruders {}
+    foreach inst [$block getInsts] {
+        if {[overlap [$inst getBBox] $keepout] > 0} {
+            lappend intruders [$inst getName]
+        }
+    }
+    report [expr {[llength $intruders] == 0}] "keep-out cells" \
+        "[llength $intruders] instances inside [format {%.1f %.1f} [um $block [$keepout xMin]] [um $block [$keepout yMin]]] to the corner [lrange $intruders 0 2]"
+
+    set hard 0
+    foreach blockage [$block getBlockages] {
+        if {![$blockage isSoft] && [overlap [$blockage getBBox] $keepout] == [overlap $keepout $keepout]} {
+            set hard 1
+        }
+    }
+    report $hard "keep-out placement blockage" "a hard blockage covers the keep-out: $hard"
+
+    set rows 0
+    foreach row [$block getRows] {
+        if {[overlap [$row getBBox] $keepout] > 0} {
+            incr rows
+        }
+    }
+    report [expr {$rows == 0}] "keep-out rows" "$rows rows reach into the keep-out"
+
+    set covered {}
+    foreach obstruction [$block getObstructions] {
+        set box [$obstruction getBBox]
+        if {[overlap $box $keepout] == [overlap $keepout $keepout]} {
+            lappend covered [[$box getTechLayer] getName]
+        }
+    }
+    set missing [lmap layer {M1 M2 M3 M4 M5 M6 M7} {expr {$layer in $covered ? [continue] : $layer}}]
+    report [expr {[llength $missing] == 0}] "keep-out routing blockages" \
+        "blocked layers [lsort -unique $covered], missing $missing"
+}
+
+# Pin sides
+item pins {
+    set block $placed
+    set die [$block getDieArea]
+    set keepout [keepout_box $block]
+    set host {hsel haddr htrans hwrite hsize hwdata hready hrdata hreadyout hresp}
+    set clocks {core_clk core_rst_n hclk hresetn}
+    set test {test_mode scan_en scan_in scan_out}
+    set wrong {}
+    set count 0
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND}} {
+            continue
+        }
+        incr count
+        set name [$bterm getName]
+        regexp {^[^\[]*} $name base
+        set box [$bterm getBBox]
+        set west [expr {[$box xMin] == [$die xMin]}]
+        set east [expr {[$box xMax] == [$die xMax]}]
+        set south [expr {[$box yMin] == [$die yMin]}]
+        if {[string match in_* $name]} {
+            set ok $west
+        } elseif {[string match out_* $name]} {
+            set ok [expr {$east && [$box yMin] >= [$die yMax] / 2 && [$box yMax] <= [$keepout yMin]}]
+        } elseif {$base in $clocks} {
+            set ok [expr {$south && [$box xMin] >= [$die xMax] / 4 && [$box xMax] <= 3 * [$die xMax] / 4}]
+        } elseif {$base in $host || $base in $test} {
+            set ok $south
+        } else {
+            set ok 0
+        }
+        if {[overlap $box $keepout] > 0 || [$bterm getFirstPinPlacementStatus] ni {PLACED FIRM LOCKED COVER}} {
+            set ok 0
+        }
+        if {!$ok} {
+            lappend wrong $name
+        }
+    }
+    report [expr {[llength $wrong] == 0 && $count > 0}] "pin sides" \
+        "$count pins, [llength $wrong] on the wrong edge [lrange $wrong 0 4]"
+}
+
+# Macros
+# The linear units use ceil(T / 2) kernel SRAMs, beside four nonlinear and
+# four history SRAMs.
+set package [open rtl/seille_eq_pkg.sv]
+if {![regexp {localparam int LINEAR_TAPS = (\d+);} [read $package] -> linear_taps]} {
+    error "LINEAR_TAPS not found in rtl/seille_eq_pkg.sv"
+}
+close $package
+set expected_macros [expr {8 + ($linear_taps + 1) / 2}]
+
+item macros {
+    set block $placed
+    set core [$block getCoreArea]
+    set tech [$block getTech]
+    set grid [expr {[$tech hasManufacturingGrid] ? [$tech getManufacturingGrid] : 1}]
+    set m4 [$tech findLayer M4]
+    set tracks [$block findTrackGrid $m4]
+    set track_origin [lindex [$tracks getGridPatternY 0] 0]
+    set track_step [lindex [$tracks getGridPatternY 0] 2]
+    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+    set sliver [expr {14 * [$block getDbUnitsPerMicron]}]
+    set scale [expr {[um $block [$core dx]] / $planned_core_width}]
+    set free_north [expr {[$core xMin] + round($scale * $free_north_from * [$block getDbUnitsPerMicron])}]
+    set macros {}
+    set problems {}
+    foreach inst [$block getInsts] {
+        if {![$inst isBlock]} {
+            continue
+        }
+        lappend macros $inst
+        set name [$inst getName]
+        set box [$inst getBBox]
+        lassign [$inst getLocation] x y
+        if {[$inst getOrient] ni {R0 MY}} {
+            lappend problems "$name orientation [$inst getOrient]"
+        }
+        if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+            lappend problems "$name outside the core"
+        }
+        if {$x % $grid || $y % $grid} {
+            lappend problems "$name off the manufacturing grid"
+        }
+        set gaps [list [expr {[$box xMin] - [$core xMin]}] [expr {[$box yMin] - [$core yMin]}] \
+            [expr {[$core xMax] - [$box xMax]}] [expr {[$core yMax] - [$box yMax]}]]
+        foreach gap $gaps {
+            if {$gap >= $row_height && $gap < $sliver} {
+                lappend problems "$name leaves a sliver of [um $block $gap] um at the core edge"
+            }
+        }
+        if {[$box yMax] > [$core yMax] - $row_height && [$box xMax] > $free_north} {
+            lappend problems "$name on the north edge east of [um $block $free_north] um"
+        }
+        foreach mterm [[$inst getMaster] getMTerms] {
+            if {[$mterm getSigType] in {POWER GROUND}} {
+                continue
+            }
+            foreach mpin [$mterm getMPins] {
+                foreach geometry [$mpin getGeometry] {
+                    if {[$geometry getTechLayer] ne $m4} {
+                        continue
+                    }
+                    set centre [expr {$y + ([$geometry yMin] + [$geometry yMax]) / 2}]
+                    if {($centre - $track_origin) % $track_step} {
+                        lappend problems "$name pin [$mterm getName] off the M4 tracks"
+                        break
+                    }
+                }
+            }
+        }
+    }
+    set count [llength $macros]
+    for {set i 0} {$i < $count} {incr i} {
+        for {set j [expr {$i + 1}]} {$j < $count} {incr j} {
+            set a [[lindex $macros $i] getBBox]
+            set b [[lindex $macros $j] getBBox]
+            set gap [expr {max([$b xMin] - [$a xMax], [$a xMin] - [$b xMax], [$b yMin] - [$a yMax], [$a yMin] - [$b yMax])}]
+            if {$gap < round($target_channel * [$block getDbUnitsPerMicron])} {
+                lappend problems "[[lindex $macros $i] getName] and [[lindex $macros $j] getName] [um $block $gap] um apart"
+            }
+        }
+    }
+    report [expr {$count == $::expected_macros && [llength $problems] == 0}] macros \
+        "$count macros of $::expected_macros, [llength $problems] problems [lrange [lsort -unique $problems] 0 3]"
+}
+
+# Trace nets through buffers and inverters
+proc is_buffer {inst} {
+    regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]
+}
+
+# The AND with scan_en in front of each scan output passes its A input
+proc is_scan_out_gate {inst} {
+    string match scan_out_gate_* [$inst getName]
+}
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+proc clock_port {net} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver [net_driver $net]
+        if {$driver eq ""} {
+            return ""
+        }
+        set inst [$driver getInst]
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+            set net [[$inst findITerm CLK] getNet]
+        } elseif {[is_buffer $inst]} {
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isInputSignal]} {
+                    set net [$iterm getNet]
+                }
+            }
+        } else {
+            return ""
+        }
+        if {$net eq "NULL"} {
+            return ""
+        }
+    }
+    return ""
+}
+
+proc flop_clock {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    expr {$net eq "NULL" ? "" : [clock_port $net]}
+}
+
+# Collect the scan inputs and ports that a net reaches through buffers
+proc scan_loads {net} {
+    set found {}
+    set queue [list $net]
+    set seen [dict create]
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        if {$net eq "NULL" || [dict exists $seen $net]} {
+            continue
+        }
+        dict set seen $net 1
+        foreach bterm [$net getBTerms] {
+            lappend found [list port [$bterm getName]]
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[[$iterm getMTerm] getName] eq "SI"} {
+                lappend found [list flop $inst]
+            } elseif {[is_buffer $inst] || ([is_scan_out_gate $inst] && [[$iterm getMTerm] getName] eq "A")} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal]} {
+                        lappend queue [$output getNet]
+                    }
+                }
+            }
+        }
+    }
+    return $found
+}
+
+proc driving_flop {net} {
+    for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+        set driver [net_driver $net]
+        if {$driver eq ""} {
+            return ""
+        }
+        set inst [$driver getInst]
+        if {[[$inst getMaster] findMTerm CLK] ne "NULL" && [[$inst getMaster] findMTerm D] ne "NULL"} {
+            return $inst
+        }
+        if {[is_scan_out_gate $inst]} {
+            set net [[$inst findITerm A] getNet]
+            continue
+        }
+        if {![is_buffer $inst]} {
+            return ""
+        }
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal]} {
+                set net [$iterm getNet]
+            }
+        }
+    }
+    return ""
+}
+
+# Scan chains
+item "scan chains" {
+    set block $placed
+    set listed [dict create]
+    set file_handle [open $layout_dir/scan_chains.txt]
+    foreach line [split [read $file_handle] \n] {
+        if {[regexp {^chain (\d+) (\S+) (\S+) (\S+) (\d+)$} $line -> index clock input output length]} {
+            dict set listed $index [dict create clock $clock length $length flops {}]
+        } elseif {[regexp {^flop (\d+) (\d+) (\S+)$} $line -> index position name]} {
+            dict with listed $index {
+                lappend flops $name
+            }
+        } elseif {$line ne "" && ![string match #* $line]} {
+            error "unreadable line in scan_chains.txt: $line"
+        }
+    }
+    close $file_handle
+    report [expr {[dict size $listed] == $target_chains}] "scan chain count" \
+        "[dict size $listed] chains listed, $target_chains wanted"
+
+    set on_chains [dict create]
+    set core_lengths {}
+    for {set index 0} {$index < $target_chains} {incr index} {
+        set wanted_clock [expr {$index == $target_host_chain ? "hclk" : "core_clk"}]
+        set traced {}
+        set problem ""
+        set net [[$block findBTerm "scan_in\[$index\]"] getNet]
+        while {$problem eq ""} {
+            set loads [scan_loads $net]
+            set flops [lsearch -all -inline -index 0 $loads flop]
+            set ports [lsearch -all -inline -index 0 $loads port]
+            if {[llength $flops] == 1} {
+                set flop [lindex $flops 0 1]
+                if {[dict exists $on_chains $flop]} {
+                    set problem "[$flop getName] is on two chains"
+                    break
+                }
+                dict set on_chains $flop $index
+                lappend traced $flop
+                set net [[$flop findITerm QN] getNet]
+            } elseif {[llength $flops] == 0 && [list port "scan_out\[$index\]"] in $ports} {
+                break
+            } else {
+                set problem "[llength $flops] scan inputs and ports [lmap port $ports {lindex $port 1}] after [llength $traced] flops"
+            }
+        }
+        set clocks [lsort -unique [lmap flop $traced {flop_clock $flop}]]
+        set names [lmap flop $traced {string map {\\ {}} [$flop getName]}]
+        set last [lindex $traced end]
+        if {$problem eq "" && [dict exists $listed $index] && $names ne [dict get $listed $index flops]} {
+            set problem "the layout differs from scan_chains.txt"
+        }
+        if {$problem eq "" && $clocks ne [list $wanted_clock]} {
+            set problem "clocked by $clocks, not $wanted_clock"
+        }
+        if {$problem eq "" && $last ne ""} {
+            set source [driving_flop [[$last findITerm D] getNet]]
+            if {$source ne "" && [flop_clock $source] ne [flop_clock $last]} {
+                set problem "ends on the synchronizer stage [$last getName]"
+            }
+        }
+        if {$index != $target_host_chain} {
+            lappend core_lengths [llength $traced]
+        }
+        report [expr {$problem eq "" && [llength $traced] > 0}] "scan chain $index" \
+            "[llength $traced] flops on [join $clocks ,] $problem"
+    }
+
+    set spread [expr {[tcl::mathfunc::max {*}$core_lengths] - [tcl::mathfunc::min {*}$core_lengths]}]
+    report [expr {$spread <= 1}] "scan chain balance" \
+        "core chains of [tcl::mathfunc::min {*}$core_lengths] to [tcl::mathfunc::max {*}$core_lengths] flops"
+
+    set loose {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] findMTerm SI] ne "NULL" && ![dict exists $on_chains $inst]} {
+            lappend loose [$inst getName]
+        }
+    }
+    report [expr {[llength $loose] == 0}] "scan coverage" \
+        "[dict size $on_chains] scan flops on chains, [llength $loose] left off [lrange $loose 0 2]"
+}
+
+# Routing layers
+item "routing layers" {
+    lassign [split $signal_layers -] low high
+    lassign [split $clock_layers -] clock_low clock_high
+    set ok [expr {[layer_index $low] >= 1 && [layer_index $high] <= 7 && [layer_index $clock_low] >= 1 && [layer_index $clock_high] <= 7}]
+    report $ok "signal layers" "signals on $signal_layers, clocks on $clock_layers, within M1 to M7"
+
+    set block $placed
+    set layers {}
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] ni {POWER GROUND}} {
+            continue
+        }
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                lappend layers [[$box getTechLayer] getName]
+            }
+        }
+    }
+    set layers [lsort -unique $layers]
+    report [expr {$layers eq {M9}}] "supply pins" "supply pins on [join $layers ,]"
+
+    # Scan the routed nets of the DEF for signal wiring above M7
+    set high_wires {}
+    set def_handle [open $layout_dir/4_place.def]
+    set in_nets 0
+    set net ""
+    while {[gets $def_handle line] >= 0} {
+        if {[regexp {^NETS } $line]} {
+            set in_nets 1
+        } elseif {[regexp {^END NETS} $line]} {
+            set in_nets 0
+        } elseif {$in_nets} {
+            regexp {^\s*-\s+(\S+)} $line -> net
+            if {[regexp {(ROUTED|FIXED|COVER|NEW)\s+M([89])\M} $line]} {
+                lappend high_wires $net
+            }
+        }
+    }
+    close $def_handle
+    set high_wires [lsort -unique $high_wires]
+    report [expr {[llength $high_wires] == 0}] "power-only layers" \
+        "[llength $high_wires] signal nets wired on M8 or M9 [lrange $high_wires 0 2]"
+}
+
+# Density at global placement
+# Every 40 x 40 um window of the core, stepped by 4 um, is held below 70%
+# cell density over its free rows. Windows with less than a tenth of their
+# area in rows are left out, since a few cells there say little.
+item density {
+    set block [dict get $layouts global]
+    set core [$block getCoreArea]
+    set units [$block getDbUnitsPerMicron]
+    set bin [expr {4 * $units}]
+    set columns [expr {[$core dx] / $bin}]
+    set lines [expr {[$core dy] / $bin}]
+    set span 10
+    for {set i 0} {$i <= $columns} {incr i} {
+        for {set j 0} {$j <= $lines} {incr j} {
+            set cell_bins($i,$j) 0.0
+            set row_bins($i,$j) 0.0
+        }
+    }
+    proc spread {array_name box core bin columns lines} {
+        upvar 1 $array_name bins
+        set x0 [expr {max(0, ([$box xMin] - [$core xMin]) / $bin)}]
+        set x1 [expr {min($columns, ([$box xMax] - 1 - [$core xMin]) / $bin)}]
+        set y0 [expr {max(0, ([$box yMin] - [$core yMin]) / $bin)}]
+        set y1 [expr {min($lines, ([$box yMax] - 1 - [$core yMin]) / $bin)}]
+        for {set i $x0} {$i <= $x1} {incr i} {
+            set left [expr {[$core xMin] + $i * $bin}]
+            set width [expr {min([$box xMax], $left + $bin) - max([$box xMin], $left)}]
+            for {set j $y0} {$j <= $y1} {incr j} {
+                set bottom [expr {[$core yMin] + $j * $bin}]
+                set height [expr {min([$box yMax], $bottom + $bin) - max([$box yMin], $bottom)}]
+                if {$width > 0 && $height > 0} {
+                    set bins($i,$j) [expr {$bins($i,$j) + double($width) * $height}]
+                }
+            }
+        }
+    }
+    foreach inst [$block getInsts] {
+        if {![$inst isBlock]} {
+            spread cell_bins [$inst getBBox] $core $bin $columns $lines
+        }
+    }
+    foreach row [$block getRows] {
+        spread row_bins [$row getBBox] $core $bin $columns $lines
+    }
+    set worst 0.0
+    set worst_at ""
+    set windows 0
+    set window_area [expr {double($span * $bin) * $span * $bin}]
+    for {set i 0} {$i + $span <= $columns} {incr i} {
+        for {set j 0} {$j + $span <= $lines} {incr j} {
+            set cell_sum 0.0
+            set row_sum 0.0
+            for {set a $i} {$a < $i + $span} {incr a} {
+                for {set b $j} {$b < $j + $span} {incr b} {
+                    set cell_sum [expr {$cell_sum + $cell_bins($a,$b)}]
+                    set row_sum [expr {$row_sum + $row_bins($a,$b)}]
+                }
+            }
+            if {$row_sum < 0.1 * $window_area} {
+                continue
+            }
+            incr windows
+            set density [expr {$cell_sum / $row_sum}]
+            if {$density > $worst} {
+                set worst $density
+                set worst_at [format "%.0f %.0f" [um $block [expr {[$core xMin] + $i * $bin}]] [um $block [expr {[$core yMin] + $j * $bin}]]]
+            }
+        }
+    }
+    report [expr {$windows > 0 && $worst <= 0.70}] density \
+        [format "densest of %d windows %.1f%% at %s um, limit 70%%" $windows [expr {100 * $worst}] $worst_at]
+}
+
+puts "$passed passed, $failed failed"
+exit [expr {$failed > 0}]
