@@ -1,0 +1,203 @@
+# Seille-EQ
+
+TOP = seille_eq
+THREADS = 4
+SHELL = /bin/bash
+.SHELLFLAGS = -o pipefail -c
+.DELETE_ON_ERROR:
+
+include tools/tools.mk
+
+# Create build/ as a plain folder where its link target is missing
+BUILD = build
+BUILD_READY := $(shell if [ -L build ] && [ ! -e build ]; then mkdir -p "$$(readlink build)"; fi; mkdir -p $(BUILD) && echo yes)
+$(if $(BUILD_READY),,$(error $(BUILD) cannot be created))
+
+# Read the design description
+design = $(shell python3 -c 'import json; d = json.load(open("design.json")); print(" ".join($(1)))')
+RTL := $(call design,d["files"])
+BENCH_TOP := $(call design,[d["bench"]["top"]])
+BENCH_FILES := $(call design,d["bench"]["files"])
+BENCH_RUNS := $(call design,[a.replace(" ", ",") for a in d["bench"]["plusargs"]])
+MACRO_MODEL = tb/fakeregfile_64x64.v
+CELL_MODELS = $(wildcard tb/cells/*.v)
+
+FUNC_SDC = constraints/seille_eq_func.sdc
+SHIFT_SDC = constraints/seille_eq_shift.sdc
+FLOW_SDC = constraints/seille_eq_flow.sdc
+SIGNOFF = signoff/seille_eq.toml
+
+# Trial synthesis only: make synth LINEAR_TAPS=6 SYNTH_DIR=build/synth_6
+LINEAR_TAPS =
+SYNTH_DIR = $(BUILD)/synth
+
+.PHONY: all ci signoff model bench bench-verilator unit synth flow-ci equiv early \
+	floorplan-check floorplan-check-negative signoff-bench versions clean FORCE
+all: flow-ci
+
+# Content stamps
+# A stamp holds the hash of a step's inputs and settings, and is rewritten
+# only when that hash changes, so a step reruns on new content, not on new
+# dates.
+define update_stamp
+@mkdir -p $(@D)
+@{ sha256sum $(filter-out FORCE,$^); echo '$(1)'; } | sha256sum > $@.next
+@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; echo "stamp: $(notdir $@) changed"; fi
+endef
+
+# Model
+model:
+	@echo "model: self-test"
+	python3 model/seille_model.py --self-test
+
+# Testbench in the simulator
+# A run passes when it prints BENCH PASS and nothing that fails.
+bench_passed = { grep -qx 'BENCH PASS' $(1) && ! grep -qE 'BENCH FAIL|%Error|^Error' $(1); } \
+	|| { tail -20 $(1); echo "bench: $(1) failed"; exit 1; }
+bench: $(RTL) $(MACRO_MODEL) $(BENCH_FILES)
+	@mkdir -p $(BUILD)/bench
+	@for run in $(BENCH_RUNS); do \
+		echo "bench: $$run in the simulator"; \
+		$(call run_simulation,$(BENCH_TOP),$(CELL_MODELS) $(MACRO_MODEL) $(RTL) $(BENCH_FILES)) \
+			$${run//,/ } > $(BUILD)/bench/$$run.log 2>&1 || { tail -20 $(BUILD)/bench/$$run.log; exit 1; }; \
+		$(call bench_passed,$(BUILD)/bench/$$run.log); \
+	done
+
+# Testbench in Verilator
+$(BUILD)/bench/verilator/$(BENCH_TOP): $(RTL) $(MACRO_MODEL) $(BENCH_FILES) $(CELL_MODELS)
+	@echo "bench: building with Verilator"
+	@mkdir -p $(@D)
+	verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style \
+		--top-module $(BENCH_TOP) -Mdir $(@D) -o $(BENCH_TOP) $(CELL_MODELS) $(MACRO_MODEL) $(RTL) $(BENCH_FILES) \
+		> $(@D)/build.log 2>&1 || { tail -20 $(@D)/build.log; exit 1; }
+
+bench-verilator: $(BUILD)/bench/verilator/$(BENCH_TOP)
+	@for run in $(BENCH_RUNS); do \
+		echo "bench: $$run in Verilator"; \
+		$< $${run//,/ } > $(BUILD)/bench/verilator/$$run.log 2>&1 || { tail -20 $(BUILD)/bench/verilator/$$run.log; exit 1; }; \
+		$(call bench_passed,$(BUILD)/bench/verilator/$$run.log); \
+	done
+
+# Unit benches
+UNIT_SCRIPTS = $(wildcard tests/unit/*.sh)
+unit:
+	@for script in $(UNIT_SCRIPTS); do \
+		echo "unit: $$script"; \
+		bash $$script || exit 1; \
+	done
+
+# Synthesis
+$(SYNTH_DIR)/inputs.sha: $(RTL) $(FLOW_SDC) $(FUNC_SDC) tools/synth.tcl tools/tools.mk FORCE
+	$(call update_stamp,$(LINEAR_TAPS) $(SYNTH_EXTRA_VT) $(THREADS))
+
+$(SYNTH_DIR)/$(TOP).v: $(SYNTH_DIR)/inputs.sha
+	@echo "synthesis: $(TOP)$(if $(LINEAR_TAPS), with LINEAR_TAPS $(LINEAR_TAPS))"
+	@rm -rf $(@D)/stages
+	$(call run_synthesis,$(@D)) || { tail -20 $(@D)/synth.log; exit 1; }
+	@cat $(@D)/counts.txt
+
+synth: $(SYNTH_DIR)/$(TOP).v
+
+# Layout stages
+# Each stage reads the database of the stage before and writes its own.
+LAYOUT_DIR = $(BUILD)/layout
+LAYOUT_COMMON = $(FLOW_SDC) $(FUNC_SDC) tools/tools.mk tools/layout_stage.tcl flow/common.tcl flow/settings.tcl
+LAYOUT_ENV = LAYOUT_DIR=$(LAYOUT_DIR) LAYOUT_NETLIST=$(SYNTH_DIR)/$(TOP).v LAYOUT_SDC=$(FLOW_SDC)
+
+# layout_stage NAME, SCRIPT, INPUT, OTHER INPUTS, END CHECKS
+define layout_stage
+$(LAYOUT_DIR)/$(1).sha: $(2) $(3) $(4) $(LAYOUT_COMMON) FORCE
+	$$(call update_stamp,$(THREADS))
+
+$(LAYOUT_DIR)/$(1).odb: $(LAYOUT_DIR)/$(1).sha
+	@echo "layout: $(1)"
+	@rm -f $$@ $(LAYOUT_DIR)/$(1).def
+	$(LAYOUT_ENV) $$(call run_layout,$(2),$(LAYOUT_DIR)/$(1).log,$(5)) \
+		|| { tail -20 $(LAYOUT_DIR)/$(1).log; exit 1; }
+	@test -s $$@ || { echo "layout: $(1) wrote no database"; exit 1; }
+endef
+
+$(eval $(call layout_stage,1_floorplan,flow/floorplan.tcl,$(SYNTH_DIR)/$(TOP).v))
+$(eval $(call layout_stage,2_scan,flow/scan_insert.tcl,$(LAYOUT_DIR)/1_floorplan.odb))
+$(eval $(call layout_stage,3_pdn,flow/pdn.tcl,$(LAYOUT_DIR)/2_scan.odb))
+$(eval $(call layout_stage,4_place,flow/place.tcl,$(LAYOUT_DIR)/3_pdn.odb,flow/scan_stitch.tcl,placement power_grid clocked timed))
+
+CI_STAGE = $(LAYOUT_DIR)/4_place
+flow-ci: $(CI_STAGE).odb
+
+include flow/backend.mk
+include flow/views.mk
+include scripts/checks.mk
+
+# Equivalence of the last netlist of the CI flow
+$(BUILD)/equiv/inputs.sha: $(CI_STAGE).odb $(RTL) tools/equiv.sh tools/equiv.yaml FORCE
+	$(call update_stamp,$(THREADS))
+
+$(BUILD)/equiv/passed: $(BUILD)/equiv/inputs.sha
+	@rm -f $@
+	$(call run_equivalence,$(CI_STAGE).v,$(SYNTH_DIR)/stages,$(BUILD)/equiv)
+	@touch $@
+
+equiv: $(BUILD)/equiv/passed
+
+# Early sign-off of the placed design
+early: $(CI_STAGE).odb
+	@echo "early: constraints and taps on $(CI_STAGE).def"
+	signoff run -j $(THREADS) $(SIGNOFF) --early $(CI_STAGE).def
+
+# Floorplan and scan targets
+floorplan-check: $(CI_STAGE).odb
+	@echo "floorplan: checking $(CI_STAGE).odb"
+	LAYOUT_DIR=$(LAYOUT_DIR) openroad -exit -no_splash -threads $(THREADS) scripts/check_floorplan.tcl
+
+# The same check with one kernel SRAM turned must fail on the macros
+floorplan-check-negative: $(CI_STAGE).odb
+	@echo "floorplan: negative test with a macro turned"
+	@if CHECK_FLOORPLAN_TWEAK=macro LAYOUT_DIR=$(LAYOUT_DIR) openroad -exit -no_splash -threads $(THREADS) \
+		scripts/check_floorplan.tcl > $(LAYOUT_DIR)/floorplan_negative.log 2>&1; then \
+		echo "floorplan: passed with a macro turned"; exit 1; fi
+	@grep -q '^FAIL macros' $(LAYOUT_DIR)/floorplan_negative.log \
+		|| { echo "floorplan: failed, but not on the macros"; tail -5 $(LAYOUT_DIR)/floorplan_negative.log; exit 1; }
+	@echo "floorplan: failed on the macros as it must"
+
+# Lock, design description, bench, coverage and mutants
+signoff-bench:
+	signoff run -j $(THREADS) $(SIGNOFF) --only lock,design,bench,coverage,mutants
+
+# CI
+# Each step runs on its own, so one failure does not hide the others.
+CI_STEPS = versions model unit bench signoff-bench flow-ci equiv early floorplan-check floorplan-check-negative
+ci:
+	@mkdir -p $(BUILD)/ci
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+		echo "ci: $$step"; \
+		start=$$SECONDS; \
+		if $(MAKE) --no-print-directory $$step; then \
+			passed=$$((passed + 1)); echo "ci: $$step passed in $$((SECONDS - start)) s"; \
+		else \
+			failed=$$((failed + 1)); echo "ci: $$step FAILED after $$((SECONDS - start)) s"; \
+		fi; \
+	done; \
+	echo "$$passed passed, $$failed failed" | tee $(BUILD)/ci/summary.txt; \
+	test $$failed -eq 0
+
+# Whole sign-off
+# The sign-off command and the project's own checks both run, and either
+# failing fails the target.
+SIGNOFF_JOBS = 8
+signoff: backend views
+	@status=0; \
+	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF) || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
+
+versions:
+	@$(tool_versions)
+	@signoff help > /dev/null
+	@verilator --version
+
+clean:
+	rm -rf $(BUILD)/synth $(BUILD)/layout $(BUILD)/equiv $(BUILD)/bench $(BUILD)/unit $(BUILD)/ci
+
+FORCE:
