@@ -16,6 +16,13 @@ LAYOUT_ALLOW = --allow 'STA-9760:2 input port(s) missing set_input_delay' --allo
 run_layout = LAYOUT_SCRIPT=$(1) LAYOUT_CHECKS="$(3)" laypnr --no-guess $(LAYOUT_ALLOW) \
 	-exit -no_splash -threads $(THREADS) -log $(2) tools/layout_stage.tcl > /dev/null
 
+# Views
+# The timing model leaves out exceptions with -through or -to, which makes
+# it tighter than the block, never looser (LPN-0006). The session ends on
+# the checks of a timed layout; htrans[0] is unread, so it has no endpoint.
+run_views = LAYOUT_SCRIPT=$(1) LAYOUT_CHECKS="placement setup hold" laypnr --no-guess $(LAYOUT_ALLOW) --allow LPN-0006 \
+	-exit -no_splash -threads $(THREADS) -log $(2) tools/layout_stage.tcl > /dev/null
+
 # Simulation
 run_simulation = poppy sim --threads $(THREADS) --seed 1 --top $(1) $(2)
 
