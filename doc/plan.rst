@@ -142,15 +142,15 @@ Slicer and error
 
 The active profile's table entry gives a constellation code and a half
 spacing ``2^s`` in output LSBs. The entry is read when the symbol is
-accepted, so a later write of the table does not change it. Each axis is sliced on its own square grid of
-``L`` levels::
+accepted, so a later write of the table does not change it. Each axis is
+sliced on its own square grid of ``L`` levels::
 
    i = clamp(floor(y / 2^(s+1)), -L/2, L/2-1)
    d = (2i + 1) * 2^s
 
-=====  ==============  ====  =======================  =========  ===
-code   constellation   L     removed corner (levels)  reset s    
-=====  ==============  ====  =======================  =========  ===
+=====  ==============  ====  =======================  =========
+code   constellation   L     removed corner (levels)  reset s
+=====  ==============  ====  =======================  =========
 0      QPSK            2     none                     12
 1      16-QAM          4     none                     11
 2      32-QAM cross    6     1 x 1                    10
@@ -159,7 +159,7 @@ code   constellation   L     removed corner (levels)  reset s
 5      256-QAM         16    none                     9
 6      512-QAM cross   24    4 x 4                    8
 7      1024-QAM        32    none                     8
-=====  ==============  ====  =======================  =========  ===
+=====  ==============  ====  =======================  =========
 
 In a cross constellation the outer ``c`` levels of both axes together form
 the removed corner. Let ``a = i`` for ``i >= 0`` and ``a = -i-1`` otherwise.

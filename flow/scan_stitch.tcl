@@ -158,9 +158,10 @@ proc output_net {inst} {
 # Drive a scan output from the last flop
 # Until now a buffer or a tie cell holds the port low. Either is replaced by
 # an AND of the last flop with scan_en, so the port is 0 in functional mode as
-# in the RTL, instead of following a datapath flop that has no reset.
+# in the RTL, instead of following a datapath flop that has no reset. A
+# buffer of its own drives the port.
 proc drive_scan_output {index flop} {
-    global scan_out_gate
+    global scan_out_gate scan_out_buffer
     set block [ord::get_db_block]
     set port_name "scan_out\[$index\]"
     set port [$block findBTerm $port_name]
@@ -190,14 +191,19 @@ proc drive_scan_output {index flop} {
             }
         }
     }
-    set master [[ord::get_db] findMaster $scan_out_gate]
-    set gate [odb::dbInst_create $block $master scan_out_gate_$index]
-    [$gate findITerm Y] connect $port_net
+    set gated_net [odb::dbNet_create $block scan_out_gated_$index]
+    set gate [odb::dbInst_create $block [[ord::get_db] findMaster $scan_out_gate] scan_out_gate_$index]
+    [$gate findITerm Y] connect $gated_net
     [$gate findITerm A] connect $flop_net
     [$gate findITerm B] connect [[$block findBTerm scan_en] getNet]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $scan_out_buffer] scan_out_buffer_$index]
+    [$buffer findITerm A] connect $gated_net
+    [$buffer findITerm Y] connect $port_net
     lassign [$flop getLocation] x y
-    $gate setLocation $x $y
-    $gate setPlacementStatus PLACED
+    foreach inst [list $gate $buffer] {
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+    }
 }
 
 # Stitch the chains

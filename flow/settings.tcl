@@ -49,6 +49,7 @@ set scan_host_chain 15
 # The reset synchronizers stay out of the chains, as test_mode bypasses them
 set scan_exclude {u_core_reset.* u_fabric_reset.*}
 set scan_out_gate AND2x2_ASAP7_75t_L
+set scan_out_buffer BUFx2_ASAP7_75t_L
 
 # Placement
 # The cells that synthesis may not use stay barred in repair.

@@ -13,7 +13,7 @@ $(VIEW_DIR)/%.sha: $(ROUTED_STAGE).odb flow/views.tcl $(FUNC_SDC) $(LAYOUT_COMMO
 $(VIEW_DIR)/$(TOP)_%.lib: $(VIEW_DIR)/%.sha
 	@echo "views: $* corner"
 	VIEW_CORNER=$* VIEW_STAGE=$(notdir $(ROUTED_STAGE)) VIEW_DIR=$(VIEW_DIR) $(LAYOUT_ENV) \
-		$(call run_layout,flow/views.tcl,$(VIEW_DIR)/views_$*.log,) \
+		$(call run_views,flow/views.tcl,$(VIEW_DIR)/views_$*.log) \
 		|| { tail -20 $(VIEW_DIR)/views_$*.log; exit 1; }
 	@test -s $@ || { echo "views: $@ was not written"; exit 1; }
 

@@ -112,7 +112,8 @@ slvt-check-negative:
 
 # All own checks
 # Each runs on its own, with the layout databases taken as they are.
-OWN_CHECKS = scan-shift-check reset-x-check slvt-check clock-tree-check floorplan-check
+OWN_CHECKS = scan-shift-check reset-x-check slvt-check clock-tree-check floorplan-check \
+	scan-shift-check-negative reset-x-check-negative slvt-check-negative clock-tree-check-negative floorplan-check-negative
 own-checks:
 	@passed=0; failed=0; \
 	for check in $(OWN_CHECKS); do \
