@@ -76,6 +76,7 @@
       "+test=drops",
       "+test=gaps",
       "+test=registers",
+      "+test=rounding",
       "+test=gaps +seed=2",
       "+test=drops +seed=3"
     ]

@@ -159,5 +159,8 @@ core reset during an access                            ERROR, or OKAY if the cor
 fabric reset alone                                     the core keeps equalizing with its registers; the
                                                        access in flight is lost with the master's reset
                                                        and may or may not have taken effect
-access in the first cycle after either reset ends      ERROR until both bridge halves are ready, then OKAY
+access in the first cycle after either reset ends      ERROR, however short the reset, because the
+                                                       bridge halves are still in their reset
+                                                       handshake. Later accesses answer ERROR until
+                                                       both halves are ready, then OKAY.
 =====================================================  =================================================

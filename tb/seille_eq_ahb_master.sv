@@ -124,14 +124,17 @@ module seille_eq_ahb_master
     end
   endtask
 
-  // One transfer, alone on the bus
+  // One transfer, alone on the bus. With at_once and hclk low, the address
+  // phase is driven at once for the next rising edge, so that a transfer can
+  // start in the hclk cycle in which a reset ends.
   task automatic transfer(input logic write, input logic [15:0] address,
                           input logic [31:0] wdata, input logic [2:0] size,
-                          output logic [31:0] rdata, output int response);
+                          output logic [31:0] rdata, output int response,
+                          input bit at_once = 1'b0);
     string what;
     what = $sformatf("%s 0x%04h", write ? "write" : "read", address);
     rdata = 'x;
-    @(negedge hclk);
+    if (!at_once || hclk !== 1'b0) @(negedge hclk);
     if (!hresetn) begin
       response = LOST;
       return;

@@ -649,8 +649,8 @@ module seille_eq_tb;
 
   task automatic access(input logic write, input logic [15:0] address, input logic [31:0] wdata,
                         input logic [2:0] size, output logic [31:0] rdata,
-                        output int response);
-    ahb.transfer(write, address, wdata, size, rdata, response);
+                        output int response, input bit at_once = 1'b0);
+    ahb.transfer(write, address, wdata, size, rdata, response, at_once);
     if (response == OKAY) begin
       bridge_transfers++;
     end
@@ -884,7 +884,8 @@ module seille_eq_tb;
 
   // Writes to PROFILE registers from the first hclk cycle after a reset ends:
   // ERROR until both bridge halves are out of reset, then OKAY, and only the
-  // OKAY one may take effect
+  // OKAY one may take effect. The handshake of the bridge halves takes several
+  // cycles, so the first of them must answer ERROR.
   task automatic first_access(input string what, input int first_register);
     logic [31:0] rdata;
     logic [31:0] marker;
@@ -897,8 +898,13 @@ module seille_eq_tb;
     for (int attempt = 0; attempt < PROFILES; attempt++) begin
       register = (first_register + attempt) % PROFILES;
       marker = 32'h0000_0300 | 32'(attempt % 8);
-      access(1'b1, REG_PROFILE0 + 16'(4 * register), marker, SIZE_WORD, rdata, response);
+      access(1'b1, REG_PROFILE0 + 16'(4 * register), marker, SIZE_WORD, rdata, response,
+             attempt == 0);
       if (response == OKAY) begin
+        if (attempt == 0) begin
+          fail($sformatf("%s: the access in the first hclk cycle after the reset answered OKAY",
+                         what));
+        end
         profile_shadow[register] = marker;
         okay_register = register;
         break;
@@ -1082,6 +1088,8 @@ module seille_eq_tb;
     int after_freeze;
     int freeze_at;
     int window;
+    int dense_count;
+    logic [31:0] dense_profiles;
     int line;
     real first_power;
     real last_power;
@@ -1094,6 +1102,8 @@ module seille_eq_tb;
     after_freeze = meta[4];
     freeze_at = meta[5];
     window = meta[6];
+    dense_count = meta[10];
+    dense_profiles = meta[12];
     watchdog_ns = 200000.0;
 
     preload_profiles(meta[8]);
@@ -1140,6 +1150,22 @@ module seille_eq_tb;
     snapshot(0, second_words);
     compare_snapshots(first_words, second_words, "kernels after freeze under traffic");
     expect_status(1'b0, 1'b0, "after freeze under traffic");
+
+    // Adapt on each dense constellation in turn, bit-exact
+    line += after_freeze;
+    write_register(REG_STEP, meta[11]);
+    for (int profile = 0; profile < PROFILES; profile++) begin
+      if (dense_profiles[profile]) begin
+        note($sformatf("adaptation: %0d symbols on profile %0d, constellation code %0d",
+                       dense_count, profile, profile_reset(profile) & 7));
+        write_register(REG_CTRL, {24'd0, 4'(profile), 4'd0});
+        stream(line, dense_count, line, CHECK_EXACT, LINE_RATE);
+        drain();
+        line += dense_count;
+      end
+    end
+    expect_status(1'b0, 1'b1, "while adapting on the dense constellations");
+    check_profiles(dense_profiles, 1'b1, "kernels after adapting on the dense constellations");
   endtask
 
   function automatic real error_power(input int first, input int count);
@@ -1158,6 +1184,33 @@ module seille_eq_tb;
     end
     return 10.0 * $log10(total / (4.0 * count) / 67108864.0 + 1.0e-30);
   endfunction
+
+  // Nonlinear kernels over the whole rounding range, every profile frozen in turn
+
+  task automatic run_rounding();
+    int fill;
+    int count;
+    int line;
+    load_case("rounding", 1'b0, 1'b0);
+    fill = meta[1];
+    count = meta[2];
+    watchdog_ns = 150000.0;
+    preload_profiles(meta[3]);
+
+    // Fill the delay line first
+    stream(0, fill, 0, CHECK_EXACT, LINE_RATE);
+    drain();
+    line = fill;
+    for (int profile = 0; profile < PROFILES; profile++) begin
+      write_register(REG_CTRL, {24'd0, 4'(profile), 4'd1});
+      stream(line, count, line, CHECK_EXACT, LINE_RATE);
+      drain();
+      line += count;
+    end
+    note($sformatf("rounding: %0d profiles of %0d symbols", PROFILES, count));
+    expect_status(1'b0, 1'b0, "after the rounding sweep");
+    check_profiles(meta[3], 1'b0, "kernels after the rounding sweep");
+  endtask
 
   // Profile switch under traffic
 
@@ -1708,6 +1761,7 @@ module seille_eq_tb;
       "drops": run_drops();
       "gaps": run_gaps();
       "registers": run_registers();
+      "rounding": run_rounding();
       default: fail($sformatf("no run named %s", test_name));
     endcase
     finish_run();
