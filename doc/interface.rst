@@ -116,7 +116,7 @@ is reset, which may already have been written.
 While ``hresetn`` is low, ``hreadyout`` is high from the fourth ``hclk`` edge
 after it falls, and ``hresp`` is low from the fifth.
 
-A register access takes six wait states, or up to eight when a synchronizer
+A register access takes seven wait states, or up to nine when a synchronizer
 resolves late. A kernel access takes as long plus the storage's own time, and
 a kernel write also waits while its SRAM is under update. A kernel read is
 served within three symbols under line-rate traffic, and at once when no

@@ -34,6 +34,7 @@ module seille_eq_ahb_slave (
   logic       transfer;
   logic       error_first;
   logic       waiting;
+  logic       accepted;
   logic       launching;
 
   // Decode the address phase
@@ -91,9 +92,14 @@ module seille_eq_ahb_slave (
     end
   end
 
-  // Launch in the first data-phase cycle, when the write data is valid
+  // Launch one cycle into the data phase
+  // The master holds the write data through the wait states. The extra cycle
+  // lets a hresetn pulse that ended before the address phase reach bridge_rst
+  // first, since the reset synchronizer asserts two edges late; launched a
+  // cycle earlier, such a write reached the core although it answered ERROR.
   always_ff @(posedge clk) begin
-    launching <= accept;
+    accepted <= accept;
+    launching <= accepted && !bridge_rst;
   end
 
   assign launch = launching && !bridge_rst;

@@ -1291,7 +1291,7 @@ module seille_eq_tb;
 
   task automatic fabric_reset_case(input int index, input realtime width, input bit odd,
                                    input bit read_in_flight, input logic [31:0] ctrl,
-                                   input logic [31:0] step);
+                                   input logic [31:0] step, input bit late = 1'b0);
     string what;
     logic [31:0] rdata;
     int response;
@@ -1317,10 +1317,13 @@ module seille_eq_tb;
         end
       join
     end else begin
+      if (late) @(negedge hclk);
       fabric_reset(width, width > HCLK_PERIOD);
     end
     note($sformatf("%s, %0.1f ns", what, width));
-    first_access(what, 8 + index);
+    // The retries walk up from a profile far from the active profile 0,
+    // whose slicer entry must not change while the core adapts
+    first_access(what, 1 + index);
 
     // A replayed clear would have cleared the drop
     expect_status(1'b1, 1'b1, $sformatf("%s, no replayed write", what));
@@ -1362,6 +1365,9 @@ module seille_eq_tb;
         fabric_reset_case(2, 2.0 * HCLK_PERIOD, 1'b0, 1'b1, 32'h0, step);
         wait_for_symbols(fabric_at[2]);
         fabric_reset_case(3, 0.4, 1'b1, 1'b0, 32'h0, step);
+        // The same short pulse one hclk period later meets the core clock
+        // at the other phase alignment
+        fabric_reset_case(4, 0.4, 1'b1, 1'b0, 32'h0, step, 1'b1);
       end
     join
     drain();

@@ -58,7 +58,9 @@ faults=(
   "kernel_store:answered OKAY but not stored"
   "tag:never issued"
   "kernel_address:issued to"
-  "replay:replayed"
+  # A bridge half reset by its own domain alone shows as a replayed write or
+  # as a response taken for the next transfer
+  "replay:replayed\|answered OKAY but not stored"
   "early:access in the first cycle after a reset answered OKAY"
   "early_release+seed=2:taken while the core half was in reset"
   "hang:never finished"
