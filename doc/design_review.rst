@@ -1,0 +1,153 @@
+Seille-EQ design review
+=======================
+
+The plan was reviewed twice against the requirements before design work, by
+readers who had no part in it. Each finding below came with a concrete
+failing case, worked by hand. The plan was then fixed, and every finding has
+a test or a run that covers it. Runs named ``test=NAME`` are runs of the
+top-level testbench.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - At line rate every read slot of a kernel SRAM is taken, so a host read
+       of another profile never finds a free cycle and ends in ERROR.
+     - high
+     - A 64-bit copy register of word {profile, 0} per kernel SRAM; a host
+       read takes the phase-0 slot while the units use the copy. Idle reads
+       use the free port at once.
+     - ``test=readback``: all 16 profiles read back idle and under line-rate
+       traffic, outputs equal to the model.
+   * - R2
+     - A reset of one domain clears only its half of the bridge, the other
+       half sees a toggle mismatch and replays the held write.
+     - high
+     - Either reset holds both bridge halves in reset through synchronizers;
+       the slave answers ERROR until both are out of reset.
+     - ``test=resets``: each reset alone after an odd and an even number of
+       transfers, then an access in the first cycle after each reset.
+   * - R3
+     - A host write lands in the cycle in which the filter reads the same
+       word, and the macro's read-during-write result is undefined.
+     - high
+     - The write arbiter delays such a write by one cycle; the update window
+       opens one cycle before the update's first read.
+     - ``test=host_writes`` at every phase offset; the SRAM model returns X
+       and raises an error on a collision.
+   * - R4
+     - After a core reset freeze was 0 and the increment registers held old
+       values, so the first symbols added them to the kernels.
+     - high
+     - Freeze resets to 1, both steps to the smallest step; updates are held
+       off for 16 symbols after every core reset and profile change.
+     - ``test=resets``: kernels unchanged after a core reset in mid-traffic
+       until freeze is cleared.
+   * - R5
+     - With the sample input idle every clock gate is closed, so control
+       flops never see their synchronous reset and stay X.
+     - high
+     - The synchronized reset is ORed into every clock-gate enable.
+     - The four-state reset check (``make reset-x-check``) with the sample
+       input idle, on the RTL and both netlists; ``test=resets``.
+   * - R6
+     - With unit index ``T + k`` the nonlinear units read SRAMs across the
+       die and the mapping moves with ``T``.
+     - medium
+     - Linear unit ``k`` is index ``k`` and nonlinear unit ``k`` index
+       ``8 + k`` for every ``T``; unused slots read as zero.
+     - The floorplan check; the model's slot map.
+   * - R7
+     - Differences of powers of two and rounding of zero to ``2^-10``
+       departed from the reference's clustering rule.
+     - medium
+     - Centres 0, ``2^-n`` and ``2^-n + 2^-m`` only, with the sign on the
+       whole value; magnitudes below ``2^-11`` give 0.
+     - The exhaustive rounding unit test against a brute-force search, the
+       model's self-test, and ``test=rounding``: every nonlinear unit meets
+       64 values per part across all profiles, ties included.
+   * - R8
+     - The west 60% of the core was planned at about 71% density.
+     - medium
+     - Kernel SRAMs spread from x = 30 to 130 um with their units beside
+       them; no 40 x 40 um window above 70% at global placement.
+     - The floorplan check at global placement; the density maps in the run
+       records.
+   * - R9
+     - The read-modify-write had no spare cycle, so any added register
+       collided with the next symbol's read.
+     - low
+     - The adder works on the SRAM output; write data is registered at
+       ``t+1`` and written at ``t+2``.
+     - The SRAM model's assertion against a read and write of one word in
+       one cycle, in every run; the placed timing of the SRAM-to-adder path.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - A host read takes the phase-0 slot of the symbol after an update,
+       when the update writes back the same word.
+     - high
+     - A host read of a kernel SRAM waits until that SRAM's write-back is
+       done, in idle cycles too.
+     - ``test=readback`` under traffic with adaptation on; the SRAM model's
+       collision assertion.
+   * - S2
+     - The reset's asynchronous assertion reaches control flops and
+       clock-gate enables in different cycles, so a pending write can land
+       in the wrong profile's word.
+     - high
+     - Two more flops without reset follow each reset synchronizer, so
+       assertion and release both reach the logic on a clock edge.
+     - Timing of the reset path as an ordinary synchronous path;
+       ``test=resets``.
+   * - S3
+     - A core reset shorter than the fabric's status synchronizer lets the
+       core half shift in the old request toggle and replay the write.
+     - high
+     - Each reset event is latched and holds its bridge half in reset until
+       the other half acknowledges that it has been reset.
+     - ``test=resets`` with core and fabric resets shorter than one ``hclk``
+       period; the host unit bench over 16 reset cases.
+   * - S4
+     - An AHB access in the first ``hclk`` cycle after ``hresetn`` rises is
+       completed with OKAY and lost.
+     - high
+     - The address phase is captured by flops without reset; every transfer
+       that arrives before both bridge halves are ready gets ERROR.
+     - ``test=resets``: the first access after each reset lands in the
+       first ``hclk`` cycle and must answer ERROR with no effect, also after
+       a short ``hresetn`` pulse at both phase alignments of the clocks.
+   * - S5
+     - With gaps between symbols a fixed symbol delay pairs errors with the
+       wrong regressors.
+     - medium
+     - The errors of both outputs go to a buffer indexed by symbol number
+       and are read together with the regressors of the same symbol.
+     - ``test=gaps`` with adaptation on, bit-exact with the model.
+   * - S6
+     - A profile write between phases mixes two kernel sets in one symbol
+       and adds one profile's increments to another's kernels.
+     - medium
+     - The profile is sampled with each accepted ``in_valid`` and travels
+       with the symbol; the hold-off restarts on a profile change.
+     - ``test=profile_switch``.
