@@ -48,7 +48,7 @@ endef
 # Model
 model:
 	@echo "model: self-test"
-	python3 model/seille_model.py --self-test
+	cd model && python3 test_model.py
 
 # Testbench in the simulator
 # A run passes when it prints BENCH PASS and nothing that fails.

@@ -218,7 +218,7 @@ def test_registers():
         model = sm.SeilleEq(taps)
         assert model.read_reg(sm.REG_ID) == 0x5E1E0100 | taps
     model = sm.SeilleEq()
-    assert model.read_reg(sm.REG_ID) == 0x5E1E0107
+    assert model.read_reg(sm.REG_ID) == 0x5E1E0100 | sm.LINEAR_TAPS
     assert model.read_reg(sm.REG_CTRL) == 0x00000001
     assert model.read_reg(sm.REG_STEP) == 0x00000F0F
     assert model.read_reg(sm.REG_STATUS) == 0
@@ -236,7 +236,7 @@ def test_registers():
     assert model.read_reg(sm.REG_PROFILE0 + 12) == 0xF07
     model.write_reg(sm.REG_ID, 0)
     model.write_reg(sm.REG_SYMBOLS, 5)
-    assert model.read_reg(sm.REG_ID) == 0x5E1E0107 and model.read_reg(sm.REG_SYMBOLS) == 0
+    assert model.read_reg(sm.REG_ID) == 0x5E1E0100 | sm.LINEAR_TAPS and model.read_reg(sm.REG_SYMBOLS) == 0
 
     # Check the decode
     for address in (0x0014, 0x003C, 0x0080, 0x00FC, 0x0100, 0x0FFC, 0x2000, 0xFFFC, 0x0002, 0x1001):
@@ -369,7 +369,8 @@ def test_hold_off_and_schedule():
         profile = model.trace.profile
         allowed = {(profile, s) for s in range(64) if s // 8 == n % 8}
         assert changed <= allowed, (n, changed)
-        if expected:
+        # A kernel SRAM that holds only absent linear slots has nothing to update
+        if expected and (n % 8 >= 4 or 2 * (n % 8) < sm.LINEAR_TAPS):
             assert changed, n
     assert model.read_reg(sm.REG_SYMBOLS) == 120
 
@@ -435,12 +436,13 @@ def test_core_reset():
             model.core_reset()
             assert model.read_reg(sm.REG_SYMBOLS) == 0
         assert model.symbol(*x) == reference.symbol(*x), n
-        assert model.trace.defined == (n >= 6)
+        settle = max(sm.LINEAR_TAPS, 4) - 1
+        assert model.trace.defined == (n >= settle)
 
     # A reset that cuts a symbol short leaves the next outputs undefined
     model.core_reset(symbol_in_flight=True)
     flags = [model.symbol(*x) and model.trace.defined for x in samples[:8]]
-    assert flags == [False] * 6 + [True] * 2
+    assert flags == [False] * settle + [True] * (8 - settle)
 
 
 def test_dropped_samples():
