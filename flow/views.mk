@@ -5,6 +5,7 @@ VIEW_CORNERS = SS TT FF
 VIEW_FILES = $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(TOP)_$(corner).lib)
 
 .PHONY: views
+.PRECIOUS: $(VIEW_DIR)/%.sha
 
 # Write each corner's views in a session of its own
 $(VIEW_DIR)/%.sha: $(ROUTED_STAGE).odb flow/views.tcl $(FUNC_SDC) $(LAYOUT_COMMON) FORCE
