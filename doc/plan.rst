@@ -479,3 +479,24 @@ and 7), so K3 has no function and is not built: the block holds 11 SRAM
 macros, K0 to K2, K4 to K7 and H0 to H3, where the plan counted 12. Its place
 in the south row stays free. The linear path has five taps per path
 (``h[0]`` to ``h[4]``).
+
+RTL freeze
+----------
+
+The RTL is frozen at the commit that launches bridge requests one cycle into
+the data phase, the last change made for a failing test. With it the
+floorplan derives this outline from the synthesized area:
+
+==========================  =====================
+figure                      value
+==========================  =====================
+die                         182.952 x 123.390 um
+die area                    22,574 um2
+core                        178.632 x 119.070 um,
+                            inset 2.16 um
+core area                   21,270 um2
+utilization at floorplan    52.0%
+==========================  =====================
+
+From the freeze on, an RTL change needs a reason from a report, a review or
+a failing test, named in its commit.

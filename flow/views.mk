@@ -25,3 +25,13 @@ $(VIEW_DIR)/$(TOP).gds: $(GDS_FILE)
 
 views: $(VIEW_FILES) $(VIEW_DIR)/$(TOP).gds
 	@ls -l $(VIEW_DIR)
+
+# Draw the routed layout for the README
+# doc/layout.png is a copy of this picture from the run that the README names.
+.PHONY: picture
+$(LAYOUT_DIR)/routed.png: $(ROUTED_STAGE).odb flow/picture.tcl
+	PICTURE_ROUTED=1 PICTURE_WIDTH=640 PICTURE_DEF=$(ROUTED_STAGE).def PICTURE_PNG=$@ \
+		QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1 \
+		|| { tail -5 $(LAYOUT_DIR)/picture.log; exit 1; }
+
+picture: $(LAYOUT_DIR)/routed.png

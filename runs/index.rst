@@ -1,0 +1,81 @@
+Seille-EQ runs
+==============
+
+Each row is a run that reached a stage and decided something. Slacks are at
+the slow corner (setup) and at the fast corner (hold) in mode ``func``, in
+ps; area is the standard-cell area in um2. A record of each run is beside
+this table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - netlist
+     - stage reached
+     - setup WNS
+     - TNS
+     - hold WNS
+     - overflow
+     - DRC
+     - area
+     - record
+   * - trial synthesis
+     - 5 to 8 taps
+     - synthesis
+     - +11 (5 taps)
+     - 0
+     - not timed
+     - not run
+     - not run
+     - not run
+     - synthesis
+   * - first placement
+     - 7 taps, 63,051 cells
+     - placement
+     - +18.3
+     - 0
+     - not timed
+     - 0
+     - not run
+     - not read
+     - first_placement
+   * - back-end development
+     - 5 taps, before the AO22 bypass
+     - routed, repaired
+     - +35.8
+     - 0
+     - +5.2
+     - 0
+     - 0 (router)
+     - 11,820
+     - clock_tree
+   * - first whole sign-off
+     - the same layout
+     - sign-off, FAIL
+     - +36.5
+     - 0
+     - +3.2
+     - 0
+     - 0, after restreaming
+     - 9,069 (sign-off's count)
+     - first_signoff
+   * - r3
+     - commit 8d4e59f
+     - sign-off, OPEN (mutants)
+     - +41.6
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 9,164 (sign-off's count)
+     - signoff_r3
+   * - r4
+     - commit 1554547
+     - sign-off, PASS
+     - +38.6
+     - 0
+     - +4.2
+     - 0
+     - 0
+     - 9,150 (sign-off's count)
+     - signoff_r4
