@@ -79,12 +79,17 @@ bench-verilator: $(BUILD)/bench/verilator/$(BENCH_TOP)
 	done
 
 # Unit benches
+# The scripts run side by side, and their Verilator builds share one pool of
+# THREADS jobs. Each line is marked with its script.
 UNIT_SCRIPTS = $(wildcard tests/unit/*.sh)
+UNIT_RUNS = $(UNIT_SCRIPTS:tests/unit/%.sh=unit-%)
+.PHONY: $(UNIT_RUNS)
 unit:
-	@for script in $(UNIT_SCRIPTS); do \
-		echo "unit: $$script"; \
-		bash $$script || exit 1; \
-	done
+	@$(MAKE) --no-print-directory -k -j $(THREADS) $(UNIT_RUNS)
+
+$(UNIT_RUNS): unit-%:
+	@echo "unit: tests/unit/$*.sh"
+	+@bash tests/unit/$*.sh 2>&1 | sed -u 's/^/$*: /'
 
 # Synthesis
 $(SYNTH_DIR)/inputs.sha: $(RTL) $(FLOW_SDC) $(FUNC_SDC) tools/synth.tcl tools/tools.mk FORCE

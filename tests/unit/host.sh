@@ -4,7 +4,7 @@
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 
-build=build/unit/host
+build=${BUILD_DIR:-build/unit/host}
 mkdir -p "$build"
 
 sources=(

@@ -42,9 +42,12 @@ run_bench() {
   local parameters=$3
   shift 3
   echo "datapath benches: building $name"
-  # The C++ is built without optimization, which saves minutes and costs seconds.
+  # Keep loops with more than 1000 statements rolled. Unrolled, the model's
+  # two-term search is copied into every call and gives 30 MB of C++ per tap
+  # count. At -O1 the C++ builds almost as fast as at -O0, and the slicer
+  # bench then runs in seconds instead of a minute.
   if ! verilator --binary --timing -j "$jobs" --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-      -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" $parameters \
+      --unroll-stmts 1000 -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O1 OPT_GLOBAL=-O1" $parameters \
       --top-module "$top" -Mdir "$build/$name" -o "$top" "$@" > "$build/$name.build.log" 2>&1; then
     record fail "$name, build" "$build/$name.build.log"
     return

@@ -35,7 +35,9 @@ record() {
 for taps in 5 7 8; do
   echo "storage_tb: building with LINEAR_TAPS $taps"
   mkdir -p "$build"
+  # Build the C++ without optimization, because every run takes under a second
   if ! verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -GT=$taps \
+      -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
       --top-module storage_tb -Mdir "$build/taps$taps" -o storage_tb "${sources[@]}" \
       > "$build/build_taps$taps.log" 2>&1; then
     record fail "build with LINEAR_TAPS $taps" "$build/build_taps$taps.log"
