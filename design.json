@@ -75,10 +75,10 @@
       "+test=host_writes",
       "+test=drops",
       "+test=gaps",
-      "+test=registers",
-      "+test=rounding",
-      "+test=gaps +seed=2",
-      "+test=drops +seed=3"
+      "+test=registers+rounding",
+      "+test=gaps+drops +seed=2",
+      "+test=drops +seed=3",
+      "+test=kernel_map"
     ]
   },
   "spec": "doc/plan.rst",

@@ -92,7 +92,29 @@ Kernel window
 The kernel of slot ``s`` (0 to 63) of profile ``P`` (0 to 15) is at
 ``0x1000 + 0x100 P + 4 s``, with I in bits 15:0 and Q in bits 31:16 (Q2.14).
 Slot ``s`` belongs to unit ``s / 4`` and phase ``s % 4``. Slots of absent
-linear units read as 0 and ignore writes.
+linear units, ``4T`` to 31 for the tap count ``T`` in ``ID[3:0]``, read as 0
+and ignore writes.
+
+Slot ``s`` lives in kernel SRAM ``j = {s[5], s[3:2]}``, word ``4P + s[1:0]``,
+half ``s[4]``. The two slots ``s`` and ``s ^ 16`` share one word, and a write
+of one never changes the other. The NLMS engine updates every present slot
+of SRAM ``j`` in each symbol whose count ``SYMBOLS mod 8`` at acceptance is
+``j``, when adaptation is allowed. That symbol is filtered with the values
+before the update, and the next symbol with the updated ones. At ``T = 5``:
+
+======  =============  ===================
+SRAM    slots          update symbol
+======  =============  ===================
+K0      0-3, 16-19     ``n mod 8 = 0``
+K1      4-7            ``n mod 8 = 1``
+K2      8-11           ``n mod 8 = 2``
+K3      12-15          ``n mod 8 = 3``
+K4      32-35, 48-51   ``n mod 8 = 4``
+K5      36-39, 52-55   ``n mod 8 = 5``
+K6      40-43, 56-59   ``n mod 8 = 6``
+K7      44-47, 60-63   ``n mod 8 = 7``
+======  =============  ===================
+
 
 Responses
 ---------
@@ -128,9 +150,10 @@ Where requests meet
 =====================================================  =================================================
 case                                                   outcome
 =====================================================  =================================================
-host write and filter read of one word in one cycle    the write is delayed one cycle; that symbol uses
-                                                       the old value. Whether the first symbol to see the
-                                                       new value is that one or the next is free.
+host write and filter read of one word in one cycle    the write is delayed one cycle, so that symbol
+                                                       uses the old value. The cycle of the write is not
+                                                       seen at the ports, so which symbol first uses the
+                                                       new value is free.
 host write to a word of an SRAM under update           the write waits for the update to end; the host
                                                        value then overwrites the updated one
 host write before that SRAM's update window            the update adds its increment to the host value

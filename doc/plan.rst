@@ -92,8 +92,7 @@ Kernel slots
 ~~~~~~~~~~~~
 
 There are 64 kernel slots per profile, ``slot = 4u + p``, for unit index ``u``
-(0 to 15) and phase ``p`` (0 to 3). Slot ``(u, p)`` of profile ``P`` lives in
-kernel SRAM ``K[u/2]``, word ``4P + p``, bits ``32(u%2)+31 : 32(u%2)``.
+(0 to 15) and phase ``p`` (0 to 3).
 
 =========  =====  ====================  ===================  ====================
 unit       u      phase 0               phase 1              phases 2, 3
@@ -103,10 +102,43 @@ nonlinear  8+k    g_0[2k], z_2k         g_0[2k+1], z_2k+1    g_1[2k], g_1[2k+1]
 =========  =====  ====================  ===================  ====================
 
 Phases 0 and 1 build the partial sum of output 0, phases 2 and 3 that of
-output 1. The linear units always use K0 to K3 and the nonlinear units K4 to
-K7, whatever ``T`` is. Slots of absent linear units (``u`` from ``T`` to 7)
-read as zero, ignore host writes and are never updated. An SRAM that holds
-only such slots (K3 at ``T = 5``) is not built.
+output 1. Slot ``(u, p)`` of profile ``P`` lives in word ``4P + p`` of one
+kernel SRAM, in the half given by this map, bits ``32h+31 : 32h`` for half
+``h``:
+
+=============  ====================  ==========
+unit           kernel SRAM           half
+=============  ====================  ==========
+linear k       ``K[k mod 4]``        ``k div 4``
+nonlinear k    ``K[4 + k mod 4]``    ``k div 4``
+=============  ====================  ==========
+
+In bits of ``u`` the SRAM is ``{u[3], u[1:0]}`` and the half is ``u[2]``. All
+eight kernel SRAMs are built and in use at every ``T`` from 5 to 8, because
+each holds a linear unit ``k < 4`` or two nonlinear units. At ``T = 5`` this
+gives:
+
+=======  =========  =========
+SRAM     half 0     half 1
+=======  =========  =========
+K0       L0         L4
+K1       L1         (absent)
+K2       L2         (absent)
+K3       L3         (absent)
+K4       N0         N4
+K5       N1         N5
+K6       N2         N6
+K7       N3         N7
+=======  =========  =========
+
+Slots of absent linear units (``u`` from ``T`` to 7) read as zero, ignore host
+writes and are never updated. A half that holds an absent unit is masked out
+of every write of its word, so its contents stay undefined, and its read
+data are never used.
+
+The linear units use K0 to K3 and the nonlinear units K4 to K7 at every
+``T``, so each SRAM sits beside the units it feeds. Filling the SRAMs in unit
+order would leave K3 without a present unit at ``T = 5`` and six taps.
 
 Linear unit
 ~~~~~~~~~~~
@@ -176,8 +208,10 @@ Update engine
 Symbols are counted from the core reset. The first symbol accepted after it
 is symbol 0, and symbol ``n`` leaves ``SYMBOLS`` at ``n + 1``. The symbol
 count modulo 8 selects the kernel SRAM ``j`` that symbol ``n`` updates, so
-each kernel is updated once in eight symbols. For each of its eight slots
-``(u, p)`` the increment is::
+each kernel is updated once in eight symbols. Symbol ``n`` therefore updates
+linear units ``j`` and ``j + 4`` (where present) for ``j`` below 4, and
+nonlinear units ``j - 4`` and ``j`` for ``j`` of 4 or more. For each present
+slot ``(u, p)`` of SRAM ``j`` the increment is::
 
    c = conj(r) * e                       exact, each part 24 bits
    delta = round(c / 2^(mu + nu))        each part
@@ -215,10 +249,22 @@ regressors all come from symbols of the current setting. The symbol's filter
 read of a word returns the value before its update. The updated value is
 seen from symbol ``n + 1``.
 
+Because ``nu`` follows the power of the linear regressors, ``mu_nonlinear``
+is set 3 below ``mu_linear`` (4 below for QPSK and the cross constellations,
+and never below 0), so that both kinds of kernel adapt at the same rate. On
+the model's channel at the reset shifts a linear regressor carries about 7
+times the power of a nonlinear one for the square constellations from
+16-QAM up, 13 times for QPSK and 22 times for the cross constellations.
+Nonlinear kernels started from zero are still too slow to train in place,
+since most of the power of the dominant terms is correlated with the linear
+regressors (on 64-QAM with steps 3 and 0 they lower the error by only 0.2 dB
+in 400,000 symbols, where least-squares kernels lower it by 1.5 dB), so they
+must be preloaded.
+
 Kernel read-modify-write
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-All 16 units run in lockstep. Each kernel SRAM is read at phases 0 to 3 of a
+The ``T + 8`` units run in lockstep. Each kernel SRAM is read at phases 0 to 3 of a
 symbol, in four consecutive cycles, at word ``{profile, phase}``. The profile
 is sampled with each accepted ``in_valid`` and travels with the symbol.
 
@@ -234,8 +280,9 @@ t+4      next read of the same word (next symbol)
 The increments are computed during the symbol before, from the history and
 the error buffer, and held in increment registers. The cycle ``t+3`` is spare.
 
-The write port is shared by the update and the host. A host write changes
-only the 32 bits of its slot. It waits while the SRAM is under update, from
+The write port is shared by the update and the host. The SRAM takes a write
+mask per bit, so a host write changes only the 32 bits of its slot and
+leaves the other half of the word as it is. It waits while the SRAM is under update, from
 its first read to its last write, and an SRAM is under update only in a
 symbol that updates it. The arbiter decides in the cycle of the write, so a
 host write in the cycle before the first read reaches the SRAM before that
@@ -245,11 +292,12 @@ delays the write by one cycle, so an SRAM never reads and writes one address
 in one cycle.
 
 Each kernel SRAM has a 64-bit copy register that holds word ``{profile, 0}``
-of the symbol profile. Every phase-0 read and every write of that word loads
-it. A host read of a kernel SRAM takes the phase-0 read slot of a symbol in
+of the symbol profile. Every phase-0 read loads it whole. A write of the word
+that it holds loads only the written bits, so a host write of one half
+leaves the other half of the copy as it was. A host read of a kernel SRAM takes the phase-0 read slot of a symbol in
 which the copy is valid for that symbol's profile and in which the SRAM is
 neither under update nor finishing the write-back of the symbol before. The
-two units then use the copy. The update adder never needs it, since an SRAM
+units of that SRAM then use the copy. The update adder never needs it, since an SRAM
 under update gives no slot. In a cycle without a phase of a symbol and with
 no write-back pending for the SRAM, a host read uses the idle read port at
 once, and it waits for such a cycle otherwise.
@@ -262,10 +310,14 @@ Regressor history and error buffer
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 In phase ``p`` of symbol ``n`` the 16 regressors of phase ``p`` are written to
-word ``4(n mod 16) + p`` of the history SRAMs: ``H[i]`` holds units ``4i`` to
-``4i+3``, unit ``4i+m`` in bits ``16m+15 : 16m`` (I in the low byte). The
-update engine reads the four words of symbol ``n - D`` from ``H[j/2]`` during
-symbol ``n - 1``.
+word ``4(n mod 16) + p`` of the history SRAMs. They are packed like the
+kernels, by kernel SRAM and half: ``H[i]`` holds the regressors of ``K[2i]``
+in bits 31:0 and those of ``K[2i+1]`` in bits 63:32, and within the 32 bits
+of ``K[j]`` the unit of half ``h`` sits in bits ``16h+15 : 16h`` (I in the low
+byte). Lanes of absent units hold zero. The update engine reads the four
+words of symbol ``n - D`` from ``H[j/2]`` during symbol ``n - 1`` and uses
+half ``j mod 2`` of each, so every kernel is updated from its own unit's
+regressor.
 
 The errors of both outputs are kept in an 8-entry buffer indexed by the symbol
 count modulo 8, so that regressor and error of one symbol are always read
@@ -445,8 +497,10 @@ Floorplan
 Data flows from west to east. The west band holds the capture registers, the
 delay line and the product generator. The kernel SRAMs stand upright
 (orientation N or FN) in two rows on the core edges, spread at about 30 um
-pitch from x = 30 um to x = 130 um, each with its pin edge toward the two
+pitch from x = 30 um to x = 130 um, each with its pin edge toward the
 units it feeds: K0 to K3 on the south edge, K4 to K7 on the north edge. The
+units of each SRAM are placed beside it, so L0 and L4 share the west end of
+the south row with K0 and N0 and N4 that of the north row with K4. The
 history SRAMs H0 to H3 sit in the south-east corner beside the update engine.
 The merge tree and slicer take the centre-east, and the output registers the
 north-east just south-west of the keep-out. The north edge east of x = 130 um
@@ -472,31 +526,46 @@ taps   cells      flops  macros
 8      63,402     8,907  12
 =====  =========  =====  ======
 
-``LINEAR_TAPS`` is therefore 5, 8% above the plan. A tap costs about 2,700
-to 3,300 cells, so the planned 7 taps would have been 20% above it. With 5
-taps every slot of kernel SRAM K3 belongs to an absent linear unit (units 6
-and 7), so K3 has no function and is not built: the block holds 11 SRAM
-macros, K0 to K2, K4 to K7 and H0 to H3, where the plan counted 12. Its place
-in the south row stays free. The linear path has five taps per path
-(``h[0]`` to ``h[4]``).
+``LINEAR_TAPS`` is therefore 5, 8% above the plan. From 5 to 7 taps a tap
+costs about 2,700 to 3,300 cells (the step from 6 to 7 includes K3 and its
+read-modify-write), so the planned 7 taps would have been 20% above it. The
+linear path has five taps per path (``h[0]`` to ``h[4]``). The table comes
+from the first synthesis, which filled the kernel SRAMs in unit order and
+left K3 out at 5 and 6 taps. With the map of section Kernel slots all 12 SRAM
+macros are built at every tap count, and the frozen RTL at 5 taps has
+56,451 cells before scan, 7,852 flops and 12 macros.
 
 RTL freeze
 ----------
 
-The RTL is frozen at the commit that launches bridge requests one cycle into
-the data phase, the last change made for a failing test. With it the
-floorplan derives this outline from the synthesized area:
+The RTL was first frozen at the commit that launches bridge requests one
+cycle into the data phase, with 11 SRAM macros. It was opened once more for
+the kernel map of section Kernel slots, which builds all 12 macros, and is
+frozen again at the commit that adds that map. From then on an RTL change
+needs a reason from a report, a review or a failing test, named in its
+commit.
 
-==========================  =====================
-figure                      value
-==========================  =====================
-die                         182.952 x 123.390 um
-die area                    22,574 um2
-core                        178.632 x 119.070 um,
-                            inset 2.16 um
-core area                   21,270 um2
-utilization at floorplan    52.0%
-==========================  =====================
+The outline is derived from the frozen netlist and written into the
+floorplan settings, and the floorplan stage stops if a netlist fills the
+frozen core to more than half a point away from 52%. The core is sized for
+the cells after the scan swap and the macros at 52%, at an aspect of 3:2,
+and rounded to whole rows (0.270 um) and sites (0.054 um):
 
-From the freeze on, an RTL change needs a reason from a report, a review or
-a failing test, named in its commit.
+==============================  =====================
+figure                          value
+==============================  =====================
+cells before scan               7,904.1 um2
+growth of the scan swap         572.1 um2
+12 SRAM macros                  2,809.0 um2
+total                           11,285.2 um2
+core area needed at 52%         21,702 um2
+core                            180.252 x 120.150 um
+                                (445 rows of 3,338 sites)
+core area                       21,657 um2
+utilization at floorplan        52.1%
+die, with the 2.16 um inset     184.572 x 124.470 um
+die area                        22,974 um2
+==============================  =====================
+
+The die area stays below the goal of 23,300 um2 that the specification's
+limits set for the outline.

@@ -65,6 +65,16 @@ class BusError(Exception):
 
 # Fixed-point helpers
 
+def kernel_sram(unit):
+    """Kernel SRAM and half of a unit: linear k in K(k mod 4), nonlinear k in K(4 + k mod 4), half k div 4."""
+    return 4 * (unit // 8) + unit % 4, (unit // 4) % 2
+
+
+def sram_units(sram):
+    """Unit indices held by a kernel SRAM, half 0 first."""
+    return [unit for unit in range(UNITS) if kernel_sram(unit)[0] == sram]
+
+
 def saturate(value, width):
     low = -(1 << (width - 1))
     high = (1 << (width - 1)) - 1
@@ -450,7 +460,7 @@ class SeilleEq:
             nu = power_log(self.power)
             old_regressors = self.history[(n - DELAY) % HISTORY_DEPTH]
             old_errors = self.error_buffer[(n - DELAY) % DELAY]
-            for unit in (2 * sram, 2 * sram + 1):
+            for unit in sram_units(sram):
                 if unit < 8 and unit >= self.taps:
                     continue
                 mu = self.update_steps[0] if unit < 8 else self.update_steps[1]

@@ -335,6 +335,28 @@ def preload(model, seed, profile=0):
         model.write_kernel(profile, slot, sm.pack(rng.randrange(-3000, 3000), rng.randrange(-3000, 3000)))
 
 
+def map_unit(unit):
+    """Kernel SRAM {u[3], u[1:0]} and half u[2] of a unit, in bits of u."""
+    return ((unit >> 3) & 1) << 2 | (unit & 3), (unit >> 2) & 1
+
+
+def test_kernel_map():
+    for taps in (5, 6, 7, 8):
+        model = sm.SeilleEq(taps)
+        seen = set()
+        for unit in range(16):
+            assert sm.kernel_sram(unit) == map_unit(unit), unit
+            seen.add(sm.kernel_sram(unit))
+        assert seen == {(sram, half) for sram in range(8) for half in range(2)}
+
+        # Every kernel SRAM holds at least one present unit
+        for sram in range(8):
+            present = [u for u in sm.sram_units(sram) if model.slot_present(4 * u)]
+            assert present, (taps, sram)
+    assert [sm.sram_units(sram) for sram in range(8)] == [
+        [0, 4], [1, 5], [2, 6], [3, 7], [8, 12], [9, 13], [10, 14], [11, 15]]
+
+
 def test_hold_off_and_schedule():
     model = sm.SeilleEq()
     preload(model, 1, 0)
@@ -342,6 +364,7 @@ def test_hold_off_and_schedule():
     model.write_reg(sm.REG_STEP, 0x0000)
     model.write_reg(sm.REG_CTRL, 0x00)
     samples = random_samples(120, 3)
+    updated_srams = set()
     for n, x in enumerate(samples):
         if n == 50:
             model.write_reg(sm.REG_CTRL, 0x10)
@@ -367,11 +390,15 @@ def test_hold_off_and_schedule():
         assert model.read_reg(sm.REG_STATUS) >> 1 == int(expected)
         changed = {(p, s) for p in range(16) for s in range(64) if model.kernels[p][s] != before[p][s]}
         profile = model.trace.profile
-        allowed = {(profile, s) for s in range(64) if s // 8 == n % 8}
+        units = {u for u in range(16) if map_unit(u)[0] == n % 8 and model.slot_present(4 * u)}
+        allowed = {(profile, s) for s in range(64) if s // 4 in units}
         assert changed <= allowed, (n, changed)
-        # A kernel SRAM that holds only absent linear slots has nothing to update
-        if expected and (n % 8 >= 4 or 2 * (n % 8) < sm.LINEAR_TAPS):
-            assert changed, n
+
+        # Every present unit of the symbol's kernel SRAM moves
+        if expected:
+            assert {s // 4 for _, s in changed} == units, (n, sorted(changed))
+            updated_srams.add(n % 8)
+    assert updated_srams == set(range(8))
     assert model.read_reg(sm.REG_SYMBOLS) == 120
 
 
@@ -380,7 +407,7 @@ def test_update_arithmetic():
     preload(model, 4, 0)
     model.write_reg(sm.REG_STEP, 0x0201)
     model.write_reg(sm.REG_CTRL, 0x00)
-    samples = random_samples(24, 5)
+    samples = random_samples(25, 5)
     traces = []
     power = 0
     powers = []
@@ -405,23 +432,29 @@ def test_update_arithmetic():
             new = [sm.clamp(v, -14335, 14335) for v in new]
         return sm.pack(*new)
 
-    # Check linear units 0 and 1 at symbol 16
-    after = kernels[17]
-    for unit in (0, 1):
-        for phase in range(4):
-            x = samples[16 - 8 - unit][phase % 2]
-            regressor = (x[0] >> 4, x[1] >> 4)
-            assert after[4 * unit + phase] == expect(16, unit, phase, regressor, 1), (unit, phase)
-
-    # Check nonlinear units 8 and 9 at symbol 20
-    after = kernels[21]
-    for unit in (8, 9):
-        entry = sm.PRODUCTS[unit - 8]
-        for phase in range(4):
-            n = 12 - phase % 2
-            z = reference_product(*(samples[n - d][s] for s, d in entry))
-            regressor = (sm.saturate(z[0] >> 6, 8), sm.saturate(z[1] >> 6, 8))
-            assert after[4 * unit + phase] == expect(20, unit, phase, regressor, 2), (unit, phase)
+    # Check both halves of K0, K1, K4 and K7 in their symbols
+    checked = 0
+    for symbol, units in ((16, (0, 4)), (17, (1,)), (20, (8, 12)), (23, (11, 15))):
+        after = kernels[symbol + 1]
+        for unit in range(16):
+            if unit not in units:
+                for phase in range(4):
+                    assert after[4 * unit + phase] == kernels[symbol][4 * unit + phase], (symbol, unit)
+                continue
+            for phase in range(4):
+                if unit < 8:
+                    x = samples[symbol - 8 - unit][phase % 2]
+                    regressor = (x[0] >> 4, x[1] >> 4)
+                    mu = 1
+                else:
+                    entry = sm.PRODUCTS[unit - 8]
+                    n = symbol - 8 - phase % 2
+                    z = reference_product(*(samples[n - d][s] for s, d in entry))
+                    regressor = (sm.saturate(z[0] >> 6, 8), sm.saturate(z[1] >> 6, 8))
+                    mu = 2
+                assert after[4 * unit + phase] == expect(symbol, unit, phase, regressor, mu), (symbol, unit, phase)
+                checked += 1
+    assert checked == 28
 
 
 def test_core_reset():
@@ -517,6 +550,7 @@ TESTS = [
     test_kernel_window,
     test_identity_and_zero,
     test_float_equalizer,
+    test_kernel_map,
     test_hold_off_and_schedule,
     test_update_arithmetic,
     test_core_reset,

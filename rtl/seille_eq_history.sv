@@ -16,9 +16,15 @@ module seille_eq_history (
   logic        write_enable;
   logic [1:0]  index_q;
   logic [63:0] bank_data [4];
+  logic [255:0] packed_regressor;
 
   // Write every phase, read one bank for the update
   assign write_enable = ph_valid & ~rst;
+
+  // Pack the regressors by kernel SRAM and half
+  for (genvar unit = 0; unit < 16; unit++) begin : g_lane
+    assign packed_regressor[32*seille_eq_pkg::unit_bank(unit)+16*seille_eq_pkg::unit_half(unit) +: 16] = ph_regressor[16*unit +: 16];
+  end
 
   for (genvar i = 0; i < 4; i++) begin : g_bank
     seille_eq_sram u_sram (
@@ -28,7 +34,7 @@ module seille_eq_history (
       .read_data     (bank_data[i]),
       .write_enable  (write_enable),
       .write_address ({ph_sym, ph_phase}),
-      .write_data    (ph_regressor[64*i +: 64]),
+      .write_data    (packed_regressor[64*i +: 64]),
       .write_mask    ({64{1'b1}})
     );
   end

@@ -9,6 +9,15 @@ package seille_eq_pkg;
   localparam int NONLINEAR_UNITS = 8;
   localparam int PRODUCTS = 8;
 
+  // Kernel SRAM and half of unit u
+  function automatic int unit_bank(int unit);
+    return 4 * (unit / 8) + unit % 4;
+  endfunction
+
+  function automatic int unit_half(int unit);
+    return (unit / 4) % 2;
+  endfunction
+
   // Adaptation
   localparam int D = 8;
   localparam int H = 16;

@@ -7,7 +7,7 @@ module seille_eq_tb;
 
   import seille_eq_tb_pkg::*;
 
-  localparam int MAX_SYMBOLS = 4096;
+  localparam int MAX_SYMBOLS = 16384;
   localparam int MAX_META = 64;
   localparam int PROFILES = 16;
   localparam int SLOTS = 64;
@@ -176,6 +176,7 @@ module seille_eq_tb;
   bit verbose = 1'b0;
   bit finished = 1'b0;
   realtime watchdog_ns = 400000.0;
+  realtime run_start = 0.0;
 
   task automatic fail(input string message);
     failures++;
@@ -198,6 +199,9 @@ module seille_eq_tb;
   logic [31:0] preload [KERNEL_WORDS];
   logic [31:0] readback [KERNEL_WORDS];
   logic [31:0] candidates [MAX_SYMBOLS];
+  logic [31:0] rewrite [KERNEL_WORDS];
+  logic [31:0] updates [KERNEL_WORDS];
+  logic [31:0] limits [SLOTS];
   string case_folder;
 
   function automatic bit file_exists(input string path);
@@ -643,6 +647,21 @@ module seille_eq_tb;
     end
     core_ready = 1'b1;
     wait_bridge();
+  endtask
+
+  // Both resets between the tests of one run
+  task automatic restart();
+    core_ready = 1'b0;
+    drive_idle();
+    @(negedge hclk);
+    #(RESET_OFFSET);
+    power_up();
+    last_accept = -1000;
+    accepted = 0;
+    drops = 0;
+    foreach (seen_line[i]) seen_line[i] = 1'b0;
+    foreach (match_line[i]) match_line[i] = 2'b00;
+    foreach (accept_line[i]) accept_line[i] = 0;
   endtask
 
   // Register and kernel access
@@ -1573,6 +1592,249 @@ module seille_eq_tb;
     check_profiles(meta[4], 1'b1, "kernels after gaps");
   endtask
 
+  // Kernel map at five taps
+
+  // Read one profile back against the rewritten set or an update snapshot
+  task automatic check_words(input int profile, input bit snapshot, input int offset,
+                             output int wrong, input string what);
+    logic [31:0] value;
+    logic [31:0] want;
+    wrong = 0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      read_kernel(profile, slot, value);
+      want = snapshot ? updates[offset + slot] : rewrite[offset + slot];
+      if (!slot_present(slot)) want = '0;
+      if (value !== want) begin
+        wrong++;
+        fail($sformatf("%s: kernel %0d.%0d reads %h, expected %h", what, profile, slot, value,
+                       want));
+      end
+    end
+  endtask
+
+  task automatic check_rewrite(input logic [31:0] mask, input string what);
+    int wrong;
+    int total;
+    total = 0;
+    for (int profile = 0; profile < PROFILES; profile++) begin
+      if (mask[profile]) begin
+        check_words(profile, 1'b0, profile * SLOTS, wrong, what);
+        total += wrong;
+      end
+    end
+    note($sformatf("%s: %0d profiles read back, %0d words wrong", what, $countones(mask), total));
+  endtask
+
+  task automatic write_table(input logic [31:0] mask);
+    for (int profile = 0; profile < PROFILES; profile++) begin
+      if (mask[profile]) begin
+        for (int slot = 0; slot < SLOTS; slot++) begin
+          write_kernel(profile, slot, rewrite[profile * SLOTS + slot]);
+        end
+      end
+    end
+  endtask
+
+  task automatic run_kernel_map();
+    int fill;
+    int count;
+    int period;
+    int traffic_profile [2];
+    int step_profile;
+    int held_off;
+    int adapting;
+    logic [31:0] all_profiles;
+    int limit_profile;
+    int sample_line;
+    int expect_line;
+    bit present;
+    load_case("kernel_map", 1'b0, 1'b1);
+    load("rewrite.hex", present);
+    if (present) $readmemh({case_folder, "rewrite.hex"}, rewrite);
+    load("updates.hex", present);
+    if (present) $readmemh({case_folder, "updates.hex"}, updates);
+    load("limits.hex", present);
+    if (present) $readmemh({case_folder, "limits.hex"}, limits);
+    fill = meta[1];
+    count = meta[2];
+    period = meta[3];
+    traffic_profile[0] = meta[4];
+    traffic_profile[1] = meta[5];
+    step_profile = meta[6];
+    held_off = meta[7];
+    adapting = meta[9];
+    all_profiles = meta[10];
+    limit_profile = meta[12];
+    watchdog_ns = 800000.0;
+
+    // Write and read every profile idle
+    preload_profiles(all_profiles);
+    check_profiles(all_profiles, 1'b0, "kernel map, idle read-back");
+
+    // Run every profile frozen, so that each unit shows its own kernels
+    write_register(REG_CTRL, 32'h0000_0001);
+    stream(0, fill, 0, CHECK_EXACT, LINE_RATE);
+    drain();
+    sample_line = fill;
+    expect_line = fill;
+    for (int profile = 0; profile < PROFILES; profile++) begin
+      write_register(REG_CTRL, {24'd0, 4'(profile), 4'd1});
+      stream(sample_line, count, expect_line, CHECK_EXACT, LINE_RATE);
+      drain();
+      sample_line += count;
+      expect_line += count;
+    end
+    note($sformatf("kernel map: %0d profiles frozen on the idle-written kernels", PROFILES));
+
+    // Write and read the other profiles under line-rate traffic
+    for (int index = 0; index < 2; index++) begin
+      logic [31:0] written;
+      written = index == 0 ? all_profiles & ~(32'd1 << traffic_profile[0])
+                           : 32'd1 << traffic_profile[0];
+      write_register(REG_CTRL, {24'd0, 4'(traffic_profile[index]), 4'd1});
+      stop_stream = 1'b0;
+      fork
+        stream(sample_line, -1, expect_line, CHECK_EXACT, LINE_RATE, period);
+        begin
+          wait_for_symbols(8);
+          write_table(written);
+          if (index == 0) begin
+            check_rewrite(written, "kernel map, read-back under traffic");
+          end else begin
+            check_rewrite(all_profiles, "kernel map, read-back of all profiles under traffic");
+          end
+          stop_stream = 1'b1;
+        end
+      join
+      drain();
+      note($sformatf("kernel map: profile %0d ran %0d symbols while the host wrote the kernels",
+                     traffic_profile[index], sent_in_stream));
+      sample_line += period;
+      expect_line += 2 * period;
+    end
+
+    // Run every profile frozen on the kernels written under traffic
+    for (int profile = 0; profile < PROFILES; profile++) begin
+      write_register(REG_CTRL, {24'd0, 4'(profile), 4'd1});
+      stream(sample_line, count, expect_line, CHECK_EXACT, LINE_RATE);
+      drain();
+      sample_line += count;
+      expect_line += count;
+    end
+    note($sformatf("kernel map: %0d profiles frozen on the kernels written under traffic",
+                   PROFILES));
+
+    // Reset while idle, then read back after each of the first eight updates
+    core_reset(5.0, 1'b0, 1'b0);
+    wait_bridge();
+    write_register(REG_STEP, meta[8]);
+    write_register(REG_CTRL, {24'd0, 4'(step_profile), 4'd0});
+    stream(sample_line, held_off, expect_line, CHECK_EXACT, LINE_RATE);
+    drain();
+    sample_line += held_off;
+    expect_line += held_off;
+    for (int sram = 0; sram < 8; sram++) begin
+      int wrong;
+      stream(sample_line, 1, expect_line, CHECK_EXACT, LINE_RATE);
+      drain();
+      sample_line++;
+      expect_line++;
+      check_words(step_profile, 1'b1, sram * SLOTS, wrong,
+                  $sformatf("kernel map, after the update of K%0d", sram));
+      note($sformatf("kernel map: symbol %0d updated K%0d, %0d words wrong", held_off + sram,
+                     sram, wrong));
+    end
+
+    // Adapt on every profile in turn at line rate
+    for (int profile = 0; profile < PROFILES; profile++) begin
+      write_register(REG_CTRL, {24'd0, 4'(profile), 4'd0});
+      stream(sample_line, adapting, expect_line, CHECK_EXACT, LINE_RATE);
+      drain();
+      sample_line += adapting;
+      expect_line += adapting;
+    end
+
+    // Adapt one profile from kernels at their limits, so that updates saturate
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      write_kernel(limit_profile, slot, limits[slot]);
+    end
+    write_register(REG_CTRL, {24'd0, 4'(limit_profile), 4'd0});
+    stream(sample_line, adapting, expect_line, CHECK_EXACT, LINE_RATE);
+    drain();
+    sample_line += adapting;
+    expect_line += adapting;
+    expect_status(1'b0, 1'b1, "kernel map, adapting");
+    if (sample_line != int'(meta[13]) || expect_line != int'(meta[14])) begin
+      fail($sformatf("kernel map: %0d sample and %0d expected lines run, the case has %0d and %0d",
+                     sample_line, expect_line, meta[13], meta[14]));
+    end
+    check_profiles(meta[11], 1'b1, "kernel map, every profile after adapting");
+  endtask
+
+  // Nonlinear kernels adapted from zero beside converged linear kernels
+
+  // Error power of the recorded outputs against a square grid of decisions
+  function automatic real grid_error_power(input int first, input int count, input int levels,
+                                           input int shift);
+    real total;
+    int part;
+    int index;
+    int error;
+    logic [55:0] value;
+    total = 0.0;
+    for (int line = first; line < first + count; line++) begin
+      value = got_line[line];
+      for (int lane = 0; lane < 4; lane++) begin
+        part = $signed(value[14 * lane +: 14]);
+        index = part >>> (shift + 1);
+        if (index < -levels / 2) index = -levels / 2;
+        if (index > levels / 2 - 1) index = levels / 2 - 1;
+        error = ((2 * index + 1) << shift) - part;
+        total += real'(error) * real'(error);
+      end
+    end
+    return 10.0 * $log10(total / (4.0 * count) / 67108864.0 + 1.0e-30);
+  endfunction
+
+  task automatic run_nonlinear_start();
+    int count;
+    int window;
+    int profile;
+    real required;
+    real levels [2];
+    load_case("nonlinear_start", 1'b0, 1'b1);
+    count = meta[1];
+    window = meta[2];
+    profile = meta[3];
+    required = real'(meta[6]) / 1000.0;
+    watchdog_ns = 300000.0;
+
+    // Run the linear kernels alone, then the same symbols with the nonlinear kernels from zero
+    for (int pass = 0; pass < 2; pass++) begin
+      if (pass == 1) begin
+        core_reset(5.0, 1'b0, 1'b0);
+        wait_bridge();
+      end
+      preload_profiles(meta[9]);
+      write_register(REG_STEP, meta[4 + pass]);
+      write_register(REG_CTRL, {24'd0, 4'(profile), 4'd0});
+      note($sformatf("nonlinear start: pass %0d, %0d symbols with STEP %h", pass + 1, count,
+                     meta[4 + pass]));
+      stream(0, count, pass * count, CHECK_EXACT, LINE_RATE);
+      drain();
+      levels[pass] = grid_error_power((pass + 1) * count - window, window, meta[7], meta[8]);
+    end
+    check_profiles(meta[10], 1'b1, "kernels after the nonlinear pass");
+
+    // Check that the nonlinear kernels lower the error power within the pass
+    note($sformatf("error power over the last %0d symbols: %0.2f dB linear only, %0.2f dB with nonlinear kernels from zero, %0.2f dB required drop",
+                   window, levels[0], levels[1], required));
+    if (levels[0] - levels[1] < required) begin
+      fail($sformatf("nonlinear start: the error power fell by %0.2f dB in %0d symbols, not by %0.2f dB",
+                     levels[0] - levels[1], count, required));
+    end
+  endtask
+
   // Register map
 
   task automatic check_write_mask(input logic [15:0] address, input logic [31:0] mask,
@@ -1719,7 +1981,7 @@ module seille_eq_tb;
   initial begin
     forever begin
       #(1000.0);
-      if ($realtime > watchdog_ns) begin
+      if ($realtime - run_start > watchdog_ns) begin
         fail($sformatf("watchdog: run %s still going at %0t", test_name, $realtime));
         finish_run();
       end
@@ -1745,6 +2007,8 @@ module seille_eq_tb;
 
   initial begin
     int seed;
+    string part;
+    int tests;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("show=%d", show_limit));
     verbose = $test$plusargs("verbose");
@@ -1756,20 +2020,41 @@ module seille_eq_tb;
     foreach (accept_line[i]) accept_line[i] = 0;
     note($sformatf("run %s", test_name));
 
+    // Run the tests of a list such as registers+rounding in turn, each from
+    // a reset of both domains, so that each meets the state its case assumes
     power_up();
-    case (test_name)
-      "workload": run_workload();
-      "readback": run_readback();
-      "adaptation": run_adaptation();
-      "profile_switch": run_profile_switch();
-      "resets": run_resets();
-      "host_writes": run_host_writes();
-      "drops": run_drops();
-      "gaps": run_gaps();
-      "registers": run_registers();
-      "rounding": run_rounding();
-      default: fail($sformatf("no run named %s", test_name));
-    endcase
+    part = "";
+    tests = 0;
+    for (int index = 0; index <= test_name.len(); index++) begin
+      if (index < test_name.len() && test_name[index] != "+") begin
+        part = {part, test_name.substr(index, index)};
+        continue;
+      end
+      if (part != test_name) begin
+        if (tests > 0) begin
+          restart();
+        end
+        note($sformatf("test %s", part));
+      end
+      run_start = $realtime;
+      case (part)
+        "workload": run_workload();
+        "readback": run_readback();
+        "adaptation": run_adaptation();
+        "profile_switch": run_profile_switch();
+        "resets": run_resets();
+        "host_writes": run_host_writes();
+        "drops": run_drops();
+        "gaps": run_gaps();
+        "registers": run_registers();
+        "rounding": run_rounding();
+        "kernel_map": run_kernel_map();
+        "nonlinear_start": run_nonlinear_start();
+        default: fail($sformatf("no run named %s", part));
+      endcase
+      tests++;
+      part = "";
+    end
     finish_run();
   end
 

@@ -70,8 +70,20 @@ module storage_tb #(
     return unit >= 8 || unit < T;
   endfunction
 
-  function automatic bit bank_present(int bank);
-    return unit_present(2 * bank);
+  // Kernel SRAM {u[3], u[1:0]} and half u[2] of unit u, and back
+  function automatic int sram_of(int unit);
+    logic [3:0] u = 4'(unit);
+    return int'({u[3], u[1:0]});
+  endfunction
+
+  function automatic int half_of(int unit);
+    logic [3:0] u = 4'(unit);
+    return int'(u[2]);
+  endfunction
+
+  function automatic int unit_of(int bank, int half);
+    logic [2:0] b = 3'(bank);
+    return int'({b[2], 1'(half), b[1:0]});
   endfunction
 
   logic        port_read_enable [8];
@@ -82,21 +94,12 @@ module storage_tb #(
   logic [63:0] port_write_mask [8];
 
   for (genvar bank = 0; bank < 8; bank++) begin : g_port
-    if (bank >= 4 || 2 * bank < T) begin : g_present
-      assign port_read_enable[bank] = dut.u_kernel_store.g_bank[bank].g_present.u_sram.read_enable;
-      assign port_read_address[bank] = dut.u_kernel_store.g_bank[bank].g_present.u_sram.read_address;
-      assign port_write_enable[bank] = dut.u_kernel_store.g_bank[bank].g_present.u_sram.write_enable;
-      assign port_write_address[bank] = dut.u_kernel_store.g_bank[bank].g_present.u_sram.write_address;
-      assign port_write_data[bank] = dut.u_kernel_store.g_bank[bank].g_present.u_sram.write_data;
-      assign port_write_mask[bank] = dut.u_kernel_store.g_bank[bank].g_present.u_sram.write_mask;
-    end else begin : g_absent
-      assign port_read_enable[bank] = 1'b0;
-      assign port_read_address[bank] = '0;
-      assign port_write_enable[bank] = 1'b0;
-      assign port_write_address[bank] = '0;
-      assign port_write_data[bank] = '0;
-      assign port_write_mask[bank] = '0;
-    end
+    assign port_read_enable[bank] = dut.u_kernel_store.g_bank[bank].u_sram.read_enable;
+    assign port_read_address[bank] = dut.u_kernel_store.g_bank[bank].u_sram.read_address;
+    assign port_write_enable[bank] = dut.u_kernel_store.g_bank[bank].u_sram.write_enable;
+    assign port_write_address[bank] = dut.u_kernel_store.g_bank[bank].u_sram.write_address;
+    assign port_write_data[bank] = dut.u_kernel_store.g_bank[bank].u_sram.write_data;
+    assign port_write_mask[bank] = dut.u_kernel_store.g_bank[bank].u_sram.write_mask;
   end
 
   // Reference model, written from the specification
@@ -150,6 +153,7 @@ module storage_tb #(
   int          slot_read_count = 0;
   int          idle_read_count = 0;
   int          update_write_count = 0;
+  int          bank_update_count [8];
   int          host_write_count = 0;
   int          host_read_count = 0;
   int          saturation_count = 0;
@@ -210,7 +214,7 @@ module storage_tb #(
     end
     for (int phase = 0; phase < 4; phase++) begin
       for (int half = 0; half < 2; half++) begin
-        int     unit = 2 * symbol_bank + half;
+        int     unit = unit_of(symbol_bank, half);
         logic [15:0] regressor = regressor_log[source % 32][phase][unit];
         logic [29:0] error_value = error_log[source % 32][phase / 2];
         longint regressor_real = longint'($signed(regressor[7:0]));
@@ -238,7 +242,7 @@ module storage_tb #(
   endfunction
 
   function automatic logic [63:0] bank_mask(int bank);
-    return unit_present(2 * bank + 1) ? {64{1'b1}} : {32'd0, {32{1'b1}}};
+    return unit_present(unit_of(bank, 1)) ? {64{1'b1}} : {32'd0, {32{1'b1}}};
   endfunction
 
   function automatic logic [5:0] host_word(logic [9:0] address);
@@ -321,9 +325,9 @@ module storage_tb #(
     bit         host_half;
     logic [5:0] address;
 
-    host_here = host_outstanding && host_address[5:3] == 3'(bank) && unit_present(int'(host_address[5:2]));
+    host_here = host_outstanding && sram_of(int'(host_address[5:2])) == bank && unit_present(int'(host_address[5:2]));
     host_read_here = host_here && !host_is_write;
-    host_half = host_address[2];
+    host_half = 1'(half_of(int'(host_address[5:2])));
 
     // Reads
     if (ph_valid && !port_read_enable[bank]) begin
@@ -333,9 +337,9 @@ module storage_tb #(
       address = port_read_address[bank];
       if (ph_valid && address == filter_address) begin
         for (int half = 0; half < 2; half++) begin
-          if (unit_present(2 * bank + half) && memory_known[bank][address][half]) begin
-            expected_kernel[cycle % 4][64*bank+32*half +: 32] = memory_model[bank][address][32*half +: 32];
-            expected_mask[cycle % 4][64*bank+32*half +: 32] = '1;
+          if (unit_present(unit_of(bank, half)) && memory_known[bank][address][half]) begin
+            expected_kernel[cycle % 4][32*unit_of(bank, half) +: 32] = memory_model[bank][address][32*half +: 32];
+            expected_mask[cycle % 4][32*unit_of(bank, half) +: 32] = '1;
           end
         end
         if (symbol_allowed && symbol_bank == bank) begin
@@ -357,9 +361,9 @@ module storage_tb #(
           if (ph_valid) begin
             slot_read_count++;
             for (int half = 0; half < 2; half++) begin
-              if (unit_present(2 * bank + half) && memory_known[bank][filter_address][half]) begin
-                expected_kernel[cycle % 4][64*bank+32*half +: 32] = memory_model[bank][filter_address][32*half +: 32];
-                expected_mask[cycle % 4][64*bank+32*half +: 32] = '1;
+              if (unit_present(unit_of(bank, half)) && memory_known[bank][filter_address][half]) begin
+                expected_kernel[cycle % 4][32*unit_of(bank, half) +: 32] = memory_model[bank][filter_address][32*half +: 32];
+                expected_mask[cycle % 4][32*unit_of(bank, half) +: 32] = '1;
               end
             end
           end else begin
@@ -385,6 +389,7 @@ module storage_tb #(
         fail($sformatf("bank %0d word %0d updated to %h, expected %h", bank, port_write_address[bank], port_write_data[bank], pending_data[bank][cycle % 8]));
       end else begin
         update_write_count++;
+        bank_update_count[bank]++;
         memory_model[bank][port_write_address[bank]] = port_write_data[bank];
       end
       pending_write[bank][cycle % 8] = 1'b0;
@@ -531,9 +536,7 @@ module storage_tb #(
         end
       end
       for (int bank = 0; bank < 8; bank++) begin
-        if (bank_present(bank)) begin
-          observe_bank(bank);
-        end
+        observe_bank(bank);
       end
       if (ph_valid && ph_phase == 2'd0) begin
         model_adapting = symbol_allowed;
@@ -879,6 +882,9 @@ module storage_tb #(
       "update": begin
         test_update();
         require(update_write_count > 1000, "update writes");
+        for (int bank = 0; bank < 8; bank++) begin
+          require(bank_update_count[bank] > 0, $sformatf("update writes of kernel SRAM %0d", bank));
+        end
         require(window_wait_count > 0, "host write waiting for an update");
         require(saturation_count > 0, "saturated update");
         require(slot_read_count > 0, "host read in a phase-0 slot");
