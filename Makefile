@@ -164,6 +164,13 @@ floorplan-check-negative: $(CI_STAGE).odb
 	@grep -q '^FAIL macros' $(LAYOUT_DIR)/floorplan_negative.log \
 		|| { echo "floorplan: failed, but not on the macros"; tail -5 $(LAYOUT_DIR)/floorplan_negative.log; exit 1; }
 	@echo "floorplan: failed on the macros as it must"
+	@echo "floorplan: negative test with kernel SRAM K3 removed"
+	@if CHECK_FLOORPLAN_TWEAK=missing LAYOUT_DIR=$(LAYOUT_DIR) openroad -exit -no_splash -threads $(THREADS) \
+		scripts/check_floorplan.tcl > $(LAYOUT_DIR)/floorplan_missing.log 2>&1; then \
+		echo "floorplan: passed with K3 removed"; exit 1; fi
+	@grep -q '^FAIL macros.*kernel 3 missing' $(LAYOUT_DIR)/floorplan_missing.log \
+		|| { echo "floorplan: failed, but not on the missing SRAM"; tail -5 $(LAYOUT_DIR)/floorplan_missing.log; exit 1; }
+	@echo "floorplan: failed on the missing SRAM as it must"
 
 # Lock, design description, bench, coverage and mutants
 signoff-bench:

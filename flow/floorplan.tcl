@@ -36,43 +36,6 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Size the core
-foreach lib [$db getLibs] {
-    set site [$lib findSite $site_name]
-    if {$site ne "NULL"} {
-        break
-    }
-}
-set site_width [$site getWidth]
-set row_height [$site getHeight]
-set core_area [expr {($cell_area + $scan_growth + $macro_area) / $core_utilization}]
-set core_rows [expr {round(sqrt($core_area / $core_aspect) / [microns $row_height])}]
-set core_height [expr {$core_rows * $row_height}]
-set core_sites [expr {round($core_aspect * $core_height / $site_width)}]
-set core_width [expr {$core_sites * $site_width}]
-set margin [dbu $core_margin]
-set core_x0 $margin
-set core_y0 $margin
-set core_x1 [expr {$core_x0 + $core_width}]
-set core_y1 [expr {$core_y0 + $core_height}]
-set die_width [expr {$core_width + 2 * $margin}]
-set die_height [expr {$core_height + 2 * $margin}]
-
-puts [format "floorplan: cells %.1f um2, scan growth %.1f um2, macros %.1f um2 (%d)" \
-    $cell_area $scan_growth $macro_area [llength $macros]]
-puts [format "floorplan: core %.3f x %.3f um (%d rows of %d sites), die %.3f x %.3f um" \
-    [microns $core_width] [microns $core_height] $core_rows $core_sites \
-    [microns $die_width] [microns $die_height]]
-puts [format "floorplan: utilization %.1f%% of the core after the scan swap, aspect %.3f" \
-    [expr {100.0 * ($cell_area + $scan_growth + $macro_area) * 1e6 / ($core_width * double($core_height))}] \
-    [expr {double($core_width) / $core_height}]]
-
-initialize_floorplan -site $site_name \
-    -die_area [list 0 0 [microns $die_width] [microns $die_height]] \
-    -core_area [list [microns $core_x0] [microns $core_y0] [microns $core_x1] [microns $core_y1]]
-source $platform_dir/openRoad/make_tracks.tcl
-set_routing_layers -signal $signal_layers -clock $clock_layers
-
 # Find the SRAMs
 set kernels [dict create]
 set histories [dict create]
@@ -89,21 +52,66 @@ foreach inst $macros {
         error "floorplan: SRAM $name is neither a kernel nor a history SRAM"
     }
 }
-# Kernel SRAMs of absent linear units may be missing (LINEAR_TAPS below 7),
-# and their places then stay empty.
-foreach index [dict keys $kernels] {
-    if {$index > 7} {
-        error "floorplan: unexpected kernel SRAM $index"
-    }
-}
-foreach index {4 5 6 7} {
-    if {![dict exists $kernels $index]} {
-        error "floorplan: kernel SRAM $index is missing"
-    }
+if {[lsort -integer [dict keys $kernels]] ne {0 1 2 3 4 5 6 7}} {
+    error "floorplan: expected kernel SRAMs 0 to 7, found [lsort -integer [dict keys $kernels]]"
 }
 if {[lsort -integer [dict keys $histories]] ne {0 1 2 3}} {
     error "floorplan: expected history SRAMs 0 to 3, found [dict keys $histories]"
 }
+
+# Size the core
+foreach lib [$db getLibs] {
+    set site [$lib findSite $site_name]
+    if {$site ne "NULL"} {
+        break
+    }
+}
+set site_width [$site getWidth]
+set row_height [$site getHeight]
+set core_area [expr {($cell_area + $scan_growth + $macro_area) / $core_utilization}]
+set needed_rows [expr {round(sqrt($core_area / $core_aspect) / [microns $row_height])}]
+set needed_height [expr {$needed_rows * $row_height}]
+set needed_sites [expr {round($core_aspect * $needed_height / $site_width)}]
+set needed_width [expr {$needed_sites * $site_width}]
+puts [format "floorplan: cells %.1f um2, scan growth %.1f um2, macros %.1f um2 (%d)" \
+    $cell_area $scan_growth $macro_area [llength $macros]]
+puts [format "floorplan: at %.0f%% the netlist needs a core of %.3f x %.3f um (%d rows of %d sites)" \
+    [expr {100.0 * $core_utilization}] [microns $needed_width] [microns $needed_height] $needed_rows $needed_sites]
+
+# Take the frozen outline
+# A netlist whose utilization in it strays from the plan stops here, so
+# that the outline never moves with the netlist.
+set core_width [dbu [lindex $core_size 0]]
+set core_height [dbu [lindex $core_size 1]]
+set margin [dbu $core_margin]
+set die_width [expr {$core_width + 2 * $margin}]
+set die_height [expr {$core_height + 2 * $margin}]
+if {$die_width != [dbu [lindex $die_size 0]] || $die_height != [dbu [lindex $die_size 1]]} {
+    error "floorplan: die $die_size is not the core $core_size with a $core_margin um inset"
+}
+if {$core_width % $site_width != 0 || $core_height % $row_height != 0} {
+    error "floorplan: core $core_size is not a whole number of sites and rows"
+}
+set utilization [expr {($cell_area + $scan_growth + $macro_area) * 1e6 / ($core_width * double($core_height))}]
+if {abs($utilization - $core_utilization) > $outline_tolerance} {
+    error [format "floorplan: the netlist fills %.1f%% of the frozen core, not %.0f%%; it needs %.3f x %.3f um" \
+        [expr {100.0 * $utilization}] [expr {100.0 * $core_utilization}] [microns $needed_width] [microns $needed_height]]
+}
+set core_x0 $margin
+set core_y0 $margin
+set core_x1 [expr {$core_x0 + $core_width}]
+set core_y1 [expr {$core_y0 + $core_height}]
+puts [format "floorplan: frozen core %.3f x %.3f um, die %.3f x %.3f um" \
+    [microns $core_width] [microns $core_height] [microns $die_width] [microns $die_height]]
+puts [format "floorplan: utilization %.1f%% of the core after the scan swap, aspect %.3f" \
+    [expr {100.0 * $utilization}] [expr {double($core_width) / $core_height}]]
+
+initialize_floorplan -site $site_name \
+    -die_area [list 0 0 [microns $die_width] [microns $die_height]] \
+    -core_area [list [microns $core_x0] [microns $core_y0] [microns $core_x1] [microns $core_y1]]
+source $platform_dir/openRoad/make_tracks.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
 set macro_width [[[dict get $kernels 4] getMaster] getWidth]
 set macro_height [[[dict get $kernels 4] getMaster] getHeight]
 

@@ -11,6 +11,13 @@ set core_utilization 0.52
 set core_aspect 1.5
 set core_margin 2.16
 
+# Outline, frozen with the RTL, in um
+# The floorplan stops if the netlist fills this core to more than half a
+# point away from the planned utilization.
+set die_size {184.572 124.470}
+set core_size {180.252 120.150}
+set outline_tolerance 0.005
+
 # Macro positions are planned on a core 192 um wide and scaled to the real one
 set plan_core_width 192.0
 set kernel_first_x 30.0

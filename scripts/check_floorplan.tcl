@@ -88,7 +88,8 @@ set placed [dict get $layouts placed]
 
 # Spoil the placed layout on request
 # This shows that the check fails on a bad input: the first kernel SRAM is
-# turned on its side and moved off the M4 tracks.
+# turned on its side and moved off the M4 tracks, or kernel SRAM K3 is
+# removed.
 if {$tweak eq "macro" && $placed ne ""} {
     foreach inst [$placed getInsts] {
         if {[string match $kernel_pattern [$inst getName]] && [$inst isBlock]} {
@@ -97,6 +98,14 @@ if {$tweak eq "macro" && $placed ne ""} {
             $inst setLocationOrient R90
             $inst setLocation [expr {$x + 5}] [expr {$y + 7}]
             puts "tweak: turned [$inst getName] to R90 and moved it off the tracks"
+            break
+        }
+    }
+} elseif {$tweak eq "missing" && $placed ne ""} {
+    foreach inst [$placed getInsts] {
+        if {[$inst isBlock] && [string match $kernel_pattern [$inst getName]] && [regexp {kernel\D*3\D} [$inst getName]]} {
+            puts "tweak: removed [$inst getName]"
+            odb::dbInst_destroy $inst
             break
         }
     }
@@ -209,14 +218,16 @@ item pins {
 }
 
 # Macros
-# The linear units use ceil(T / 2) kernel SRAMs, beside four nonlinear and
-# four history SRAMs.
-set package [open rtl/seille_eq_pkg.sv]
-if {![regexp {localparam int LINEAR_TAPS = (\d+);} [read $package] -> linear_taps]} {
-    error "LINEAR_TAPS not found in rtl/seille_eq_pkg.sv"
+# Every kernel SRAM K0 to K7 and history SRAM H0 to H3 is built at every
+# tap count.
+set expected_macros 12
+set expected_sram_names {}
+foreach index {0 1 2 3 4 5 6 7} {
+    lappend expected_sram_names "kernel $index"
 }
-close $package
-set expected_macros [expr {8 + ($linear_taps + 1) / 2}]
+foreach index {0 1 2 3} {
+    lappend expected_sram_names "history $index"
+}
 
 item macros {
     set block $placed
@@ -233,12 +244,20 @@ item macros {
     set free_north [expr {[$core xMin] + round($scale * $free_north_from * [$block getDbUnitsPerMicron])}]
     set macros {}
     set problems {}
+    set found_sram_names {}
     foreach inst [$block getInsts] {
         if {![$inst isBlock]} {
             continue
         }
         lappend macros $inst
         set name [$inst getName]
+        if {[string match $kernel_pattern $name] && [regexp {kernel\D*(\d+)} $name -> index]} {
+            lappend found_sram_names "kernel [scan $index %d]"
+        } elseif {[string match $history_pattern $name] && [regexp {history\D*(\d+)} $name -> index]} {
+            lappend found_sram_names "history [scan $index %d]"
+        } else {
+            lappend problems "$name is neither a kernel nor a history SRAM"
+        }
         set box [$inst getBBox]
         lassign [$inst getLocation] x y
         if {[$inst getOrient] ni {R0 MY}} {
@@ -276,6 +295,11 @@ item macros {
                     }
                 }
             }
+        }
+    }
+    foreach sram $::expected_sram_names {
+        if {$sram ni $found_sram_names} {
+            lappend problems "$sram missing"
         }
     }
     set count [llength $macros]

@@ -77,3 +77,9 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_cycles_per_symbol"
 max = 4.0
+
+# Outline at RTL freeze: about 3:2, sized for 52% utilization by the cells
+# after scan and the 12 SRAMs, with the 2.16 um core inset
+[[goal]]
+figure = "die_area_um2"
+max = 23300.0
