@@ -1,10 +1,11 @@
 Seille-EQ design review
 =======================
 
-The plan was reviewed twice against the requirements before design work, by
-readers who had no part in it. Each finding below came with a concrete
-failing case, worked by hand. The plan was then fixed, and every finding has
-a test or a run that covers it. Runs named ``test=NAME`` are runs of the
+The plan was reviewed twice against the requirements before design work,
+and its change of the kernel map once more, by readers who had no part in
+it. Each finding below came with a concrete failing case, worked by hand.
+The plan was then fixed, and every finding has a test or a run that covers
+it. Runs named ``test=NAME`` are runs of the
 top-level testbench.
 
 First review
@@ -151,3 +152,112 @@ Second review
      - The profile is sampled with each accepted ``in_valid`` and travels
        with the symbol; the hold-off restarts on a profile change.
      - ``test=profile_switch``.
+
+Third review: kernel map at fewer taps
+--------------------------------------
+
+The map of units to kernel SRAMs was changed after the first sign-off, so
+that all eight kernel SRAMs are built at every tap count (the
+specification, section Kernel slots). The change was read twice against the
+requirements: once with the plan's amendment (K1 to K3) and once with only
+the requirements and the changed specification (M1 to M6).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - K1
+     - The history SRAMs were packed by unit, and the engine read half
+       ``j mod 2`` of ``H[j/2]`` for kernel SRAM ``j``. With the new map at
+       5 taps, symbol 0 updates K0 (L0 and L4) from the regressors of units
+       0 and 1, so ``h[4]`` adapts on ``x[n-1]``, and K3 reads two absent
+       lanes and never adapts. Taps 1, 2 and 4 then diverge.
+     - high
+     - The history is packed by kernel SRAM and half like the kernels, and
+       lanes of absent units hold zero.
+     - ``test=kernel_map``: every kernel SRAM updated by the engine, read
+       back bit-exact against the model; ``test=adaptation`` converges.
+   * - K2
+     - The order in which units adapt changes with the map: at 5 taps the
+       first symbol past the hold-off updates L0 and L4, while the model and
+       the storage unit bench updated units 0 and 1. A host read of slot 16
+       then differs, and the outputs one symbol later.
+     - medium
+     - The specification states the order (below 4: linear units ``j`` and
+       ``j + 4``; from 4: nonlinear units ``j - 4`` and ``j``), and the
+       model, the unit benches and the generated cases follow it.
+     - ``test=adaptation``, ``test=readback`` and ``test=kernel_map``,
+       bit-exact against the model; the storage unit bench at 5, 7 and 8
+       taps.
+   * - K3
+     - The floorplan check expected ``8 + (T+1)/2`` macros, and the
+       floorplan stage accepted a netlist without any of K0 to K3. A
+       netlist that still leaves K3 out passes both.
+     - low
+     - Both expect 12 macros at every tap count and fail on a missing
+       kernel SRAM.
+     - The floorplan check's negative case with K3 removed; the floorplan
+       stage stops on the 11-macro netlist of run r4 (see the runs record
+       of r5).
+   * - M1
+     - The interface description did not say which symbol updates a slot,
+       nor which slots are absent, so a testbench could not predict the
+       outcome of a host write under adaptation.
+     - medium
+     - The interface gives each slot's SRAM, word and half, the absent
+       slots ``4T`` to 31, and the update symbol ``SYMBOLS mod 8`` of each
+       SRAM.
+     - ``test=kernel_map`` and ``test=host_writes``, which predict every
+       write from those rules.
+   * - M2
+     - A 32-bit host write of one half of the word that the copy register
+       holds would, if it loaded the copy whole, corrupt the other unit's
+       kernel in the copy, and that unit would filter with it when the next
+       host read takes the slot.
+     - medium
+     - The specification states the SRAM's write mask and that a write
+       loads only its written bits into the copy. The RTL already merged by
+       mask.
+     - ``test=kernel_map``: host writes of single halves under traffic,
+       followed by reads that take the copy's slot, outputs bit-exact.
+   * - M3
+     - The size and outline figures described the 11-macro build.
+     - medium
+     - The 12-macro cell count and the outline derived from it are in the
+       specification's RTL freeze table, and the floorplan settings hold
+       that outline.
+     - The floorplan stage's outline check; sign-off's die area goal.
+   * - M4
+     - The cost of a tap was quoted as 2,700 to 3,300 cells, while the step
+       from 7 to 8 taps was 1,205 and the step from 6 to 7 included K3.
+     - low
+     - The text quotes the range from 5 to 7 taps and names what the
+       table's steps include.
+     - None needed; a statement of the document.
+   * - M5
+     - The text said that all 16 units run and that each SRAM feeds two
+       units, which is not so at 5 taps.
+     - low
+     - Reworded to ``T + 8`` units and to the units of each SRAM.
+     - None needed; a statement of the document.
+   * - M6
+     - The interface row for a host write that meets a filter read said
+       both that the symbol uses the old value and that it may use the new.
+     - low
+     - The row now says that symbol uses the old value and that which
+       symbol first uses the new one is free, because the write's cycle is
+       not seen at the ports.
+     - ``test=host_writes``, which accepts either symbol.
+
+The same reading found these sound, with the figures recomputed: the slot
+address decode at 5 and 8 taps, the update order and the history lane of
+every kernel SRAM, the read-modify-write and arbitration per SRAM (a host
+read is served within 11 cycles under line rate), the 12 macros, the
+history width (16 units of 16 bits in four 64-bit words), and room for the
+57 rev B output pins on the north edge between the last kernel SRAM and the
+keep-out.
