@@ -1304,6 +1304,85 @@ module seille_eq_tb;
     drain();
     snapshot(first_profile, second_words);
     compare_snapshots(first_words, second_words, "old profile after the switch");
+
+    // Read a kernel at the first symbol on a new profile
+    read_at_switch(first_profile, second_profile);
+  endtask
+
+  // Kernel reads at the first symbol on a new profile
+  // At that symbol's phase 0 the store still holds word 0 of the old profile,
+  // so a read of SRAM K6 must not take the filter's slot there. Each round
+  // starts the stream one core cycle later against the read, and its outputs
+  // must equal those of a round without a read.
+  localparam int SWITCH_ROUNDS = 16;
+  localparam int SWITCH_LEAD = 6;
+  localparam int SWITCH_HISTORY = 8;
+  localparam int SWITCH_SYMBOLS = 4;
+  localparam int SWITCH_SLOT = 40;
+
+  task automatic read_at_switch(input int old_profile, input int new_profile);
+    logic [31:0] old_words [2];
+    logic [31:0] new_words [2];
+    logic [31:0] word;
+    logic [55:0] reference [SWITCH_SYMBOLS];
+    int wrong_outputs;
+    int wrong_reads;
+    note($sformatf("read at switch: %0d rounds from profile %0d to %0d", SWITCH_ROUNDS,
+                   old_profile, new_profile));
+
+    // Check that word 0 of K6 tells the two profiles apart
+    for (int half = 0; half < 2; half++) begin
+      read_kernel(old_profile, SWITCH_SLOT + 16 * half, old_words[half]);
+      read_kernel(new_profile, SWITCH_SLOT + 16 * half, new_words[half]);
+    end
+    if (old_words[0] === new_words[0] && old_words[1] === new_words[1]) begin
+      fail($sformatf("read at switch: profiles %0d and %0d hold the same word 0 of K6",
+                     old_profile, new_profile));
+    end
+
+    wrong_outputs = 0;
+    wrong_reads = 0;
+    for (int round = -1; round < SWITCH_ROUNDS; round++) begin
+      // Fill the delay line on the old profile
+      write_register(REG_CTRL, {24'd0, 4'(old_profile), 4'd1});
+      stream(0, SWITCH_HISTORY, 0, CHECK_NONE, LINE_RATE);
+      drain();
+
+      // Switch, then start the stream against the read
+      write_register(REG_CTRL, {24'd0, 4'(new_profile), 4'd1});
+      fork
+        begin
+          repeat (round < 0 ? 0 : round) @(negedge core_clk);
+          stream(SWITCH_HISTORY, SWITCH_SYMBOLS, SWITCH_HISTORY, CHECK_NONE, LINE_RATE);
+        end
+        begin
+          if (round >= 0) begin
+            repeat (SWITCH_LEAD) @(negedge core_clk);
+            read_kernel(new_profile, SWITCH_SLOT, word);
+            if (word !== new_words[0]) begin
+              wrong_reads++;
+              fail($sformatf("read at switch, round %0d: kernel %0d.%0d reads %h, expected %h",
+                             round, new_profile, SWITCH_SLOT, word, new_words[0]));
+            end
+          end
+        end
+      join
+      drain();
+
+      // Compare with the round without a read
+      for (int k = 0; k < SWITCH_SYMBOLS; k++) begin
+        if (round < 0) begin
+          reference[k] = got_line[SWITCH_HISTORY + k];
+        end else if (got_line[SWITCH_HISTORY + k] !== reference[k]) begin
+          wrong_outputs++;
+          fail($sformatf("read at switch, round %0d: symbol %0d on profile %0d gave %s, not %s",
+                         round, k, new_profile, output_text(got_line[SWITCH_HISTORY + k]),
+                         output_text(reference[k])));
+        end
+      end
+    end
+    note($sformatf("read at switch: %0d rounds, %0d outputs and %0d reads wrong", SWITCH_ROUNDS,
+                   wrong_outputs, wrong_reads));
   endtask
 
   // Each reset alone under traffic
