@@ -26,6 +26,7 @@ FUNC_SDC = constraints/seille_eq_func.sdc
 SHIFT_SDC = constraints/seille_eq_shift.sdc
 FLOW_SDC = constraints/seille_eq_flow.sdc
 SIGNOFF = signoff/seille_eq.toml
+SIGNOFF_JOBS = 8
 
 # Trial synthesis only: make synth LINEAR_TAPS=6 SYNTH_DIR=build/synth_6
 LINEAR_TAPS =
@@ -131,6 +132,7 @@ CI_STAGE = $(LAYOUT_DIR)/4_place
 flow-ci: $(CI_STAGE).odb
 
 include flow/backend.mk
+include flow/revb.mk
 include flow/views.mk
 include scripts/checks.mk
 
@@ -173,8 +175,10 @@ floorplan-check-negative: $(CI_STAGE).odb
 	@echo "floorplan: failed on the missing SRAM as it must"
 
 # Lock, design description, bench, coverage and mutants
+# The mutants take most of CI's time and run side by side on all the jobs
+# of a whole sign-off.
 signoff-bench:
-	signoff run -j $(THREADS) $(SIGNOFF) --only lock,design,bench,coverage,mutants
+	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF) --out $(BUILD)/signoff/bench --only lock,design,bench,coverage,mutants
 
 # CI
 # Each step runs on its own, so one failure does not hide the others.
@@ -195,13 +199,20 @@ ci:
 	test $$failed -eq 0
 
 # Whole sign-off
-# The sign-off command and the project's own checks both run, and either
-# failing fails the target.
-SIGNOFF_JOBS = 8
-signoff: backend views
+# Rev A is rebuilt and signed off, then rev B by its ECO on a copy of rev
+# A's routed layout. Every step runs even where one before it failed, and
+# any failure fails the target.
+SIGNOFF_OUT = $(BUILD)/signoff/$(TOP)
+SIGNOFF_RECORD =
+signoff: backend
 	@status=0; \
-	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF) || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
+	echo "signoff: rev A"; \
+	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF) --out $(SIGNOFF_OUT) $(SIGNOFF_RECORD) \
+		-D synth=$(SYNTH_DIR) -D layout=$(LAYOUT_DIR) || status=1; \
+	for step in revb revb-signoff own-checks revb-equiv revb-checks handoff; do \
+		echo "signoff: $$step"; \
+		$(MAKE) --no-print-directory $$step SIGNOFF_RECORD=$(SIGNOFF_RECORD) || { status=1; echo "signoff: $$step FAILED"; }; \
+	done; \
 	exit $$status
 
 versions:
@@ -210,6 +221,7 @@ versions:
 	@verilator --version
 
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/layout $(BUILD)/equiv $(BUILD)/bench $(BUILD)/unit $(BUILD)/ci
+	rm -rf $(BUILD)/synth $(BUILD)/layout $(BUILD)/layout_revb $(BUILD)/equiv $(BUILD)/equiv_revb \
+		$(BUILD)/bench $(BUILD)/unit $(BUILD)/ci $(BUILD)/handoff $(BUILD)/signoff
 
 FORCE:

@@ -2,45 +2,179 @@ Seille-EQ integration notes
 ===========================
 
 Seille-EQ is delivered as a hard block, ``seille_eq``, for the modem's top
-level in ASAP7. The modem carries two instances, one per polarization. This
-note lists the views, the budgets that the block was closed to, and what the
-top level has to provide.
+level in ASAP7. The modem carries two instances, one per polarization. The
+block comes in two revisions with the same function, outline, SRAM
+placement, flops and clock tree. Rev A fits the current top-level floorplan,
+with the equalized outputs on the east edge. Rev B fits the final floorplan,
+in which the demapper sits above the block, so its outputs leave on the north
+edge. Rev B is made by an ECO script on the routed database of rev A and
+meets tighter port budgets.
 
 Views
 -----
 
-``make views`` writes the hand-off views into ``build/views/`` from the
-routed database. The timing views are written in one session per corner,
-from the functional constraints without the port drivers, because the top
-level times its own drivers.
+``make handoff`` writes the views of both revisions from their routed
+databases, rev A into ``build/handoff/rev_a/`` and rev B into
+``build/handoff/rev_b/``. ``make views`` writes rev A alone. Nothing in these
+folders is kept under version control, and the target rebuilds every file
+whose inputs have changed.
 
-==========================  ==================================================
-file                        contents
-==========================  ==================================================
-``seille_eq.gds``           the layout; the SRAMs are black boxes without
-                            layout, to be merged with the memory compiler's
-                            cells
-``seille_eq.lef``           the abstract, with pins and obstructions
-``seille_eq_SS.lib``        timing view at SS, 0.63 V, 100 C
-``seille_eq_TT.lib``        timing view at TT
-``seille_eq_FF.lib``        timing view at FF
-``seille_eq.v``             the routed netlist, scan included
-``seille_eq_SS.spef``       extracted parasitics (one set of RC rules serves
-                            every corner in this kit)
-``seille_eq.sdc``           the constraints as the views were written
-==========================  ==================================================
+Each timing model and each SPEF is written in a session that reads only its
+own corner's libraries, because with several corners loaded the fast model
+would get the slow clock-to-output. The models are written from the
+functional constraints of their revision without the port drivers, because
+your top level times its own drivers.
 
-The SRAM has a typical timing view only, derated by 10% in both
-directions. Every figure that runs through an SRAM pin, and the power and IR
-drop, which use 2 mW per SRAM, are therefore estimates.
+=========================  ========  ============================================
+file                       revision  contents, and how it is made
+=========================  ========  ============================================
+``seille_eq.gds``          A, B      the layout, streamed from the routed DEF
+                                     with the kit's cell layouts; the SRAMs are
+                                     empty cells, to be merged with the memory's
+                                     own layout
+``seille_eq.lef``          A, B      the abstract with outline, signal pins,
+                                     supply pins and obstructions, written from
+                                     the routed database
+``seille_eq_SS.lib``       A, B      timing model at SS, 0.63 V, 100 C
+``seille_eq_TT.lib``       A, B      timing model at TT, 0.70 V, 25 C
+``seille_eq_FF.lib``       A, B      timing model at FF, 0.77 V, 0 C
+``seille_eq.v``            A, B      the flat routed netlist with the scan
+                                     chains, without taps and fillers
+``seille_eq_SS.spef``      A, B      the routed wires, extracted for SS
+``seille_eq_TT.spef``      A, B      the routed wires, extracted for TT
+``seille_eq_FF.spef``      A, B      the routed wires, extracted for FF
+``seille_eq_func.sdc``     A         mode ``func``, written back as it was read
+``seille_eq_shift.sdc``    A         mode ``shift``, written back as it was read
+``seille_eq_func_b.sdc``   B         mode ``func_b``, written back as it was read
+``seille_eq_shift_b.sdc``  B         mode ``shift_b``, written back as it was
+                                     read
+``eco_revb.tcl``           B         the ECO script that makes rev B from the
+                                     routed database of rev A
+``revb_pin_order.txt``     B         the order of the output pins on the north
+                                     edge, west to east, which the ECO script
+                                     reads
+=========================  ========  ============================================
 
-Pins and floorplan
-------------------
+The kit has one set of extraction rules, so the three SPEF files of a
+revision carry the same wires and differ only in rounding. One file is
+written per corner all the same, so that each timing model has its own.
 
-The block is a rectangle of 182.952 x 123.390 um with its core inset by
-2.16 um. Signals use M1 to M7. The supply pins ``VDD`` and ``VSS`` are
-straps on M9, and M8 and M9 carry only the power mesh, so the top level can
-route over the block on M8 and M9 only with its own supplies.
+The mode files are the block's constraints, read on the routed layout as the
+sign-off reads them and written back out. Each port budget names the register pin whose clock
+arrival is nearest the mean of its clock, so you need none of the block's own
+procedures to read them. They keep the block's port drivers and loads (a
+``BUFx4_ASAP7_75t_R`` on every input and 10 fF on every output), which your
+top level replaces with its own.
+
+The timing models leave out the path exceptions that name ``-through`` or
+``-to`` points. This can only make a model tighter than the block.
+
+Estimates
+~~~~~~~~~
+
+The SRAM has a typical timing view only, which the block's constraints
+derate by 10% in both directions at every corner. Every figure on a path
+through an SRAM pin is therefore an estimate, in the timing models as well
+as in the block's own reports. The power and the IR drop use 2 mW per SRAM
+at full load and are estimates too. The SRAMs are abstracts in the GDS, so
+the block's DRC and LVS do not cover their insides.
+
+Clocks
+------
+
+=============  ===========  ===================================================
+clock          period       notes
+=============  ===========  ===================================================
+``core_clk``   1.0 ns       setup uncertainty 30 ps, hold 8 ps
+``hclk``       2.5 ns       asynchronous to ``core_clk``, setup uncertainty
+                            75 ps, hold 8 ps
+both in shift  10 ns        mode ``shift`` or ``shift_b``
+=============  ===========  ===================================================
+
+Your top level's budgets assume a ``core_clk`` insertion delay of at most
+350 ps from the block's clock pin to its registers, and a skew within 80 ps
+among them. The ECO of rev B leaves the clock tree as it is, so both
+revisions have the same tree. The clock tree check (``make
+clock-tree-check``) measures both figures on the routed layout of the final
+run (r6): insertion 254 ps at SS and 146 ps at FF, skew 41 ps at SS and 23 ps
+at FF. The sign-off command reads a mean ``core_clk`` arrival of 224 ps at
+SS and 133 ps at FF, which is what the port budgets count from.
+
+The two clocks meet only in the bridge between the AHB-Lite slave and the
+core, through synchronizers, so you need no timing between them at the top
+level.
+
+Port budgets
+------------
+
+Port budgets count from the mean arrival of the clock at the block's
+registers, which is the edge at the clock pin plus the insertion delay
+above.
+
+==============================  ==================  ==================
+path                            rev A               rev B
+==============================  ==================  ==================
+``in_*`` to capture             400 ps input delay  550 ps input delay
+capture to ``out_*``            400 ps output       500 ps output
+                                delay, east edge    delay, north edge
+AHB-Lite inputs and outputs     1.0 ns of 2.5 ns    1.0 ns of 2.5 ns
+scan ports in ``func``          400 ps, or 1.0 ns   as rev A
+                                on ``hclk``
+==============================  ==================  ==================
+
+The sample inputs of rev A are closed to the rev B budget of 550 ps, because
+the ECO may not move or resize the capture flops. Hold is closed at SS and
+FF with 8 ps of uncertainty and no credit from outside, since every minimum
+port delay is 0.
+
+Outline and keep-out
+--------------------
+
+The outline is a rectangle whose size the specification gives in section
+RTL freeze, with the core inset by 2.16 um on every side. Signals use M1 to
+M7. M8 and M9 carry only the power mesh, so your top level must not route
+signals over the block.
+
+The north-east 20 x 20 um of the die is kept for the modem's process and
+thermal monitor. It contains no cells, because a hard placement blockage
+covers it, and no signal wiring, because routing blockages cover it on M1 to
+M7. The abstract carries these as obstructions. Only the M8 and M9 straps
+of the power mesh cross it.
+
+Supplies and power grid
+-----------------------
+
+The block has one supply, ``VDD`` and ``VSS``. Its supply pins are the M9
+straps of the mesh, which your top level joins from above.
+
+=======  ==========  =======  ============  ==================================
+layer    direction   width    pitch         use
+=======  ==========  =======  ============  ==================================
+M1, M2   horizontal  0.018    every row     rails on the cell rows
+M5       vertical    0.12     2.7           straps on the cells, and 2.8 on
+                                            the SRAMs to reach their M4 rails
+M6       horizontal  0.288    5.4           mesh
+M7       vertical    0.544    10.8          mesh
+M8       horizontal  1.6      7.2           mesh
+M9       vertical    1.6      7.2           mesh and supply pins
+=======  ==========  =======  ============  ==================================
+
+Widths and pitches are in um, and each pitch holds one ``VDD`` and one
+``VSS`` strap. The static IR-drop target of 3% per rail is the block's share
+alone. Drops of your grid come on top of it, so your top level must hold its
+own drop to what remains of the budget. The README, section Targets, gives
+the measured figure, which is an estimate (see Estimates).
+
+Pins
+----
+
+Signal pins lie on M4 on the west and east edges and on M5 on the north and
+south edges. Each bus is placed whole and in bit order, and every port but
+the clocks has a buffer of its own beside its pin, so your top level sees
+one known load or driver on each.
+
+Rev A
+~~~~~
 
 =====================  =====================================================
 interface              edge
@@ -52,40 +186,97 @@ clocks and resets      south, centre
 test ports             south, west end
 =====================  =====================================================
 
-The north-east 20 x 20 um of the die is kept free of cells and of signal
-wiring on M1 to M7 for the modem's process and thermal monitor.
+Rev B
+~~~~~
 
-Budgets
--------
+Rev B moves the 57 output pins (``out_valid`` and the four 14-bit output
+buses) to the north edge, between the kernel SRAMs of the north row and the
+keep-out, in the order of ``revb_pin_order.txt``. Every other pin stays where
+rev A has it.
 
-Port budgets count from the mean clock arrival at the block's registers, so
-the top level's clock only has to reach the ``core_clk`` and ``hclk`` pins.
+Each output pin is a rectangle on M5, 0.024 um wide and 0.084 um long, with
+its top edge on the north edge of the die (y = 124.470 um). The table gives
+the centre of each pin in x, from west to east. Stream 0 takes the west
+half and stream 1 the east half, with ``out_valid`` between them, and the I
+and Q bits of equal weight stand side by side, LSB first. The pitch varies
+from 0.480 um to 0.912 um, because the pins keep off the M5 straps of the
+power grid. The easternmost pin ends about 4 um west of the keep-out, which
+starts at x = 164.572 um.
 
-=====================  ==================  ==========================
-path                   budget              closed to
-=====================  ==================  ==========================
-``in_*`` to capture    400 ps input delay  550 ps, the rev B budget
-capture to ``out_*``   400 ps output       400 ps
-AHB-Lite in and out    1.0 ns of 2.5 ns    1.0 ns
-core clock tree        insertion 350 ps,   see the README's table
-                       skew 80 ps
-=====================  ==================  ==========================
+=====  =================  =========
+order  port               x (um)
+=====  =================  =========
+1      ``out_s0_i[0]``    128.220
+2      ``out_s0_q[0]``    129.084
+3      ``out_s0_i[1]``    129.612
+4      ``out_s0_q[1]``    130.092
+5      ``out_s0_i[2]``    130.620
+6      ``out_s0_q[2]``    131.100
+7      ``out_s0_i[3]``    132.012
+8      ``out_s0_q[3]``    132.492
+9      ``out_s0_i[4]``    132.972
+10     ``out_s0_q[4]``    133.500
+11     ``out_s0_i[5]``    134.268
+12     ``out_s0_q[5]``    134.796
+13     ``out_s0_i[6]``    135.276
+14     ``out_s0_q[6]``    135.804
+15     ``out_s0_i[7]``    136.284
+16     ``out_s0_q[7]``    137.148
+17     ``out_s0_i[8]``    137.676
+18     ``out_s0_q[8]``    138.156
+19     ``out_s0_i[9]``    138.684
+20     ``out_s0_q[9]``    139.164
+21     ``out_s0_i[10]``   140.076
+22     ``out_s0_q[10]``   140.556
+23     ``out_s0_i[11]``   141.036
+24     ``out_s0_q[11]``   141.564
+25     ``out_s0_i[12]``   142.428
+26     ``out_s0_q[12]``   142.956
+27     ``out_s0_i[13]``   143.436
+28     ``out_s0_q[13]``   143.964
+29     ``out_valid``      144.444
+30     ``out_s1_i[0]``    145.212
+31     ``out_s1_q[0]``    145.740
+32     ``out_s1_i[1]``    146.220
+33     ``out_s1_q[1]``    146.748
+34     ``out_s1_i[2]``    147.228
+35     ``out_s1_q[2]``    148.140
+36     ``out_s1_i[3]``    148.620
+37     ``out_s1_q[3]``    149.100
+38     ``out_s1_i[4]``    149.628
+39     ``out_s1_q[4]``    150.492
+40     ``out_s1_i[5]``    151.020
+41     ``out_s1_q[5]``    151.500
+42     ``out_s1_i[6]``    152.028
+43     ``out_s1_q[6]``    152.508
+44     ``out_s1_i[7]``    153.372
+45     ``out_s1_q[7]``    153.900
+46     ``out_s1_i[8]``    154.380
+47     ``out_s1_q[8]``    154.908
+48     ``out_s1_i[9]``    155.388
+49     ``out_s1_q[9]``    156.204
+50     ``out_s1_i[10]``   156.684
+51     ``out_s1_q[10]``   157.164
+52     ``out_s1_i[11]``   157.692
+53     ``out_s1_q[11]``   158.172
+54     ``out_s1_i[12]``   159.084
+55     ``out_s1_q[12]``   159.564
+56     ``out_s1_i[13]``   160.092
+57     ``out_s1_q[13]``   160.572
+=====  =================  =========
 
-Hold is closed at SS and FF with 8 ps of uncertainty and no credit from
-outside: minimum port delays are 0.
+The positions come from the rev B layout of run r5.
 
 Power
 -----
 
-The static IR-drop target of 3% per rail is the block's share alone. Drops
-of the top level's grid come on top of it, so the top must hold its own
-share to what remains of its budget. The figure in the README comes from the
-workload run of the testbench at 1.0 GHz.
+The power figure in the README comes from the workload run of the testbench
+at 1.0 GHz, and it is an estimate (see Estimates).
 
 Test
 ----
 
-Scan has 16 chains: 15 on ``core_clk`` and chain 15 on ``hclk``. Each chain
+Scan has 16 chains, 15 on ``core_clk`` and chain 15 on ``hclk``. Each chain
 runs from ``scan_in[i]`` to ``scan_out[i]``. ``scan_out`` is 0 while
 ``scan_en`` is 0. In shift, ``scan_en`` and ``test_mode`` are 1 and both
 clocks run at 10 ns. ``test_mode`` bypasses the two reset synchronizers, so

@@ -1,37 +1,98 @@
 # Seille-EQ hand-off views
 
-VIEW_DIR = $(BUILD)/views
+HANDOFF_DIR = $(BUILD)/handoff
 VIEW_CORNERS = SS TT FF
-VIEW_FILES = $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(TOP)_$(corner).lib)
 
-.PHONY: views
-.PRECIOUS: $(VIEW_DIR)/%.sha
+.PHONY: views handoff handoff-rev-b picture picture-revb
 
-# Write each corner's views in a session of its own
-$(VIEW_DIR)/%.sha: $(ROUTED_STAGE).odb flow/views.tcl $(FUNC_SDC) $(LAYOUT_COMMON) FORCE
-	$(call update_stamp,$(THREADS))
+# Constraints of each mode
+MODE_SDC.func = $(FUNC_SDC)
+MODE_SDC.shift = $(SHIFT_SDC)
 
-$(VIEW_DIR)/$(TOP)_%.lib: $(VIEW_DIR)/%.sha
-	@echo "views: $* corner"
-	VIEW_CORNER=$* VIEW_STAGE=$(notdir $(ROUTED_STAGE)) VIEW_DIR=$(VIEW_DIR) $(LAYOUT_ENV) \
-		$(call run_views,flow/views.tcl,$(VIEW_DIR)/views_$*.log) \
-		|| { tail -20 $(VIEW_DIR)/views_$*.log; exit 1; }
-	@test -s $@ || { echo "views: $@ was not written"; exit 1; }
+# view_files DIR, MODES
+view_files = $(foreach corner,$(VIEW_CORNERS),$(1)/$(TOP)_$(corner).lib $(1)/$(TOP)_$(corner).spef) \
+	$(foreach mode,$(2),$(1)/$(TOP)_$(mode).sdc) $(addprefix $(1)/$(TOP).,gds lef v)
 
-# Hand the GDS over beside the other views
-$(VIEW_DIR)/$(TOP).gds: $(GDS_FILE)
+# revision_views DIR, STAGE, GDS, TIMING SDC, MODES
+# Each corner and each mode is written in a session of its own. A corner's
+# session writes the SPEF, the slow one the abstract and the netlist too,
+# and a mode's session reads the slow SPEF back.
+define revision_views
+$(1)/inputs.sha: $(2).odb flow/views.tcl $(4) $(foreach mode,$(5),$(MODE_SDC.$(mode))) \
+		$(BACKEND_COMMON) $(LAYOUT_COMMON) FORCE
+	$$(call update_stamp,$(THREADS))
+
+$(1)/$(TOP)_%.lib: $(1)/inputs.sha
+	@echo "views: $(1), corner $$*"
+	VIEW_CORNER=$$* VIEW_DB=$(2).odb VIEW_SDC=$(4) VIEW_DIR=$(1) $(LAYOUT_ENV) \
+		$$(call run_views,flow/views.tcl,$(1)/views_$$*.log) \
+		|| { tail -20 $(1)/views_$$*.log; exit 1; }
+	@test -s $$@ || { echo "views: $$@ was not written"; exit 1; }
+
+$(1)/$(TOP)_%.spef: $(1)/$(TOP)_%.lib
+	@test -s $$@ || { echo "views: $$@ was not written"; exit 1; }
+
+$(1)/$(TOP).lef $(1)/$(TOP).v: $(1)/$(TOP)_SS.lib
+	@test -s $$@ || { echo "views: $$@ was not written"; exit 1; }
+
+$(1)/$(TOP)_%.sdc: $(1)/inputs.sha $(1)/$(TOP)_SS.spef
+	@echo "views: $(1), mode $$*"
+	VIEW_MODE=$$* VIEW_CORNER=SS VIEW_DB=$(2).odb VIEW_SDC=$$(MODE_SDC.$$*) VIEW_DIR=$(1) $(LAYOUT_ENV) \
+		$$(call run_views,flow/views.tcl,$(1)/views_$$*.log) \
+		|| { tail -20 $(1)/views_$$*.log; exit 1; }
+	@test -s $$@ || { echo "views: $$@ was not written"; exit 1; }
+
+$(1)/$(TOP).gds: $(3)
+	@mkdir -p $$(@D)
+	cp $$< $$@
+endef
+
+# Rev A
+VIEW_DIR = $(HANDOFF_DIR)/rev_a
+VIEW_MODES = func shift
+$(eval $(call revision_views,$(VIEW_DIR),$(ROUTED_STAGE),$(GDS_FILE),$(FUNC_SDC),$(VIEW_MODES)))
+
+views: $(call view_files,$(VIEW_DIR),$(VIEW_MODES))
+	@ls -l $(VIEW_DIR)
+
+# Rev B
+# The rev B paths come from flow/revb.mk, which the Makefile must include
+# ahead of this file, because make expands the prerequisites of a rule as it
+# reads it.
+ifndef REVB_STAGE
+$(error flow/revb.mk must be included ahead of flow/views.mk)
+endif
+MODE_SDC.func_b = $(FUNC_B_SDC)
+MODE_SDC.shift_b = $(SHIFT_B_SDC)
+REVB_VIEW_DIR = $(HANDOFF_DIR)/rev_b
+REVB_VIEW_MODES = func_b shift_b
+$(eval $(call revision_views,$(REVB_VIEW_DIR),$(REVB_STAGE),$(REVB_GDS),$(FUNC_B_SDC),$(REVB_VIEW_MODES)))
+
+# Hand the ECO script and the pin order over with the views
+REVB_SOURCES = flow/eco_revb.tcl $(REVB_ORDER)
+REVB_COPIES = $(addprefix $(REVB_VIEW_DIR)/,$(notdir $(REVB_SOURCES)))
+$(REVB_COPIES): $(REVB_VIEW_DIR)/%: flow/%
 	@mkdir -p $(@D)
 	cp $< $@
 
-views: $(VIEW_FILES) $(VIEW_DIR)/$(TOP).gds
-	@ls -l $(VIEW_DIR)
+handoff-rev-b: revb revb-gds $(call view_files,$(REVB_VIEW_DIR),$(REVB_VIEW_MODES)) $(REVB_COPIES)
+	@ls -l $(REVB_VIEW_DIR)
 
-# Draw the routed layout for the README
-# doc/layout.png is a copy of this picture from the run that the README names.
-.PHONY: picture
-$(LAYOUT_DIR)/routed.png: $(ROUTED_STAGE).odb flow/picture.tcl
-	PICTURE_ROUTED=1 PICTURE_WIDTH=640 PICTURE_DEF=$(ROUTED_STAGE).def PICTURE_PNG=$@ \
-		QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1 \
-		|| { tail -5 $(LAYOUT_DIR)/picture.log; exit 1; }
+handoff: views handoff-rev-b
 
-picture: $(LAYOUT_DIR)/routed.png
+# Draw the layout for the README
+# doc/layout.png is a copy of the rev A picture from the run that the README
+# names.
+define layout_picture
+$(2): $(1).odb flow/picture.py
+	@echo "picture: drawing $(1).def"
+	klayout -zz -r flow/picture.py -rd def_file=$(1).def -rd png_file=$$@ > $$(basename $$@).log 2>&1 \
+		|| { tail -5 $$(basename $$@).log; exit 1; }
+	@tail -1 $$(basename $$@).log
+endef
+
+$(eval $(call layout_picture,$(ROUTED_STAGE),$(LAYOUT_DIR)/layout.png))
+$(eval $(call layout_picture,$(REVB_STAGE),$(REVB_DIR)/layout.png))
+
+picture: $(LAYOUT_DIR)/layout.png
+picture-revb: $(REVB_DIR)/layout.png
