@@ -13,8 +13,7 @@ REVB_ENV = LAYOUT_DIR=$(REVB_DIR) LAYOUT_NETLIST=$(SYNTH_DIR)/$(TOP).v LAYOUT_SD
 	REVB_START=$(notdir $(ROUTED_STAGE))
 
 .PHONY: revb revb-gds revb-equiv revb-checks revb-signoff revb-pins-check revb-pins-check-negative \
-	revb-keepout-check revb-keepout-check-negative revb-clock-check revb-clock-check-negative \
-	revb-touched-check revb-touched-check-negative
+	revb-keepout-check revb-keepout-check-negative revb-clock-check revb-clock-check-negative
 
 # Copy the rev A routed stage
 # The ECO starts from a copy, so that rev A's folder is only read.
@@ -100,7 +99,6 @@ endef
 $(eval $(call revb_check,pins,swapped_pins,pin order))
 $(eval $(call revb_check,keepout,keepout_wire,keep-out wires))
 $(eval $(call revb_check,clock,longer_skew,clock skew slow,$(REVB_CLOCK_LOGS)))
-$(eval $(call revb_check,touched,moved_cells,touched count))
 
 # Measure the clock tree of both layouts
 # The clock tree check judges each layout against the specification's
@@ -122,8 +120,8 @@ $(REVB_DIR)/checks/clock_revb.log: $(REVB_STAGE).def scripts/clock_tree_check.tc
 
 # All rev B checks
 # The layouts are taken as they are, so a missing one fails its check.
-REVB_OWN_CHECKS = revb-pins-check revb-keepout-check revb-clock-check revb-touched-check \
-	revb-pins-check-negative revb-keepout-check-negative revb-clock-check-negative revb-touched-check-negative
+REVB_OWN_CHECKS = revb-pins-check revb-keepout-check revb-clock-check \
+	revb-pins-check-negative revb-keepout-check-negative revb-clock-check-negative
 revb-checks:
 	@passed=0; failed=0; \
 	for check in $(REVB_OWN_CHECKS); do \

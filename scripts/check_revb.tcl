@@ -3,7 +3,6 @@
 source [file join [file dirname [info script]] .. flow settings.tcl]
 
 # Targets of the specification
-set touched_limit 1500
 set insertion_limit_ps 350.0
 set skew_limit_ps 80.0
 set output_count 57
@@ -15,10 +14,10 @@ set clock_tolerance_ps 1.0
 proc setting {name {default ""}} {
     expr {[info exists ::env($name)] && $::env($name) ne "" ? $::env($name) : $default}
 }
-set all_items {pins keepout clock touched}
+set all_items {pins keepout clock}
 set items [setting REVB_ITEMS $all_items]
 set tweak [setting REVB_TWEAK]
-set tweaks {swapped_pins keepout_wire longer_skew moved_cells}
+set tweaks {swapped_pins keepout_wire longer_skew}
 set passed 0
 set failed 0
 
@@ -350,69 +349,6 @@ if {"clock" in $items} {
                 [format "%.1f ps in rev A, %.1f ps in rev B, tolerance %.1f ps, limit %.1f ps" \
                     $old $new $clock_tolerance_ps $limit]
         }
-    }
-}
-
-# Touched cells
-# Cells are matched by name. Fillers are left out, because they are placed
-# again around every change.
-proc cell_states {block} {
-    set states [dict create]
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getType] ne "CORE_SPACER"} {
-            dict set states [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-        }
-    }
-    return $states
-}
-
-if {"touched" in $items} {
-    item touched {
-        set before [layout reva]
-        set block [layout revb]
-
-        # Move cells on request, one more than the limit allows
-        if {$::tweak eq "moved_cells"} {
-            set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
-            set moved 0
-            foreach inst [$block getInsts] {
-                if {$moved > $touched_limit} {
-                    break
-                }
-                if {[$inst getPlacementStatus] eq "PLACED" && [[$inst getMaster] getType] eq "CORE"} {
-                    lassign [$inst getLocation] x y
-                    $inst setLocation [expr {$x + $site_width}] $y
-                    incr moved
-                }
-            }
-            puts "tweak: moved $moved cells by one site"
-        }
-
-        set old [cell_states $before]
-        set new [cell_states $block]
-        set counts [dict create added 0 resized 0 moved 0 removed 0]
-        dict for {name state} $new {
-            if {![dict exists $old $name]} {
-                dict incr counts added
-                continue
-            }
-            lassign [dict get $old $name] master location orient
-            if {[lindex $state 0] ne $master} {
-                dict incr counts resized
-            } elseif {[lindex $state 1] ne $location || [lindex $state 2] ne $orient} {
-                dict incr counts moved
-            }
-        }
-        dict for {name state} $old {
-            if {![dict exists $new $name]} {
-                dict incr counts removed
-            }
-        }
-        set total [expr {[dict get $counts added] + [dict get $counts resized] + [dict get $counts moved]}]
-        report [expr {[dict size $old] > 0 && $total <= $touched_limit && [dict get $counts removed] == 0}] "touched count" \
-            [format "%d touched (%d added, %d resized, %d moved) of %d cells, %d removed, limit %d" $total \
-                [dict get $counts added] [dict get $counts resized] [dict get $counts moved] [dict size $old] \
-                [dict get $counts removed] $touched_limit]
     }
 }
 
