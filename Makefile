@@ -150,7 +150,7 @@ equiv: $(BUILD)/equiv/passed
 # Early sign-off of the placed design
 early: $(CI_STAGE).odb
 	@echo "early: constraints and taps on $(CI_STAGE).def"
-	signoff run -j $(THREADS) $(SIGNOFF) --early $(CI_STAGE).def
+	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF) --early $(CI_STAGE).def
 
 # Floorplan and scan targets
 floorplan-check: $(CI_STAGE).odb
