@@ -79,3 +79,33 @@ this table.
      - 0
      - 9,150 (sign-off's count)
      - signoff_r4
+   * - r5
+     - working tree, 12 SRAMs
+     - sign-off, FAIL (record)
+     - +41.5
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 9,148 (sign-off's count)
+     - signoff_r6
+   * - r6, rev A
+     - commit 17edd61
+     - sign-off, PASS
+     - +41.5
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 9,148 (sign-off's count)
+     - signoff_r6
+   * - r6, rev B
+     - ECO on r6 rev A
+     - sign-off, PASS
+     - +41.5
+     - 0
+     - +5.0
+     - not run
+     - 0
+     - 9,148 (sign-off's count)
+     - revb_eco
