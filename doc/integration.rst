@@ -265,7 +265,7 @@ order  port               x (um)
 57     ``out_s1_q[13]``   160.572
 =====  =================  =========
 
-The positions come from the rev B layout of run r5.
+The positions come from the rev B layout of run r6 (the same as in r5).
 
 Power
 -----
