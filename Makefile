@@ -22,17 +22,41 @@ BENCH_RUNS := $(call design,[a.replace(" ", ",") for a in d["bench"]["plusargs"]
 MACRO_MODEL = tb/fakeregfile_64x64.v
 CELL_MODELS = $(wildcard tb/cells/*.v)
 
+SIGNOFF_JOBS = 8
+
+# Speed grade
+# Without GRADE, make builds rev A, and rev B from it. With GRADE=fast it
+# builds the 1.1 GHz grade from the same RTL and stage scripts, in folders of
+# its own, with the settings of flow/grade_fast.tcl: make reads the
+# constraints and the synthesis flavours from there, and the layout stages
+# read the rest.
+GRADE =
+ifeq ($(GRADE),)
 FUNC_SDC = constraints/seille_eq_func.sdc
 SHIFT_SDC = constraints/seille_eq_shift.sdc
 FLOW_SDC = constraints/seille_eq_flow.sdc
 SIGNOFF = signoff/seille_eq.toml
-SIGNOFF_JOBS = 8
+MODES = func shift
+GRADE_SETTINGS =
+GRADE_DIR =
+else
+GRADE_SETTINGS = flow/grade_$(GRADE).tcl
+grade_setting = $(shell FLOW_GRADE=$(GRADE) tclsh flow/grade_setting.tcl $(1))
+FUNC_SDC := $(call grade_setting,grade_func_sdc)
+SHIFT_SDC := $(call grade_setting,grade_shift_sdc)
+FLOW_SDC := $(call grade_setting,grade_flow_sdc)
+MODES := $(call grade_setting,grade_modes)
+SYNTH_EXTRA_VT := $(call grade_setting,grade_synth_vt)
+$(if $(and $(FUNC_SDC),$(SHIFT_SDC),$(FLOW_SDC),$(MODES)),,$(error $(GRADE_SETTINGS) could not be read))
+SIGNOFF = signoff/seille_eq_$(GRADE).toml
+GRADE_DIR = _$(GRADE)
+endif
 
 # Trial synthesis only: make synth LINEAR_TAPS=6 SYNTH_DIR=build/synth_6
 LINEAR_TAPS =
-SYNTH_DIR = $(BUILD)/synth
+SYNTH_DIR = $(BUILD)/synth$(GRADE_DIR)
 
-.PHONY: all ci signoff model bench bench-verilator unit synth flow-ci equiv early \
+.PHONY: all ci signoff signoff-level equiv-routed model bench bench-verilator unit synth flow-ci equiv early \
 	floorplan-check floorplan-check-negative signoff-bench versions clean FORCE
 all: flow-ci
 
@@ -93,7 +117,7 @@ $(UNIT_RUNS): unit-%:
 	+@bash tests/unit/$*.sh 2>&1 | sed -u 's/^/$*: /'
 
 # Synthesis
-$(SYNTH_DIR)/inputs.sha: $(RTL) $(FLOW_SDC) $(FUNC_SDC) tools/synth.tcl tools/tools.mk FORCE
+$(SYNTH_DIR)/inputs.sha: $(RTL) $(FLOW_SDC) $(FUNC_SDC) tools/synth.tcl tools/tools.mk $(GRADE_SETTINGS) FORCE
 	$(call update_stamp,$(LINEAR_TAPS) $(SYNTH_EXTRA_VT) $(THREADS))
 
 $(SYNTH_DIR)/$(TOP).v: $(SYNTH_DIR)/inputs.sha
@@ -106,9 +130,10 @@ synth: $(SYNTH_DIR)/$(TOP).v
 
 # Layout stages
 # Each stage reads the database of the stage before and writes its own.
-LAYOUT_DIR = $(BUILD)/layout
-LAYOUT_COMMON = $(FLOW_SDC) $(FUNC_SDC) tools/tools.mk tools/layout_stage.tcl flow/common.tcl flow/settings.tcl
-LAYOUT_ENV = LAYOUT_DIR=$(LAYOUT_DIR) LAYOUT_NETLIST=$(SYNTH_DIR)/$(TOP).v LAYOUT_SDC=$(FLOW_SDC)
+LAYOUT_DIR = $(BUILD)/layout$(GRADE_DIR)
+LAYOUT_COMMON = $(FLOW_SDC) $(FUNC_SDC) tools/tools.mk tools/layout_stage.tcl flow/common.tcl flow/settings.tcl \
+	$(GRADE_SETTINGS) $(if $(GRADE),$(SHIFT_SDC))
+LAYOUT_ENV = LAYOUT_DIR=$(LAYOUT_DIR) LAYOUT_NETLIST=$(SYNTH_DIR)/$(TOP).v LAYOUT_SDC=$(FLOW_SDC)$(if $(GRADE), FLOW_GRADE=$(GRADE))
 
 # layout_stage NAME, SCRIPT, INPUT, OTHER INPUTS, END CHECKS
 define layout_stage
@@ -132,20 +157,35 @@ CI_STAGE = $(LAYOUT_DIR)/4_place
 flow-ci: $(CI_STAGE).odb
 
 include flow/backend.mk
+ifeq ($(GRADE),)
 include flow/revb.mk
+endif
 include flow/views.mk
 include scripts/checks.mk
 
 # Equivalence of the last netlist of the CI flow
-$(BUILD)/equiv/inputs.sha: $(CI_STAGE).odb $(RTL) tools/equiv.sh tools/equiv.yaml FORCE
+EQUIV_DIR = $(BUILD)/equiv$(GRADE_DIR)
+$(EQUIV_DIR)/inputs.sha: $(CI_STAGE).odb $(RTL) tools/equiv.sh tools/equiv.yaml FORCE
 	$(call update_stamp,$(THREADS))
 
-$(BUILD)/equiv/passed: $(BUILD)/equiv/inputs.sha
+$(EQUIV_DIR)/passed: $(EQUIV_DIR)/inputs.sha
 	@rm -f $@
-	$(call run_equivalence,$(CI_STAGE).v,$(SYNTH_DIR)/stages,$(BUILD)/equiv)
+	$(call run_equivalence,$(CI_STAGE).v,$(SYNTH_DIR)/stages,$(EQUIV_DIR))
 	@touch $@
 
-equiv: $(BUILD)/equiv/passed
+equiv: $(EQUIV_DIR)/passed
+
+# Equivalence of the routed netlist
+ROUTED_EQUIV_DIR = $(BUILD)/equiv_routed$(GRADE_DIR)
+$(ROUTED_EQUIV_DIR)/inputs.sha: $(ROUTED_STAGE).odb $(RTL) tools/equiv.sh tools/equiv.yaml FORCE
+	$(call update_stamp,$(THREADS))
+
+$(ROUTED_EQUIV_DIR)/passed: $(ROUTED_EQUIV_DIR)/inputs.sha
+	@rm -f $@
+	$(call run_equivalence,$(ROUTED_STAGE).v,$(SYNTH_DIR)/stages,$(ROUTED_EQUIV_DIR))
+	@touch $@
+
+equiv-routed: $(ROUTED_EQUIV_DIR)/passed
 
 # Early sign-off of the placed design
 early: $(CI_STAGE).odb
@@ -153,26 +193,36 @@ early: $(CI_STAGE).odb
 	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF) --early $(CI_STAGE).def
 
 # Floorplan and scan targets
+FLOORPLAN_CHECK_ENV = LAYOUT_DIR=$(LAYOUT_DIR)$(if $(GRADE), FLOW_GRADE=$(GRADE))
 floorplan-check: $(CI_STAGE).odb
 	@echo "floorplan: checking $(CI_STAGE).odb"
-	LAYOUT_DIR=$(LAYOUT_DIR) openroad -exit -no_splash -threads $(THREADS) scripts/check_floorplan.tcl
+	$(FLOORPLAN_CHECK_ENV) openroad -exit -no_splash -threads $(THREADS) scripts/check_floorplan.tcl
 
 # The same check with one kernel SRAM turned must fail on the macros
 floorplan-check-negative: $(CI_STAGE).odb
 	@echo "floorplan: negative test with a macro turned"
-	@if CHECK_FLOORPLAN_TWEAK=macro LAYOUT_DIR=$(LAYOUT_DIR) openroad -exit -no_splash -threads $(THREADS) \
+	@if CHECK_FLOORPLAN_TWEAK=macro $(FLOORPLAN_CHECK_ENV) openroad -exit -no_splash -threads $(THREADS) \
 		scripts/check_floorplan.tcl > $(LAYOUT_DIR)/floorplan_negative.log 2>&1; then \
 		echo "floorplan: passed with a macro turned"; exit 1; fi
 	@grep -q '^FAIL macros' $(LAYOUT_DIR)/floorplan_negative.log \
 		|| { echo "floorplan: failed, but not on the macros"; tail -5 $(LAYOUT_DIR)/floorplan_negative.log; exit 1; }
 	@echo "floorplan: failed on the macros as it must"
 	@echo "floorplan: negative test with kernel SRAM K3 removed"
-	@if CHECK_FLOORPLAN_TWEAK=missing LAYOUT_DIR=$(LAYOUT_DIR) openroad -exit -no_splash -threads $(THREADS) \
+	@if CHECK_FLOORPLAN_TWEAK=missing $(FLOORPLAN_CHECK_ENV) openroad -exit -no_splash -threads $(THREADS) \
 		scripts/check_floorplan.tcl > $(LAYOUT_DIR)/floorplan_missing.log 2>&1; then \
 		echo "floorplan: passed with K3 removed"; exit 1; fi
 	@grep -q '^FAIL macros.*kernel 3 missing' $(LAYOUT_DIR)/floorplan_missing.log \
 		|| { echo "floorplan: failed, but not on the missing SRAM"; tail -5 $(LAYOUT_DIR)/floorplan_missing.log; exit 1; }
 	@echo "floorplan: failed on the missing SRAM as it must"
+ifneq ($(GRADE),)
+	@echo "floorplan: negative test with the pin order reversed"
+	@if CHECK_FLOORPLAN_TWEAK=order $(FLOORPLAN_CHECK_ENV) openroad -exit -no_splash -threads $(THREADS) \
+		scripts/check_floorplan.tcl > $(LAYOUT_DIR)/floorplan_order.log 2>&1; then \
+		echo "floorplan: passed with the pin order reversed"; exit 1; fi
+	@grep -q '^FAIL output pin order' $(LAYOUT_DIR)/floorplan_order.log \
+		|| { echo "floorplan: failed, but not on the pin order"; tail -5 $(LAYOUT_DIR)/floorplan_order.log; exit 1; }
+	@echo "floorplan: failed on the pin order as it must"
+endif
 
 # Lock, design description, bench, coverage and mutants
 # The mutants take most of CI's time and run side by side on all the jobs
@@ -198,20 +248,35 @@ ci:
 	echo "$$passed passed, $$failed failed" | tee $(BUILD)/ci/summary.txt; \
 	test $$failed -eq 0
 
+# Sign-off of one level
+# Rev A, or the grade that GRADE names, from its own build.
+SIGNOFF_OUT = $(BUILD)/signoff/$(TOP)$(GRADE_DIR)
+SIGNOFF_RECORD =
+signoff-level:
+	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF) --out $(SIGNOFF_OUT) $(SIGNOFF_RECORD) \
+		-D synth=$(SYNTH_DIR) -D layout=$(LAYOUT_DIR)
+
 # Whole sign-off
 # Rev A is rebuilt and signed off, then rev B by its ECO on a copy of rev
-# A's routed layout. Every step runs even where one before it failed, and
-# any failure fails the target.
-SIGNOFF_OUT = $(BUILD)/signoff/$(TOP)
-SIGNOFF_RECORD =
-signoff: backend
+# A's routed layout, then each grade from the same RTL. Every step runs even
+# where one before it failed, and any failure fails the target.
+GRADES = fast
+GRADE_STEPS = backend signoff-level own-checks equiv-routed views
+signoff:
+ifneq ($(GRADE),)
+	$(error make signoff builds every level: run it without GRADE)
+endif
 	@status=0; \
-	echo "signoff: rev A"; \
-	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF) --out $(SIGNOFF_OUT) $(SIGNOFF_RECORD) \
-		-D synth=$(SYNTH_DIR) -D layout=$(LAYOUT_DIR) || status=1; \
-	for step in revb revb-signoff own-checks revb-equiv revb-checks handoff; do \
-		echo "signoff: $$step"; \
+	for step in backend signoff-level revb revb-signoff own-checks revb-equiv revb-checks handoff; do \
+		echo "signoff: rev A and B, $$step"; \
 		$(MAKE) --no-print-directory $$step SIGNOFF_RECORD=$(SIGNOFF_RECORD) || { status=1; echo "signoff: $$step FAILED"; }; \
+	done; \
+	for grade in $(GRADES); do \
+		for step in $(GRADE_STEPS); do \
+			echo "signoff: grade $$grade, $$step"; \
+			$(MAKE) --no-print-directory GRADE=$$grade $$step SIGNOFF_RECORD=$(SIGNOFF_RECORD) \
+				|| { status=1; echo "signoff: grade $$grade, $$step FAILED"; }; \
+		done; \
 	done; \
 	exit $$status
 
@@ -221,7 +286,8 @@ versions:
 	@verilator --version
 
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/layout $(BUILD)/layout_revb $(BUILD)/equiv $(BUILD)/equiv_revb \
-		$(BUILD)/bench $(BUILD)/unit $(BUILD)/ci $(BUILD)/handoff $(BUILD)/signoff
+	rm -rf $(BUILD)/synth $(BUILD)/layout $(BUILD)/layout_revb $(BUILD)/equiv $(BUILD)/equiv_revb $(BUILD)/equiv_routed \
+		$(BUILD)/bench $(BUILD)/unit $(BUILD)/ci $(BUILD)/handoff $(BUILD)/signoff \
+		$(foreach grade,$(GRADES),$(BUILD)/synth_$(grade) $(BUILD)/layout_$(grade) $(BUILD)/equiv_$(grade) $(BUILD)/equiv_routed_$(grade) $(BUILD)/own_$(grade))
 
 FORCE:

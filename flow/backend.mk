@@ -39,7 +39,7 @@ gds: $(GDS_FILE)
 # Check the clock tree
 # The check times the routed layout in OpenROAD of its own accord, apart
 # from the router's timer.
-CLOCK_CHECK = CHECK_DEF=$(ROUTED_STAGE).def CHECK_SPEF=$(ROUTED_STAGE).spef \
+CLOCK_CHECK = CHECK_DEF=$(ROUTED_STAGE).def CHECK_SPEF=$(ROUTED_STAGE).spef CHECK_SDC=$(FUNC_SDC) \
 	openroad -exit -no_splash -threads $(THREADS) scripts/clock_tree_check.tcl
 
 clock-tree-check: $(ROUTED_STAGE).odb scripts/clock_tree_check.tcl

@@ -2,9 +2,6 @@
 
 source [file join [file dirname [info script]] common.tcl]
 
-# Scan shift constraints, which the routed-layout repair meets as well
-set shift_sdc [file join [file dirname [info script]] .. constraints seille_eq_shift.sdc]
-
 # Test ports that the constraints hold by case analysis
 set held_test_ports {scan_en test_mode}
 

@@ -68,6 +68,36 @@ proc dbu {microns} {
     expr {round($microns * [[ord::get_db_tech] getDbUnitsPerMicron])}
 }
 
+# Offset of a pair of power straps centred on a length
+# A pattern that starts at the core edge can end far from the other edge,
+# where the rails are then fed from one side. Centred, every edge has a strap
+# pair within a pitch. A pair that would graze the edge, and the macros
+# flush with it, moves in by half a pitch. The offset is the first strap's
+# centre, from the core edge, in um.
+proc centred {length width spacing pitch} {
+    set pair [expr {2 * $width + $spacing}]
+    set offset [expr {fmod([microns $length] - $pair, $pitch) / 2}]
+    if {$offset < 1.0} {
+        set offset [expr {$offset + $pitch / 2}]
+    }
+    format %.3f [expr {round(1000.0 * $offset) / 1000.0}]
+}
+
+# Read a pin order file, which lists each port once, west to east
+proc read_pin_order {file_name} {
+    set order {}
+    set handle [open $file_name]
+    foreach line [split [read $handle] \n] {
+        set line [string trim $line]
+        if {$line eq "" || [string match #* $line]} {
+            continue
+        }
+        lappend order $line
+    }
+    close $handle
+    return $order
+}
+
 # Name the scan twin of a flop master, or return nothing where there is none
 proc scan_twin {master_name} {
     if {[regexp {^DFFHQN(x[123])_(ASAP7_75t_(L|R|SL))$} $master_name -> drive suffix]} {

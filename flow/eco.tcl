@@ -149,21 +149,30 @@ for {set round 1} {$round <= $eco_rounds && [tcl::mathop::+ {*}[dict values $fai
 
     # Clear the wires of every touched net
     # The router then routes these nets afresh, and keeps all other wires.
-    set cleared 0
+    # A net that a buffer was inserted on has already lost its wires, and
+    # the buffer's new net has none yet, so both are counted apart: the
+    # router wires every net that has none.
+    set nets [dict create]
     foreach inst $touched {
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
-            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
-                continue
-            }
-            set wire [$net getWire]
-            if {$wire ne "NULL"} {
-                odb::dbWire_destroy $wire
-                incr cleared
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                dict set nets [$net getName] $net
             }
         }
     }
-    puts "eco: wires of $cleared nets cleared"
+    set cleared 0
+    set unwired {}
+    dict for {name net} $nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr cleared
+        } else {
+            lappend unwired $name
+        }
+    }
+    puts "eco: wires of $cleared nets cleared, [llength $unwired] touched nets without wires to route"
     global_route -end_incremental
 
     # Route the touched nets and fill again

@@ -9,20 +9,8 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Centre each layer's straps on the core
-# A pattern that starts at the core edge can end far from the other edge,
-# where the rails are then fed from one side. Centred, every edge has a strap
-# pair within a pitch. A pair that would graze the edge, and the macros
-# flush with it, moves in by half a pitch.
+# Each layer's straps are centred on the core, as the procedure centred says
 set core [[ord::get_db_block] getCoreArea]
-proc centred {length width spacing pitch} {
-    set pair [expr {2 * $width + $spacing}]
-    set offset [expr {fmod([microns $length] - $pair, $pitch) / 2}]
-    if {$offset < 1.0} {
-        set offset [expr {$offset + $pitch / 2}]
-    }
-    format %.3f [expr {round(1000.0 * $offset) / 1000.0}]
-}
 
 # Core grid
 # Rails on M1 and M2 feed M5 straps. M6 and M7 form the mesh, and M8 and M9
@@ -30,8 +18,9 @@ proc centred {length width spacing pitch} {
 define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 \
-    -offset [centred [$core dx] 0.12 0.072 2.7]
+lassign $core_m5_straps m5_width m5_spacing m5_pitch
+add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch \
+    -offset [centred [$core dx] $m5_width $m5_spacing $m5_pitch]
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 \
     -offset [centred [$core dy] 0.288 0.096 5.4]
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.256 -pitch 10.8 \

@@ -39,6 +39,10 @@ set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25
 
 # Pins
+# Rev A puts the equalized outputs on the east edge. A grade may put them on
+# the north edge instead, in the order of a pin order file.
+set output_pin_edge east
+set output_pin_order ""
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
 set pin_corner_room 4.0
@@ -49,6 +53,8 @@ set clock_layers M4-M7
 
 # Power grid
 set supply_pin_layer M9
+# M5 straps of the core grid: width, spacing and pitch in um
+set core_m5_straps {0.12 0.072 2.7}
 
 # Scan
 set scan_chain_count 16
@@ -62,3 +68,14 @@ set scan_out_buffer BUFx2_ASAP7_75t_L
 # The cells that synthesis may not use stay barred in repair.
 set dont_use_cells {*_ASAP7_75t_R DFFHQx4* DFFLQ* SDF* DHL* DLL* ICG* *x1p*_ASAP7* *xp*_ASAP7*}
 set place_density 0.60
+
+# Scan shift constraints, which the routed-layout repair meets as well
+set shift_sdc [file join [file dirname [info script]] .. constraints seille_eq_shift.sdc]
+
+# Speed grade
+# A grade's settings stand in flow/grade_NAME.tcl, stage by stage, and
+# override the ones above. FLOW_GRADE names the grade; rev A has none.
+set flow_grade [expr {[info exists ::env(FLOW_GRADE)] ? $::env(FLOW_GRADE) : ""}]
+if {$flow_grade ne ""} {
+    source [file join [file dirname [info script]] grade_$flow_grade.tcl]
+}

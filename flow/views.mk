@@ -6,8 +6,9 @@ VIEW_CORNERS = SS TT FF
 .PHONY: views handoff handoff-rev-b picture picture-revb
 
 # Constraints of each mode
-MODE_SDC.func = $(FUNC_SDC)
-MODE_SDC.shift = $(SHIFT_SDC)
+# MODES names the functional mode first and the scan shift mode second.
+MODE_SDC.$(word 1,$(MODES)) = $(FUNC_SDC)
+MODE_SDC.$(word 2,$(MODES)) = $(SHIFT_SDC)
 
 # view_files DIR, MODES
 view_files = $(foreach corner,$(VIEW_CORNERS),$(1)/$(TOP)_$(corner).lib $(1)/$(TOP)_$(corner).spef) \
@@ -47,14 +48,15 @@ $(1)/$(TOP).gds: $(3)
 	cp $$< $$@
 endef
 
-# Rev A
-VIEW_DIR = $(HANDOFF_DIR)/rev_a
-VIEW_MODES = func shift
+# Rev A, or the grade that GRADE names
+VIEW_DIR = $(HANDOFF_DIR)/$(or $(GRADE),rev_a)
+VIEW_MODES = $(MODES)
 $(eval $(call revision_views,$(VIEW_DIR),$(ROUTED_STAGE),$(GDS_FILE),$(FUNC_SDC),$(VIEW_MODES)))
 
 views: $(call view_files,$(VIEW_DIR),$(VIEW_MODES))
 	@ls -l $(VIEW_DIR)
 
+ifeq ($(GRADE),)
 # Rev B
 # The rev B paths come from flow/revb.mk, which the Makefile must include
 # ahead of this file, because make expands the prerequisites of a rule as it
@@ -79,6 +81,7 @@ handoff-rev-b: revb revb-gds $(call view_files,$(REVB_VIEW_DIR),$(REVB_VIEW_MODE
 	@ls -l $(REVB_VIEW_DIR)
 
 handoff: views handoff-rev-b
+endif
 
 # Draw the layout for the README
 # doc/layout.png is a copy of the rev A picture from the run that the README
@@ -92,7 +95,9 @@ $(2): $(1).odb flow/picture.py
 endef
 
 $(eval $(call layout_picture,$(ROUTED_STAGE),$(LAYOUT_DIR)/layout.png))
-$(eval $(call layout_picture,$(REVB_STAGE),$(REVB_DIR)/layout.png))
-
 picture: $(LAYOUT_DIR)/layout.png
+
+ifeq ($(GRADE),)
+$(eval $(call layout_picture,$(REVB_STAGE),$(REVB_DIR)/layout.png))
 picture-revb: $(REVB_DIR)/layout.png
+endif

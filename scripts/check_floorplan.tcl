@@ -1,6 +1,6 @@
 # Seille-EQ floorplan check
 
-source [file join [file dirname [info script]] .. flow settings.tcl]
+source [file join [file dirname [info script]] .. flow common.tcl]
 
 # Targets of the specification
 set target_utilization 52.0
@@ -109,6 +109,8 @@ if {$tweak eq "macro" && $placed ne ""} {
             break
         }
     }
+} elseif {$tweak eq "order"} {
+    puts "tweak: the pin order file is read in reverse"
 } elseif {$tweak ne ""} {
     report 0 tweak "unknown tweak '$tweak'"
 }
@@ -177,6 +179,7 @@ item keep-out {
 # Pin sides
 item pins {
     set block $placed
+    set output_x [dict create]
     set die [$block getDieArea]
     set keepout [keepout_box $block]
     set host {hsel haddr htrans hwrite hsize hwdata hready hrdata hreadyout hresp}
@@ -195,8 +198,12 @@ item pins {
         set west [expr {[$box xMin] == [$die xMin]}]
         set east [expr {[$box xMax] == [$die xMax]}]
         set south [expr {[$box yMin] == [$die yMin]}]
+        set north [expr {[$box yMax] == [$die yMax]}]
         if {[string match in_* $name]} {
             set ok $west
+        } elseif {[string match out_* $name] && $::output_pin_edge eq "north"} {
+            set ok [expr {$north && [$box xMax] <= [$keepout xMin]}]
+            dict set output_x $name [expr {([$box xMin] + [$box xMax]) / 2}]
         } elseif {[string match out_* $name]} {
             set ok [expr {$east && [$box yMin] >= [$die yMax] / 2 && [$box yMax] <= [$keepout yMin]}]
         } elseif {$base in $clocks} {
@@ -215,6 +222,18 @@ item pins {
     }
     report [expr {[llength $wrong] == 0 && $count > 0}] "pin sides" \
         "$count pins, [llength $wrong] on the wrong edge [lrange $wrong 0 4]"
+
+    # North outputs stand west to east in the order of the pin order file
+    if {$::output_pin_edge eq "north"} {
+        set order [read_pin_order $::output_pin_order]
+        if {$::tweak eq "order"} {
+            set order [lreverse $order]
+        }
+        set placed_order [lmap entry [lsort -integer -index 1 [lmap {name x} $output_x {list $name $x}]] {lindex $entry 0}]
+        set first [lsearch -exact -not [lmap a $order b $placed_order {expr {$a eq $b}}] 1]
+        report [expr {$order eq $placed_order}] "output pin order" \
+            "[llength $placed_order] outputs on the north edge, [llength $order] in [file tail $::output_pin_order], first difference at position $first"
+    }
 }
 
 # Macros

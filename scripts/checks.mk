@@ -5,6 +5,8 @@
 CHECK_STAGE = $(or $(ROUTED_STAGE),$(LAYOUT_DIR)/7_eco)
 CHECK_CHAINS = $(LAYOUT_DIR)/scan_chains.txt
 CELL_LIBRARY = $(BUILD)/cells/asap7_cells.v
+# A grade keeps its check outputs apart from rev A's
+OWN_DIR = $(BUILD)$(if $(GRADE),/own$(GRADE_DIR))
 run_check_simulation = env THREADS=$(THREADS) bash tools/simulate.sh $(1) $(2)
 
 # passed_log LOG: the run ended on its own summary with no failure
@@ -30,22 +32,22 @@ scan_shift = python3 -B tests/scan/scan_shift.py --netlist $(1) --chains $(CHECK
 
 scan-shift-check: $(CELL_LIBRARY)
 	@echo "scan shift check: $(CHECK_STAGE).v"
-	@mkdir -p $(BUILD)/scan
-	$(call scan_shift,$(CHECK_STAGE).v,$(BUILD)/scan) 2>&1 | tee $(BUILD)/scan/scan_shift.log
+	@mkdir -p $(OWN_DIR)/scan
+	$(call scan_shift,$(CHECK_STAGE).v,$(OWN_DIR)/scan) 2>&1 | tee $(OWN_DIR)/scan/scan_shift.log
 
 # The netlist with one SI pin re-tied must fail on that chain alone
 scan-shift-check-negative: $(CELL_LIBRARY)
 	@echo "scan shift check: negative test with chain $(SCAN_BROKEN_CHAIN) broken"
-	@mkdir -p $(BUILD)/scan_negative
+	@mkdir -p $(OWN_DIR)/scan_negative
 	python3 -B tests/scan/break_chain.py --chain $(SCAN_BROKEN_CHAIN) $(CHECK_STAGE).v $(CHECK_CHAINS) \
-		$(BUILD)/scan_negative/broken.v
-	@if $(call scan_shift,$(BUILD)/scan_negative/broken.v,$(BUILD)/scan_negative) \
-		> $(BUILD)/scan_negative/scan_shift.log 2>&1; then \
+		$(OWN_DIR)/scan_negative/broken.v
+	@if $(call scan_shift,$(OWN_DIR)/scan_negative/broken.v,$(OWN_DIR)/scan_negative) \
+		> $(OWN_DIR)/scan_negative/scan_shift.log 2>&1; then \
 		echo "scan shift check: passed on a broken chain"; exit 1; fi
-	@grep -E '^(FAIL|[0-9]+ passed)' $(BUILD)/scan_negative/scan_shift.log
+	@grep -E '^(FAIL|[0-9]+ passed)' $(OWN_DIR)/scan_negative/scan_shift.log
 	@grep -qE '^FAIL chain $(SCAN_BROKEN_CHAIN): .*flush latency [0-9]+.*; pattern [0-9]+ of [0-9]+ bits right; trace: ' \
-		$(BUILD)/scan_negative/scan_shift.log && grep -qx '15 passed, 1 failed' $(BUILD)/scan_negative/scan_shift.log \
-		|| { echo "scan shift check: failed, but not on chain $(SCAN_BROKEN_CHAIN) alone"; tail -5 $(BUILD)/scan_negative/scan_shift.log; exit 1; }
+		$(OWN_DIR)/scan_negative/scan_shift.log && grep -qx '15 passed, 1 failed' $(OWN_DIR)/scan_negative/scan_shift.log \
+		|| { echo "scan shift check: failed, but not on chain $(SCAN_BROKEN_CHAIN) alone"; tail -5 $(OWN_DIR)/scan_negative/scan_shift.log; exit 1; }
 	@echo "scan shift check: failed on chain $(SCAN_BROKEN_CHAIN) as it must"
 
 # Four-state reset runs
@@ -53,13 +55,13 @@ scan-shift-check-negative: $(CELL_LIBRARY)
 RESET_X_BENCH = tb/seille_eq_tb_pkg.sv tb/seille_eq_ahb_master.sv tests/reset_x/reset_x_tb.sv
 RESET_X_RUNS = rtl synth routed
 define reset_x
-@mkdir -p $(BUILD)/reset_x
+@mkdir -p $(OWN_DIR)/reset_x
 @echo "reset x check: $(1)"
 @for file in $(2); do test -f $$file || { echo "reset x check: $$file is missing"; echo "0 passed, 1 failed"; exit 1; }; done
-@$(call run_check_simulation,reset_x_tb,$(2) $(RESET_X_BENCH)) > $(BUILD)/reset_x/$(1).log 2>&1; \
-	status=$$?; grep -E '^(reset x:|PASS |FAIL |[0-9]+ passed)' $(BUILD)/reset_x/$(1).log; \
-	test $$status -eq 0 && $(call passed_log,$(BUILD)/reset_x/$(1).log) \
-	|| { echo "reset x check: $(1) failed (status $$status, see $(BUILD)/reset_x/$(1).log)"; exit 1; }
+@$(call run_check_simulation,reset_x_tb,$(2) $(RESET_X_BENCH)) > $(OWN_DIR)/reset_x/$(1).log 2>&1; \
+	status=$$?; grep -E '^(reset x:|PASS |FAIL |[0-9]+ passed)' $(OWN_DIR)/reset_x/$(1).log; \
+	test $$status -eq 0 && $(call passed_log,$(OWN_DIR)/reset_x/$(1).log) \
+	|| { echo "reset x check: $(1) failed (status $$status, see $(OWN_DIR)/reset_x/$(1).log)"; exit 1; }
 endef
 
 reset-x-rtl:
@@ -80,17 +82,17 @@ reset-x-check:
 	test $$failed -eq 0
 
 # The RTL with the reset of out_valid taken out must fail on out_valid
-RESET_X_PATCHED = $(BUILD)/reset_x_negative/seille_eq_merge_tree.sv
+RESET_X_PATCHED = $(OWN_DIR)/reset_x_negative/seille_eq_merge_tree.sv
 reset-x-check-negative:
 	@echo "reset x check: negative test without the reset of out_valid"
 	python3 tests/reset_x/drop_reset.py --signal out_valid rtl/seille_eq_merge_tree.sv $(RESET_X_PATCHED)
 	@if $(call run_check_simulation,reset_x_tb,$(CELL_MODELS) $(MACRO_MODEL) \
 		$(subst rtl/seille_eq_merge_tree.sv,$(RESET_X_PATCHED),$(RTL)) $(RESET_X_BENCH)) \
-		> $(BUILD)/reset_x_negative/rtl.log 2>&1; then \
+		> $(OWN_DIR)/reset_x_negative/rtl.log 2>&1; then \
 		echo "reset x check: passed without the reset of out_valid"; exit 1; fi
-	@grep -E '^(FAIL |[0-9]+ passed)' $(BUILD)/reset_x_negative/rtl.log
-	@grep -qE '^FAIL out_valid: [1-9][0-9]* unknown core cycles' $(BUILD)/reset_x_negative/rtl.log \
-		|| { echo "reset x check: failed, but not on out_valid"; tail -5 $(BUILD)/reset_x_negative/rtl.log; exit 1; }
+	@grep -E '^(FAIL |[0-9]+ passed)' $(OWN_DIR)/reset_x_negative/rtl.log
+	@grep -qE '^FAIL out_valid: [1-9][0-9]* unknown core cycles' $(OWN_DIR)/reset_x_negative/rtl.log \
+		|| { echo "reset x check: failed, but not on out_valid"; tail -5 $(OWN_DIR)/reset_x_negative/rtl.log; exit 1; }
 	@echo "reset x check: failed on out_valid as it must"
 
 # SLVT share of the routed layout
@@ -101,13 +103,13 @@ slvt-check:
 # A limit of 1% must fail
 slvt-check-negative:
 	@echo "slvt check: negative test with a limit of 1%"
-	@mkdir -p $(BUILD)/slvt_negative
+	@mkdir -p $(OWN_DIR)/slvt_negative
 	@if python3 scripts/slvt_share.py --def $(CHECK_STAGE).def --netlist $(CHECK_STAGE).v --limit-pct 1 \
-		> $(BUILD)/slvt_negative/slvt.log 2>&1; then \
+		> $(OWN_DIR)/slvt_negative/slvt.log 2>&1; then \
 		echo "slvt check: passed on a limit of 1%"; exit 1; fi
-	@grep -E '^(FAIL|[0-9]+ passed)' $(BUILD)/slvt_negative/slvt.log
-	@grep -q '^FAIL layout: SLVT .* limit 1%' $(BUILD)/slvt_negative/slvt.log \
-		|| { echo "slvt check: failed, but not on the share"; tail -5 $(BUILD)/slvt_negative/slvt.log; exit 1; }
+	@grep -E '^(FAIL|[0-9]+ passed)' $(OWN_DIR)/slvt_negative/slvt.log
+	@grep -q '^FAIL layout: SLVT .* limit 1%' $(OWN_DIR)/slvt_negative/slvt.log \
+		|| { echo "slvt check: failed, but not on the share"; tail -5 $(OWN_DIR)/slvt_negative/slvt.log; exit 1; }
 	@echo "slvt check: failed on the share as it must"
 
 # Nonlinear kernels trained from zero
@@ -120,7 +122,9 @@ nonlinear-start-check:
 # All own checks
 # Each runs on its own, with the layout databases taken as they are. A check
 # that fails while signoff/pending lists it under its key counts as open.
-OWN_CHECKS = scan-shift-check reset-x-check slvt-check clock-tree-check floorplan-check nonlinear-start-check \
+# A grade leaves out the nonlinear start, a testbench run of the RTL that
+# the grade shares with rev A.
+OWN_CHECKS = scan-shift-check reset-x-check slvt-check clock-tree-check floorplan-check $(if $(GRADE),,nonlinear-start-check) \
 	scan-shift-check-negative reset-x-check-negative slvt-check-negative clock-tree-check-negative floorplan-check-negative
 PENDING = signoff/pending
 own-checks:

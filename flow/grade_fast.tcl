@@ -1,0 +1,31 @@
+# Seille-EQ 1.1 GHz grade
+#
+# Every setting of the grade that differs from rev A stands here, stage by
+# stage. The flow settings read this file after their own when FLOW_GRADE is
+# fast, and make reads the constraints and the synthesis settings from it.
+# The stage scripts are rev A's.
+
+# Constraints
+# The core clock runs at 909 ps. The port budgets are rev B's scaled to the
+# period: sample inputs 500 ps, equalized outputs 455 ps, AHB-Lite 1.0 ns.
+# Crossings and resets are bounded by one core period. The flow times the
+# functional mode itself, with no tighter target of its own.
+set grade_func_sdc constraints/seille_eq_func_fast.sdc
+set grade_shift_sdc constraints/seille_eq_shift_fast.sdc
+set grade_flow_sdc constraints/seille_eq_func_fast.sdc
+set shift_sdc [file join [file dirname [info script]] .. $grade_shift_sdc]
+set grade_modes {func_fast shift_fast}
+
+# Synthesis
+# SLVT joins LVT, so that synthesis puts the fast flavour on the paths that
+# need it at 909 ps. LVT stays first and gives the flops.
+set grade_synth_vt SLVT
+
+# Floorplan
+# The footprint, the keep-out and the SRAM places are rev A's. The netlist
+# of the grade has its own area, so it may fill the frozen core within two
+# points of the planned utilization. The outputs take the north edge in rev
+# B's order, placed by this stage.
+set outline_tolerance 0.02
+set output_pin_edge north
+set output_pin_order [file join [file dirname [info script]] revb_pin_order.txt]
