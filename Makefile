@@ -13,15 +13,6 @@ BUILD = build
 BUILD_READY := $(shell if [ -L build ] && [ ! -e build ]; then mkdir -p "$$(readlink build)"; fi; mkdir -p $(BUILD) && echo yes)
 $(if $(BUILD_READY),,$(error $(BUILD) cannot be created))
 
-# Read the design description
-design = $(shell python3 -c 'import json; d = json.load(open("design.json")); print(" ".join($(1)))')
-RTL := $(call design,d["files"])
-BENCH_TOP := $(call design,[d["bench"]["top"]])
-BENCH_FILES := $(call design,d["bench"]["files"])
-BENCH_RUNS := $(call design,[a.replace(" ", ",") for a in d["bench"]["plusargs"]])
-MACRO_MODEL = tb/fakeregfile_64x64.v
-CELL_MODELS = $(wildcard tb/cells/*.v)
-
 SIGNOFF_JOBS = 8
 
 # Speed grade
@@ -38,6 +29,7 @@ FLOW_SDC = constraints/seille_eq_flow.sdc
 SIGNOFF = signoff/seille_eq.toml
 MODES = func shift
 GRADE_SETTINGS =
+GRADE_FILES =
 GRADE_DIR =
 else
 GRADE_SETTINGS = flow/grade_$(GRADE).tcl
@@ -47,16 +39,27 @@ SHIFT_SDC := $(call grade_setting,grade_shift_sdc)
 FLOW_SDC := $(call grade_setting,grade_flow_sdc)
 MODES := $(call grade_setting,grade_modes)
 SYNTH_EXTRA_VT := $(call grade_setting,grade_synth_vt)
+GRADE_FILES := $(call grade_setting,pin_table output_pin_order)
 $(if $(and $(FUNC_SDC),$(SHIFT_SDC),$(FLOW_SDC),$(MODES)),,$(error $(GRADE_SETTINGS) could not be read))
 SIGNOFF = signoff/seille_eq_$(GRADE).toml
 GRADE_DIR = _$(GRADE)
 endif
 
+# Read the design description
+DESIGN = design$(GRADE_DIR).json
+design = $(shell python3 -c 'import json; d = json.load(open("$(DESIGN)")); print(" ".join($(1)))')
+RTL := $(call design,d["files"])
+BENCH_TOP := $(call design,[d["bench"]["top"]])
+BENCH_FILES := $(call design,d["bench"]["files"])
+BENCH_RUNS := $(call design,[a.replace(" ", ",") for a in d["bench"]["plusargs"]])
+MACRO_MODEL = tb/fakeregfile_64x64.v
+CELL_MODELS = $(wildcard tb/cells/*.v)
+
 # Trial synthesis only: make synth LINEAR_TAPS=6 SYNTH_DIR=build/synth_6
 LINEAR_TAPS =
 SYNTH_DIR = $(BUILD)/synth$(GRADE_DIR)
 
-.PHONY: all ci signoff signoff-level equiv-routed model bench bench-verilator unit synth flow-ci equiv early \
+.PHONY: all ci signoff signoff-revisions signoff-level grades-lock equiv-routed model bench bench-verilator unit synth flow-ci equiv early \
 	floorplan-check floorplan-check-negative signoff-bench versions clean FORCE
 all: flow-ci
 
@@ -132,7 +135,7 @@ synth: $(SYNTH_DIR)/$(TOP).v
 # Each stage reads the database of the stage before and writes its own.
 LAYOUT_DIR = $(BUILD)/layout$(GRADE_DIR)
 LAYOUT_COMMON = $(FLOW_SDC) $(FUNC_SDC) tools/tools.mk tools/layout_stage.tcl flow/common.tcl flow/settings.tcl \
-	$(GRADE_SETTINGS) $(if $(GRADE),$(SHIFT_SDC))
+	$(GRADE_SETTINGS) $(GRADE_FILES) $(if $(GRADE),$(SHIFT_SDC))
 LAYOUT_ENV = LAYOUT_DIR=$(LAYOUT_DIR) LAYOUT_NETLIST=$(SYNTH_DIR)/$(TOP).v LAYOUT_SDC=$(FLOW_SDC)$(if $(GRADE), FLOW_GRADE=$(GRADE))
 
 # layout_stage NAME, SCRIPT, INPUT, OTHER INPUTS, END CHECKS
@@ -230,9 +233,19 @@ endif
 signoff-bench:
 	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF) --out $(BUILD)/signoff/bench --only lock,design,bench,coverage,mutants
 
+# Lock and design description of each grade
+# An edit of a locked file fails here too. The grade's flow runs in make
+# signoff.
+grades-lock:
+	@for grade in $(GRADES); do \
+		echo "grade $$grade: lock and design description"; \
+		signoff run -j $(SIGNOFF_JOBS) signoff/seille_eq_$$grade.toml --out $(BUILD)/signoff/lock_$$grade --only lock,design \
+			|| exit 1; \
+	done
+
 # CI
 # Each step runs on its own, so one failure does not hide the others.
-CI_STEPS = versions model unit bench signoff-bench flow-ci equiv early floorplan-check floorplan-check-negative
+CI_STEPS = versions model unit bench signoff-bench grades-lock flow-ci equiv early floorplan-check floorplan-check-negative
 ci:
 	@mkdir -p $(BUILD)/ci
 	@passed=0; failed=0; \
@@ -258,27 +271,37 @@ signoff-level:
 
 # Whole sign-off
 # Rev A is rebuilt and signed off, then rev B by its ECO on a copy of rev
-# A's routed layout, then each grade from the same RTL. Every step runs even
-# where one before it failed, and any failure fails the target.
+# A's routed layout. Each grade is built and signed off from the same RTL
+# beside them, so the two chains run at once, each stage with its pinned
+# thread count, and their lines are marked with the chain. Every step runs
+# even where one before it failed, and any failure fails the target.
+# SIGNOFF_RECORD records the figures of rev A and rev B, GRADE_RECORD
+# those of the grades.
 GRADES = fast
+REVISION_STEPS = backend signoff-level revb revb-signoff own-checks revb-equiv revb-checks handoff
 GRADE_STEPS = backend signoff-level own-checks equiv-routed views
+GRADE_RECORD =
 signoff:
 ifneq ($(GRADE),)
 	$(error make signoff builds every level: run it without GRADE)
 endif
-	@status=0; \
-	for step in backend signoff-level revb revb-signoff own-checks revb-equiv revb-checks handoff; do \
-		echo "signoff: rev A and B, $$step"; \
+	@$(MAKE) --no-print-directory -j $(words x $(GRADES)) signoff-revisions $(addprefix signoff-grade-,$(GRADES))
+
+signoff-revisions:
+	@{ status=0; \
+	for step in $(REVISION_STEPS); do \
+		echo "signoff: $$step"; \
 		$(MAKE) --no-print-directory $$step SIGNOFF_RECORD=$(SIGNOFF_RECORD) || { status=1; echo "signoff: $$step FAILED"; }; \
 	done; \
-	for grade in $(GRADES); do \
-		for step in $(GRADE_STEPS); do \
-			echo "signoff: grade $$grade, $$step"; \
-			$(MAKE) --no-print-directory GRADE=$$grade $$step SIGNOFF_RECORD=$(SIGNOFF_RECORD) \
-				|| { status=1; echo "signoff: grade $$grade, $$step FAILED"; }; \
-		done; \
+	exit $$status; } 2>&1 | sed -u 's/^/rev A and B: /'
+
+signoff-grade-%:
+	@{ status=0; \
+	for step in $(GRADE_STEPS); do \
+		echo "signoff: $$step"; \
+		$(MAKE) --no-print-directory GRADE=$* $$step SIGNOFF_RECORD=$(GRADE_RECORD) || { status=1; echo "signoff: $$step FAILED"; }; \
 	done; \
-	exit $$status
+	exit $$status; } 2>&1 | sed -u 's/^/grade $*: /'
 
 versions:
 	@$(tool_versions)

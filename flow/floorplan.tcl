@@ -309,69 +309,32 @@ set regions [dict create \
     clocks [edge_region bottom $clock_span] \
     test [edge_region bottom $test_span]]
 
-# Place the outputs on the north edge
-# Where the settings ask for it, the outputs take the north edge west of the
-# keep-out, in the order of the pin order file, as in rev B. The free stretch
-# starts east of the kernel SRAMs on the north edge, and of the planned line
-# for them, with the corner room on both sides. Pins go on the M5 tracks that
-# the core grid's M5 straps leave free, so that each can drop straight down
-# on its own layer, spread evenly over them.
-if {$output_pin_edge eq "north"} {
-    set order [read_pin_order $output_pin_order]
-    if {[lsort $order] ne [lsort [dict get $groups outputs]] || [llength [lsort -unique $order]] != [llength $order]} {
-        error "floorplan: $output_pin_order must list each of the [llength [dict get $groups outputs]] output ports exactly once"
-    }
-    set span_west [expr {$core_x0 + [dbu [expr {$scale * $kernel_last_edge}]]}]
-    foreach inst $macros {
-        if {[[$inst getBBox] yMax] > $core_y1 - $row_height} {
-            set span_west [expr {max($span_west, [[$inst getBBox] xMax])}]
+# Place the pins from a pin table
+# Where the settings name a pin table, every pin goes where the table puts
+# it, as the routed layout that the table was written from has it, and the
+# groups below are not placed again.
+if {$pin_table ne ""} {
+    set handle [open $pin_table]
+    set listed {}
+    foreach line [split [read $handle] \n] {
+        if {[string trim $line] eq "" || [string match #* $line]} {
+            continue
         }
-    }
-    set span_west [expr {$span_west + $corner_room}]
-    set span_east [expr {$die_width - $keepout - $corner_room}]
-    lassign $core_m5_straps m5_width m5_spacing m5_pitch
-    set strap_first [expr {$core_x0 + [dbu [centred $core_width $m5_width $m5_spacing $m5_pitch]]}]
-    set straps {}
-    for {set centre $strap_first} {$centre < $core_x1} {incr centre [dbu $m5_pitch]} {
-        foreach strap_centre [list $centre [expr {$centre + [dbu $m5_width] + [dbu $m5_spacing]}]] {
-            lappend straps [list [expr {$strap_centre - [dbu $m5_width] / 2}] [expr {$strap_centre + [dbu $m5_width] / 2}]]
+        lassign $line name layer x y width height
+        if {[$block findBTerm $name] eq "NULL"} {
+            error "floorplan: $pin_table lists $name, which is no port"
         }
+        place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height] \
+            -force_to_die_boundary
+        lappend listed $name
     }
-    set pin_layer [[ord::get_db_tech] findLayer $pin_layer_vertical]
-    set pin_width [$pin_layer getWidth]
-    set pin_spacing [$pin_layer getSpacing]
-    lassign [[$block findTrackGrid $pin_layer] getGridPatternX 0] track_origin track_count track_step
-    set tracks {}
-    set first [expr {($span_west - $track_origin + $track_step - 1) / $track_step}]
-    for {set index $first} {$track_origin + $index * $track_step <= $span_east} {incr index} {
-        set x [expr {$track_origin + $index * $track_step}]
-        set low [expr {$x - $pin_width / 2 - $pin_spacing}]
-        set high [expr {$x + $pin_width / 2 + $pin_spacing}]
-        set free 1
-        foreach strap $straps {
-            if {$high > [lindex $strap 0] && $low < [lindex $strap 1]} {
-                set free 0
-                break
-            }
-        }
-        if {$free} {
-            lappend tracks $x
-        }
+    close $handle
+    set ports [concat {*}[dict values $groups]]
+    if {[lsort $listed] ne [lsort $ports]} {
+        error "floorplan: $pin_table must list each of the [llength $ports] signal ports exactly once"
     }
-    set pin_count [llength $order]
-    if {[llength $tracks] < 2 * $pin_count} {
-        error "floorplan: [llength $tracks] free tracks on the north edge for $pin_count output pins"
-    }
-    for {set index 0} {$index < $pin_count} {incr index} {
-        set x [lindex $tracks [expr {round(double($index) * ([llength $tracks] - 1) / ($pin_count - 1))}]]
-        place_pin -pin_name [lindex $order $index] -layer $pin_layer_vertical \
-            -location [list [microns $x] [microns $die_height]] -force_to_die_boundary
-    }
-    puts [format "floorplan: %d output pins on the north edge, %.3f to %.3f um, in the order of %s" \
-        $pin_count [microns [lindex $tracks 0]] [microns [lindex $tracks end]] [file tail $output_pin_order]]
-    dict unset groups outputs
-} elseif {$output_pin_edge ne "east"} {
-    error "floorplan: unknown output pin edge $output_pin_edge"
+    puts "floorplan: [llength $listed] pins placed from [file tail $pin_table]"
+    set groups [dict create]
 }
 
 dict for {group names} $groups {
@@ -379,7 +342,9 @@ dict for {group names} $groups {
     set_io_pin_constraint -pin_names $names -region [dict get $regions $group]
     set_io_pin_constraint -pin_names $names -group -order
 }
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
-    -corner_avoidance $pin_corner_room -exclude top:*
+if {[dict size $groups]} {
+    place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
+        -corner_avoidance $pin_corner_room -exclude top:*
+}
 
 save_stage 1_floorplan

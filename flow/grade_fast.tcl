@@ -24,8 +24,11 @@ set grade_synth_vt SLVT
 # Floorplan
 # The footprint, the keep-out and the SRAM places are rev A's. The netlist
 # of the grade has its own area, so it may fill the frozen core within two
-# points of the planned utilization. The outputs take the north edge in rev
-# B's order, placed by this stage.
+# points of the planned utilization. Every pin stands where rev B has it,
+# placed by this stage from rev B's pin table: the outputs on the north edge
+# west of the keep-out in the order of the pin order file, the samples on
+# the west edge, AHB-Lite, clocks and test ports on the south edge.
 set outline_tolerance 0.02
+set pin_table [file join [file dirname [info script]] revb_pins.txt]
 set output_pin_edge north
 set output_pin_order [file join [file dirname [info script]] revb_pin_order.txt]

@@ -13,7 +13,8 @@ REVB_ENV = LAYOUT_DIR=$(REVB_DIR) LAYOUT_NETLIST=$(SYNTH_DIR)/$(TOP).v LAYOUT_SD
 	REVB_START=$(notdir $(ROUTED_STAGE))
 
 .PHONY: revb revb-gds revb-equiv revb-checks revb-signoff revb-pins-check revb-pins-check-negative \
-	revb-keepout-check revb-keepout-check-negative revb-clock-check revb-clock-check-negative
+	revb-keepout-check revb-keepout-check-negative revb-clock-check revb-clock-check-negative \
+	revb-pin-table revb-pin-table-check revb-pin-table-check-negative
 
 # Copy the rev A routed stage
 # The ECO starts from a copy, so that rev A's folder is only read.
@@ -118,10 +119,34 @@ $(REVB_DIR)/checks/clock_revb.log: $(REVB_STAGE).def scripts/clock_tree_check.tc
 	@echo "revb check: clock tree of $(REVB_STAGE)"
 	-CHECK_DEF=$(REVB_STAGE).def CHECK_SPEF=$(REVB_STAGE).spef $(REVB_CLOCK_CHECK) > $@ 2>&1
 
+# Pin table of rev B
+# The 1.1 GHz grade places its pins from this committed table. make
+# revb-pin-table writes it again from the rev B layout, and the check
+# compares the layout with the committed table. Rev A's layout, whose
+# outputs stand on the east edge, must fail the comparison.
+REVB_PIN_TABLE = flow/revb_pins.txt
+revb-pin-table: $(REVB_STAGE).odb
+	python3 scripts/pin_table.py --def $(REVB_STAGE).def --table $(REVB_PIN_TABLE)
+
+revb-pin-table-check:
+	@echo "revb check: pin table"
+	python3 scripts/pin_table.py --def $(REVB_STAGE).def --table $(REVB_PIN_TABLE) --compare
+
+revb-pin-table-check-negative:
+	@echo "revb check: negative test of the pin table with rev A's layout"
+	@mkdir -p $(REVB_DIR)/checks
+	@if python3 scripts/pin_table.py --def $(REVB_START).def --table $(REVB_PIN_TABLE) --compare \
+		> $(REVB_DIR)/checks/pin_table_negative.log 2>&1; then \
+		echo "revb check: pin table passed on rev A's layout"; exit 1; fi
+	@cat $(REVB_DIR)/checks/pin_table_negative.log
+	@grep -qE '^FAIL pins: .* [1-9][0-9]* moved ' $(REVB_DIR)/checks/pin_table_negative.log \
+		|| { echo "revb check: failed, but not on moved pins"; exit 1; }
+	@echo "revb check: pin table failed on the moved pins as it must"
+
 # All rev B checks
 # The layouts are taken as they are, so a missing one fails its check.
-REVB_OWN_CHECKS = revb-pins-check revb-keepout-check revb-clock-check \
-	revb-pins-check-negative revb-keepout-check-negative revb-clock-check-negative
+REVB_OWN_CHECKS = revb-pins-check revb-keepout-check revb-clock-check revb-pin-table-check \
+	revb-pins-check-negative revb-keepout-check-negative revb-clock-check-negative revb-pin-table-check-negative
 revb-checks:
 	@passed=0; failed=0; \
 	for check in $(REVB_OWN_CHECKS); do \

@@ -39,8 +39,11 @@ set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25
 
 # Pins
-# Rev A puts the equalized outputs on the east edge. A grade may put them on
-# the north edge instead, in the order of a pin order file.
+# Rev A places its pins by interface groups and puts the equalized outputs
+# on the east edge. A grade may place every pin from a pin table instead,
+# with the outputs on the north edge in the order of a pin order file, which
+# the floorplan check reads.
+set pin_table ""
 set output_pin_edge east
 set output_pin_order ""
 set pin_layer_horizontal M4

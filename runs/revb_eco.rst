@@ -123,6 +123,16 @@ the goal of 1,500.
 The rev B netlist was proved equivalent to the RTL (``make revb-equiv``),
 with the scan outputs taken off and ``scan_en`` and ``test_mode`` held at 0.
 
+The reference of that proof, written from the RTL, reports one constant x
+in ``seille_eq``. It is the default input of a parallel multiplexer for the
+four-cycle spacing counter of the sample capture: the counter loads 3 on
+``accept`` and counts down while it is not 0, and since ``accept`` requires
+the counter at 0, the two conditions never hold together. The reference
+writes them as a parallel multiplexer with no default, whose default input
+is x, and a second multiplexer that keeps the counter's value when neither
+condition holds. The x is therefore never selected, and is expected. The
+same reference serves rev A and the 1.1 GHz grade, which share the RTL.
+
 Sign-off
 --------
 

@@ -159,6 +159,29 @@ mutant    outcome
           word.
 ========  ==================================================================
 
+Routed-layout repair in scan shift
+----------------------------------
+
+The repair stage in mode ``shift`` (``7_1_eco_shift``) of r6 found four hold
+misses, at the release flops of the two reset synchronizers (-22.7 ps at
+``u_fabric_reset``, -14.2 ps at ``u_core_reset``), and put 10 buffers in
+front of their reset pins: 3 before each fabric flop and 2 before each core
+flop. Its log then says that it cleared the wires of 0 nets. The stage
+skipped no step. Inserting a buffer in front of a pin already takes the
+wires off the net that it splits, which the router warns of once for each
+of the two reset nets, and each buffer's new net has no wires yet, so there
+was nothing left for the stage to clear. The incremental global route and
+the detailed route that follow wire every net that has none: the log of a
+rebuild of commit 5c3a227 shows both reset nets continued from their
+remaining wires and the detailed route ending with no violation, and the
+routed layout has wires on all ten new nets (two pins each) and on both
+split nets. DRC and LVS passed on the layout.
+
+Since then the stage also counts the touched nets that it found without
+wires, so that the log shows what the router must wire: for this round it
+reads "wires of 0 nets cleared, 12 touched nets without wires to route".
+The counting changes no edit, and the layout is the same.
+
 Not run or not judged
 ---------------------
 

@@ -12,7 +12,7 @@ run_check_simulation = env THREADS=$(THREADS) bash tools/simulate.sh $(1) $(2)
 # passed_log LOG: the run ended on its own summary with no failure
 passed_log = grep -qE '^[0-9]+ passed, 0 failed$$' $(1) && ! grep -qE '^FAIL ' $(1)
 
-.PHONY: own-checks scan-shift-check scan-shift-check-negative reset-x-check reset-x-check-negative \
+.PHONY: own-checks pin-table-check pin-table-check-negative bench-period-check bench-period-check-negative bench-period-ns scan-shift-check scan-shift-check-negative reset-x-check reset-x-check-negative \
 	reset-x-rtl reset-x-synth reset-x-routed slvt-check slvt-check-negative nonlinear-start-check
 
 # Cell models
@@ -119,13 +119,87 @@ nonlinear-start-check:
 	@echo "nonlinear start check: testbench run +test=nonlinear_start"
 	bash tools/bench.sh verilator +test=nonlinear_start
 
+# Testbench at the grade's period with the SRAM model in picoseconds
+# The sign-off command's bench compiles the SRAM model under a time unit of
+# 1 ns, and the model stamps each access with $$time in that unit. At the
+# grade's 909 ps a read and a write of one word in successive cycles can
+# round to one stamp, and the model then stops the run as a collision in
+# one cycle, which signoff/pending lists. This check builds the same bench
+# from the same files with a time unit of 1 ps for every file that names
+# none, and runs every run of the design description at its core period.
+BENCH_PERIOD_NS = $(shell python3 -c 'import json; print(json.load(open("$(DESIGN)"))["clocks"][0]["period_ns"])')
+BENCH_PERIOD_FILES = $(CELL_MODELS) $(MACRO_MODEL) $(RTL) $(BENCH_FILES)
+
+# bench_period TIME UNIT, FOLDER: build the bench and run every run
+define bench_period
+@mkdir -p $(2)
+@echo "bench period check: building with a time unit of $(1)"
+@verilator --binary --timing --timescale $(1)/1ps -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style \
+	--top-module $(BENCH_TOP) -Mdir $(2)/obj -o bench $(BENCH_PERIOD_FILES) > $(2)/build.log 2>&1 \
+	|| { tail -20 $(2)/build.log; echo "0 passed, 1 failed"; exit 1; }
+@passed=0; failed=0; \
+for run in $(BENCH_RUNS); do \
+	log=$(2)/$$run.log; \
+	$(2)/obj/bench $${run//,/ } +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+	if grep -qx 'BENCH PASS' $$log && ! grep -qE 'BENCH FAIL|%Error|^Error' $$log; then \
+		passed=$$((passed + 1)); echo "PASS $$run at $(BENCH_PERIOD_NS) ns"; \
+	else \
+		failed=$$((failed + 1)); echo "FAIL $$run at $(BENCH_PERIOD_NS) ns: $$(grep -m1 -E 'BENCH FAIL|%Error|^Error' $$log || tail -1 $$log)"; \
+	fi; \
+done; \
+echo "$$passed passed, $$failed failed"; \
+test $$failed -eq 0
+endef
+
+bench-period-check:
+	$(call bench_period,1ps,$(OWN_DIR)/bench_period)
+
+# Under a time unit of 1 ns the model must stop host_writes as a collision
+bench-period-check-negative:
+	@echo "bench period check: negative test with a time unit of 1 ns"
+	@mkdir -p $(OWN_DIR)/bench_period_negative
+	@if $(MAKE) --no-print-directory bench-period-ns > $(OWN_DIR)/bench_period_negative/check.log 2>&1; then \
+		echo "bench period check: passed with a time unit of 1 ns"; exit 1; fi
+	@grep -E '^(FAIL |[0-9]+ passed)' $(OWN_DIR)/bench_period_negative/check.log
+	@grep -qE '^FAIL test=host_writes .*read and written in one cycle' $(OWN_DIR)/bench_period_negative/check.log \
+		|| { echo "bench period check: failed, but not on the collision in host_writes"; tail -5 $(OWN_DIR)/bench_period_negative/check.log; exit 1; }
+	@echo "bench period check: failed on the collision in host_writes as it must"
+
+bench-period-ns:
+	$(call bench_period,1ns,$(OWN_DIR)/bench_period_negative)
+
+# Pins of a grade against rev B's pin table
+PIN_TABLE = flow/revb_pins.txt
+pin-table-check:
+	@echo "pin table check: $(CHECK_STAGE).def against $(PIN_TABLE)"
+	python3 scripts/pin_table.py --def $(CHECK_STAGE).def --table $(PIN_TABLE) --compare
+
+# A table with two output pins swapped must fail on them
+pin-table-check-negative:
+	@echo "pin table check: negative test with out_s0_i[0] and out_s0_q[0] swapped"
+	@mkdir -p $(OWN_DIR)/pin_table_negative
+	python3 -c 'import sys; rows = [l.split() for l in open(sys.argv[1]) if not l.startswith("#")]; \
+		at = {r[0]: r for r in rows}; a, b = at["out_s0_i[0]"], at["out_s0_q[0]"]; a[2], b[2] = b[2], a[2]; \
+		open(sys.argv[2], "w").write("".join(" ".join(r) + "\n" for r in rows))' \
+		$(PIN_TABLE) $(OWN_DIR)/pin_table_negative/swapped.txt
+	@if python3 scripts/pin_table.py --def $(CHECK_STAGE).def --table $(OWN_DIR)/pin_table_negative/swapped.txt --compare \
+		> $(OWN_DIR)/pin_table_negative/check.log 2>&1; then \
+		echo "pin table check: passed with two pins swapped"; exit 1; fi
+	@cat $(OWN_DIR)/pin_table_negative/check.log
+	@grep -qE '^FAIL pins: .* 2 moved \[.out_s0_i\[0\]., .out_s0_q\[0\].\]' $(OWN_DIR)/pin_table_negative/check.log \
+		|| { echo "pin table check: failed, but not on the two swapped pins"; exit 1; }
+	@echo "pin table check: failed on the two swapped pins as it must"
+
 # All own checks
 # Each runs on its own, with the layout databases taken as they are. A check
 # that fails while signoff/pending lists it under its key counts as open.
 # A grade leaves out the nonlinear start, a testbench run of the RTL that
-# the grade shares with rev A.
-OWN_CHECKS = scan-shift-check reset-x-check slvt-check clock-tree-check floorplan-check $(if $(GRADE),,nonlinear-start-check) \
-	scan-shift-check-negative reset-x-check-negative slvt-check-negative clock-tree-check-negative floorplan-check-negative
+# the grade shares with rev A, and adds the bench at its period and the
+# comparison of its pins with rev B's.
+OWN_CHECKS = scan-shift-check reset-x-check slvt-check clock-tree-check floorplan-check \
+	$(if $(GRADE),bench-period-check pin-table-check,nonlinear-start-check) \
+	scan-shift-check-negative reset-x-check-negative slvt-check-negative clock-tree-check-negative floorplan-check-negative \
+	$(if $(GRADE),bench-period-check-negative pin-table-check-negative)
 PENDING = signoff/pending
 own-checks:
 	@passed=0; failed=0; open=0; \
