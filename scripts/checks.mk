@@ -161,7 +161,7 @@ bench-period-check-negative:
 	@if $(MAKE) --no-print-directory bench-period-ns > $(OWN_DIR)/bench_period_negative/check.log 2>&1; then \
 		echo "bench period check: passed with a time unit of 1 ns"; exit 1; fi
 	@grep -E '^(FAIL |[0-9]+ passed)' $(OWN_DIR)/bench_period_negative/check.log
-	@grep -qE '^FAIL test=host_writes .*read and written in one cycle' $(OWN_DIR)/bench_period_negative/check.log \
+	@grep -qE '^FAIL \+test=host_writes .*read and written in one cycle' $(OWN_DIR)/bench_period_negative/check.log \
 		|| { echo "bench period check: failed, but not on the collision in host_writes"; tail -5 $(OWN_DIR)/bench_period_negative/check.log; exit 1; }
 	@echo "bench period check: failed on the collision in host_writes as it must"
 
