@@ -272,8 +272,9 @@ signoff-level:
 # Whole sign-off
 # Rev A is rebuilt and signed off, then rev B by its ECO on a copy of rev
 # A's routed layout. Each grade is built and signed off from the same RTL
-# beside them, so the two chains run at once, each stage with its pinned
-# thread count, and their lines are marked with the chain. Every step runs
+# beside them, so the chains run at once. Within a chain the steps, and the
+# targets of each step, run one at a time, each stage with its pinned
+# thread count, and every line is marked with its chain. Every step runs
 # even where one before it failed, and any failure fails the target.
 # SIGNOFF_RECORD records the figures of rev A and rev B, GRADE_RECORD
 # those of the grades.
@@ -291,7 +292,7 @@ signoff-revisions:
 	@{ status=0; \
 	for step in $(REVISION_STEPS); do \
 		echo "signoff: $$step"; \
-		$(MAKE) --no-print-directory $$step SIGNOFF_RECORD=$(SIGNOFF_RECORD) || { status=1; echo "signoff: $$step FAILED"; }; \
+		$(MAKE) -j 1 --no-print-directory $$step SIGNOFF_RECORD=$(SIGNOFF_RECORD) || { status=1; echo "signoff: $$step FAILED"; }; \
 	done; \
 	exit $$status; } 2>&1 | sed -u 's/^/rev A and B: /'
 
@@ -299,7 +300,7 @@ signoff-grade-%:
 	@{ status=0; \
 	for step in $(GRADE_STEPS); do \
 		echo "signoff: $$step"; \
-		$(MAKE) --no-print-directory GRADE=$* $$step SIGNOFF_RECORD=$(GRADE_RECORD) || { status=1; echo "signoff: $$step FAILED"; }; \
+		$(MAKE) -j 1 --no-print-directory GRADE=$* $$step SIGNOFF_RECORD=$(GRADE_RECORD) || { status=1; echo "signoff: $$step FAILED"; }; \
 	done; \
 	exit $$status; } 2>&1 | sed -u 's/^/grade $*: /'
 
