@@ -12,7 +12,7 @@ run_check_simulation = env THREADS=$(THREADS) bash tools/simulate.sh $(1) $(2)
 # passed_log LOG: the run ended on its own summary with no failure
 passed_log = grep -qE '^[0-9]+ passed, 0 failed$$' $(1) && ! grep -qE '^FAIL ' $(1)
 
-.PHONY: own-checks pin-table-check pin-table-check-negative bench-period-check bench-period-check-negative bench-period-ns scan-shift-check scan-shift-check-negative reset-x-check reset-x-check-negative \
+.PHONY: own-checks bench-netlist-check bench-netlist-check-negative bench-netlist-broken pin-table-check pin-table-check-negative bench-period-check bench-period-check-negative bench-period-ns scan-shift-check scan-shift-check-negative reset-x-check reset-x-check-negative \
 	reset-x-rtl reset-x-synth reset-x-routed slvt-check slvt-check-negative nonlinear-start-check
 
 # Cell models
@@ -168,6 +168,49 @@ bench-period-check-negative:
 bench-period-ns:
 	$(call bench_period,1ns,$(OWN_DIR)/bench_period_negative)
 
+# The routed netlist in host_writes at the grade's period
+# The sign-off command's netlist runs of host_writes stop on the same
+# stamps, so this run stands in for them: the routed netlist with the cell
+# models from Liberty, four states from X, and the SRAM model in
+# picoseconds.
+# bench_netlist NETLIST, LOG: run host_writes on a netlist
+define bench_netlist
+@mkdir -p $(dir $(2))
+@echo "bench netlist check: host_writes on $(1) at $(BENCH_PERIOD_NS) ns"
+@env SIM_TIMESCALE=1ps/1ps $(call run_check_simulation,$(BENCH_TOP),$(CELL_LIBRARY) $(MACRO_MODEL) $(1) $(BENCH_FILES)) \
+	+test=host_writes +period_ns=$(BENCH_PERIOD_NS) > $(2) 2>&1; status=$$?; \
+	if test $$status -eq 0 && grep -qx 'BENCH PASS' $(2) && ! grep -qE 'BENCH FAIL|%Error|^Error' $(2); then \
+		echo "PASS host_writes: $$(grep -m1 'words wrong' $(2))"; echo "1 passed, 0 failed"; \
+	else \
+		echo "FAIL host_writes: status $$status, $$(grep -m1 -E 'BENCH FAIL|%Error|^Error|words wrong' $(2) || tail -1 $(2))"; \
+		echo "0 passed, 1 failed"; exit 1; \
+	fi
+endef
+
+bench-netlist-check: $(CELL_LIBRARY)
+	$(call bench_netlist,$(CHECK_STAGE).v,$(OWN_DIR)/bench_netlist/host_writes.log)
+
+# The netlist with the write enable of kernel SRAM K7 tied low must lose
+# the host's writes to K7
+BENCH_NETLIST_BROKEN = $(OWN_DIR)/bench_netlist_negative/no_k7_write.v
+bench-netlist-check-negative: $(CELL_LIBRARY)
+	@echo "bench netlist check: negative test with the write enable of K7 tied low"
+	@mkdir -p $(dir $(BENCH_NETLIST_BROKEN))
+	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
+		start = text.index("u_storage.u_kernel_store.g_bank[7].u_sram.u_macro"); end = text.index(");", start); \
+		cell, count = re.subn(r"\.wen_in\([^)]*\)", ".wen_in(1'"'"'b0)", text[start:end]); \
+		count == 1 or sys.exit("no single wen_in at K7"); open(sys.argv[2], "w").write(text[:start] + cell + text[end:])' \
+		$(CHECK_STAGE).v $(BENCH_NETLIST_BROKEN)
+	@if $(MAKE) --no-print-directory bench-netlist-broken > $(OWN_DIR)/bench_netlist_negative/check.log 2>&1; then \
+		echo "bench netlist check: passed with K7's writes lost"; exit 1; fi
+	@grep -E '^(FAIL|PASS) ' $(OWN_DIR)/bench_netlist_negative/check.log
+	@grep -qE '^FAIL host_writes: .*(BENCH FAIL|[1-9][0-9]* words wrong)' $(OWN_DIR)/bench_netlist_negative/check.log \
+		|| { echo "bench netlist check: failed, but not on the kernel words"; tail -5 $(OWN_DIR)/bench_netlist_negative/check.log; exit 1; }
+	@echo "bench netlist check: failed on the kernel words as it must"
+
+bench-netlist-broken:
+	$(call bench_netlist,$(BENCH_NETLIST_BROKEN),$(OWN_DIR)/bench_netlist_negative/host_writes.log)
+
 # Pins of a grade against rev B's pin table
 PIN_TABLE = flow/revb_pins.txt
 pin-table-check:
@@ -194,12 +237,12 @@ pin-table-check-negative:
 # Each runs on its own, with the layout databases taken as they are. A check
 # that fails while signoff/pending lists it under its key counts as open.
 # A grade leaves out the nonlinear start, a testbench run of the RTL that
-# the grade shares with rev A, and adds the bench at its period and the
-# comparison of its pins with rev B's.
+# the grade shares with rev A, and adds the bench at its period on the RTL
+# and the routed netlist, and the comparison of its pins with rev B's.
 OWN_CHECKS = scan-shift-check reset-x-check slvt-check clock-tree-check floorplan-check \
-	$(if $(GRADE),bench-period-check pin-table-check,nonlinear-start-check) \
+	$(if $(GRADE),bench-period-check bench-netlist-check pin-table-check,nonlinear-start-check) \
 	scan-shift-check-negative reset-x-check-negative slvt-check-negative clock-tree-check-negative floorplan-check-negative \
-	$(if $(GRADE),bench-period-check-negative pin-table-check-negative)
+	$(if $(GRADE),bench-period-check-negative bench-netlist-check-negative pin-table-check-negative)
 PENDING = signoff/pending
 own-checks:
 	@passed=0; failed=0; open=0; \
