@@ -279,7 +279,7 @@ signoff-level:
 # SIGNOFF_RECORD records the figures of rev A and rev B, GRADE_RECORD
 # those of the grades.
 GRADES = fast
-REVISION_STEPS = backend signoff-level revb revb-signoff own-checks revb-equiv revb-checks handoff
+REVISION_STEPS = backend signoff-level revb revb-signoff own-checks revb-equiv revb-checks handoff-revisions
 GRADE_STEPS = backend signoff-level own-checks equiv-routed views
 GRADE_RECORD =
 signoff:

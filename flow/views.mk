@@ -3,7 +3,7 @@
 HANDOFF_DIR = $(BUILD)/handoff
 VIEW_CORNERS = SS TT FF
 
-.PHONY: views handoff handoff-rev-b picture picture-revb
+.PHONY: views handoff handoff-revisions handoff-rev-b picture picture-revb
 
 # Constraints of each mode
 # MODES names the functional mode first and the scan shift mode second.
@@ -80,7 +80,14 @@ $(REVB_COPIES): $(REVB_VIEW_DIR)/%: flow/%
 handoff-rev-b: revb revb-gds $(call view_files,$(REVB_VIEW_DIR),$(REVB_VIEW_MODES)) $(REVB_COPIES)
 	@ls -l $(REVB_VIEW_DIR)
 
-handoff: views handoff-rev-b
+# The views of rev A and rev B, and of each grade from its own build
+handoff-revisions: views handoff-rev-b
+
+handoff: handoff-revisions
+	@for grade in $(GRADES); do \
+		echo "views: grade $$grade"; \
+		$(MAKE) -j 1 --no-print-directory GRADE=$$grade views || exit 1; \
+	done
 endif
 
 # Draw the layout for the README
