@@ -4,7 +4,7 @@ BACKEND_COMMON = flow/backend.tcl
 ROUTED_STAGE = $(LAYOUT_DIR)/7_eco
 GDS_FILE = $(LAYOUT_DIR)/$(TOP).gds
 
-.PHONY: cts route eco gds backend clock-tree-check clock-tree-check-negative layout-summary
+.PHONY: cts route eco gds backend clock-tree-check clock-tree-check-negative layout-summary unit-slack
 
 # Clock tree, routing and the routed-layout repair
 # These stages time two corners in one session, where the end checks of
@@ -68,5 +68,17 @@ layout-summary:
 		END { printf "%-26s", "figure"; for (i = 1; i <= count; i++) printf "%14s", stage[i]; print ""; \
 		for (r = 1; r <= rows; r++) { printf "%-26s", keys[r]; for (i = 1; i <= count; i++) printf "%14s", value[keys[r], i]; print "" } }' \
 		$(addsuffix .summary,$(LAYOUT_SUMMARIES))
+
+# Setup slack by unit on the routed layout
+# The run records quote it. Another constraints file or threshold can be
+# given, such as the grade's constraints on rev A's layout:
+# make unit-slack UNIT_SDC=constraints/seille_eq_func_fast.sdc UNIT_THRESHOLD_PS=0
+UNIT_SDC = $(FUNC_SDC)
+UNIT_THRESHOLD_PS = 50
+unit-slack:
+	@UNIT_DEF=$(ROUTED_STAGE).def UNIT_SPEF=$(ROUTED_STAGE).spef UNIT_SDC=$(UNIT_SDC) UNIT_THRESHOLD_PS=$(UNIT_THRESHOLD_PS) \
+		LAYOUT_DIR=$(LAYOUT_DIR)/unit_slack openroad -exit -no_splash -threads $(THREADS) scripts/unit_slack.tcl \
+		> $(LAYOUT_DIR)/unit_slack.log 2>&1 || { tail -5 $(LAYOUT_DIR)/unit_slack.log; exit 1; }
+	@grep '^unit slack' $(LAYOUT_DIR)/unit_slack.log
 
 backend: $(GDS_FILE) clock-tree-check layout-summary
