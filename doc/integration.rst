@@ -10,14 +10,20 @@ in which the demapper sits above the block, so its outputs leave on the north
 edge. Rev B is made by an ECO script on the routed database of rev A and
 meets tighter port budgets.
 
+A third level, the 1.1 GHz grade ``seille_eq_fast``, is a new layout of the
+same RTL for a modem that runs the equalizer at 1.1 GHz. It keeps rev B's
+footprint, keep-out and pins, so it drops into the final floorplan in rev
+B's place. Its section below gives what differs.
+
 Views
 -----
 
-``make handoff`` writes the views of both revisions from their routed
-databases, rev A into ``build/handoff/rev_a/`` and rev B into
-``build/handoff/rev_b/``. ``make views`` writes rev A alone. Nothing in these
-folders is kept under version control, and the target rebuilds every file
-whose inputs have changed.
+``make handoff`` writes the views of both revisions and of the grade from
+their routed databases, rev A into ``build/handoff/rev_a/``, rev B into
+``build/handoff/rev_b/`` and the grade into ``build/handoff/fast/``. ``make
+views`` writes rev A alone, and ``make GRADE=fast views`` the grade alone.
+Nothing in these folders is kept under version control, and the target
+rebuilds every file whose inputs have changed.
 
 Each timing model and each SPEF is written in a session that reads only its
 own corner's libraries, because with several corners loaded the fast model
@@ -28,32 +34,38 @@ your top level times its own drivers.
 =========================  ========  ============================================
 file                       revision  contents, and how it is made
 =========================  ========  ============================================
-``seille_eq.gds``          A, B      the layout, streamed from the routed DEF
+``seille_eq.gds``          A, B, G   the layout, streamed from the routed DEF
                                      with the kit's cell layouts; the SRAMs are
                                      empty cells, to be merged with the memory's
                                      own layout
-``seille_eq.lef``          A, B      the abstract with outline, signal pins,
+``seille_eq.lef``          A, B, G   the abstract with outline, signal pins,
                                      supply pins and obstructions, written from
                                      the routed database
-``seille_eq_SS.lib``       A, B      timing model at SS, 0.63 V, 100 C
-``seille_eq_TT.lib``       A, B      timing model at TT, 0.70 V, 25 C
-``seille_eq_FF.lib``       A, B      timing model at FF, 0.77 V, 0 C
-``seille_eq.v``            A, B      the flat routed netlist with the scan
+``seille_eq_SS.lib``       A, B, G   timing model at SS, 0.63 V, 100 C
+``seille_eq_TT.lib``       A, B, G   timing model at TT, 0.70 V, 25 C
+``seille_eq_FF.lib``       A, B, G   timing model at FF, 0.77 V, 0 C
+``seille_eq.v``            A, B, G   the flat routed netlist with the scan
                                      chains, without taps and fillers
-``seille_eq_SS.spef``      A, B      the routed wires, extracted for SS
-``seille_eq_TT.spef``      A, B      the routed wires, extracted for TT
-``seille_eq_FF.spef``      A, B      the routed wires, extracted for FF
+``seille_eq_SS.spef``      A, B, G   the routed wires, extracted for SS
+``seille_eq_TT.spef``      A, B, G   the routed wires, extracted for TT
+``seille_eq_FF.spef``      A, B, G   the routed wires, extracted for FF
 ``seille_eq_func.sdc``     A         mode ``func``, written back as it was read
 ``seille_eq_shift.sdc``    A         mode ``shift``, written back as it was read
 ``seille_eq_func_b.sdc``   B         mode ``func_b``, written back as it was read
 ``seille_eq_shift_b.sdc``  B         mode ``shift_b``, written back as it was
                                      read
+``seille_eq_func_fast``    G         mode ``func_fast``, written back as it was
+``.sdc``                             read
+``seille_eq_shift_fast``   G         mode ``shift_fast``, written back as it
+``.sdc``                             was read
 ``eco_revb.tcl``           B         the ECO script that makes rev B from the
                                      routed database of rev A
 ``revb_pin_order.txt``     B         the order of the output pins on the north
                                      edge, west to east, which the ECO script
                                      reads
 =========================  ========  ============================================
+
+The column revision names rev A, rev B and the grade (G).
 
 The kit has one set of extraction rules, so the three SPEF files of a
 revision carry the same wires and differ only in rounding. One file is
@@ -68,6 +80,13 @@ top level replaces with its own.
 
 The timing models leave out the path exceptions that name ``-through`` or
 ``-to`` points. This can only make a model tighter than the block.
+
+The area in each timing model is not the block's footprint. It is the
+area of its instances as the model's writer sums them: 11,900 um2 for rev A
+and rev B and 11,920 um2 for the grade (run r7), close to the standard
+cells and the twelve SRAMs together (9,148 and 2,809 um2 in rev A). Reserve
+the die, 184.572 x 124.470 um (22,974 um2), for every revision and the
+grade; the abstract gives that outline.
 
 Estimates
 ~~~~~~~~~
@@ -265,13 +284,17 @@ order  port               x (um)
 57     ``out_s1_q[13]``   160.572
 =====  =================  =========
 
-The positions come from the rev B layout of run r6 (the same as in r5).
+The positions come from the rev B layout of run r6 (the same as in r5 and
+r7). ``flow/revb_pins.txt`` lists every pin of rev B, written from its
+routed layout, and the 1.1 GHz grade places its pins from it.
 
 Power
 -----
 
 The power figure in the README comes from the workload run of the testbench
-at 1.0 GHz, and it is an estimate (see Estimates).
+at 1.0 GHz for rev A and rev B, and at 1.1 GHz for the grade, and it is an
+estimate (see Estimates): 118.4 mW for the revisions and 130.8 mW for the
+grade, of which leakage at TT is 1.63 mW and 1.75 mW (run r7).
 
 Test
 ----
@@ -281,3 +304,47 @@ runs from ``scan_in[i]`` to ``scan_out[i]``. ``scan_out`` is 0 while
 ``scan_en`` is 0. In shift, ``scan_en`` and ``test_mode`` are 1 and both
 clocks run at 10 ns. ``test_mode`` bypasses the two reset synchronizers, so
 the tester controls both resets directly.
+
+The 1.1 GHz grade
+-----------------
+
+The grade ``seille_eq_fast`` runs ``core_clk`` at 909 ps (1.1 GHz), so each
+stream still takes one symbol every four core cycles, at 275 MBd. It is
+built by ``make GRADE=fast`` from the released RTL, unpatched, with the
+stage scripts of rev A and the settings of ``flow/grade_fast.tcl``, and
+signed off at its own level (``signoff/seille_eq_fast.toml``). Its views
+are those of the table above, written into ``build/handoff/fast/``.
+
+=====================  ===================================================
+item                   the grade
+=====================  ===================================================
+footprint              rev A's and rev B's: die 184.572 x 124.470 um, core
+                       inset 2.16 um, the same keep-out and the twelve
+                       SRAMs in the same places
+pins                   every pin where rev B has it, placed by the
+                       floorplan stage from rev B's pin table
+                       (``flow/revb_pins.txt``), so the position table of
+                       section Pins, Rev B holds for it too
+modes                  ``func_fast`` and ``shift_fast``
+``core_clk``           909 ps, setup uncertainty 30 ps, hold 8 ps
+``hclk``               2.5 ns, as rev A
+scan shift             10 ns, as rev A
+crossings, resets      bounded by 909 ps
+sample inputs          500 ps input delay (rev B's 550 ps scaled)
+equalized outputs      455 ps output delay (rev B's 500 ps scaled)
+AHB-Lite               1.0 ns in and out, as rev A
+=====================  ===================================================
+
+The grade's clock tree is its own. The clock tree check measures an
+insertion of 274 ps at SS and 160 ps at FF and a skew of 35 ps and 21 ps on
+its routed layout (run r7), within the same limits of 350 ps and 80 ps, and
+the sign-off command reads a mean ``core_clk`` arrival of 234 ps at SS and
+142 ps at FF, which its port budgets count from.
+
+The grade's cells differ from the revisions': synthesis maps it at 909 ps
+with SLVT beside LVT, so its netlist, flops' names aside, and its clock
+tree are its own, and it is proved equivalent to the RTL on its own. Its
+power at 1.1 GHz is higher than rev A's at 1.0 GHz; the README, section
+Targets, gives both with the leakage shown apart. The SRAMs count 2.2 mW
+each at full load at 1.1 GHz, and every figure through them is an estimate
+as for the revisions.

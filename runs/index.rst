@@ -2,9 +2,9 @@ Seille-EQ runs
 ==============
 
 Each row is a run that reached a stage and decided something. Slacks are at
-the slow corner (setup) and at the fast corner (hold) in mode ``func``, in
-ps; area is the standard-cell area in um2. A record of each run is beside
-this table.
+the slow corner (setup) and at the fast corner (hold) in mode ``func``, or
+``func_fast`` for the 1.1 GHz grade, in ps; area is the standard-cell area
+in um2. A record of each run is beside this table.
 
 .. list-table::
    :header-rows: 1
@@ -109,3 +109,43 @@ this table.
      - 0
      - 9,148 (sign-off's count)
      - revb_eco
+   * - f1, grade
+     - commit 04e38ca (working tree), 55,095 cells, SLVT
+     - sign-off, open on the bench (tool rows)
+     - +39.4 at 909 ps
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 9,169 (sign-off's count)
+     - grade_fast
+   * - r7, rev A
+     - commit c6329ed
+     - sign-off, PASS
+     - +41.5
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 9,148 (sign-off's count)
+     - grade_fast
+   * - r7, rev B
+     - ECO on r7 rev A
+     - sign-off, PASS
+     - +41.5
+     - 0
+     - +5.0
+     - not run
+     - 0
+     - 9,148 (sign-off's count)
+     - grade_fast
+   * - r7, grade
+     - commit c6329ed, 55,095 cells, SLVT
+     - sign-off, OPEN on 4 tool rows
+     - +28.3 at 909 ps
+     - 0
+     - +5.0
+     - 0
+     - 0
+     - 9,168 (sign-off's count)
+     - grade_fast

@@ -163,3 +163,17 @@ join the allowed changes of the frozen design. The shift mode was timed by
 the sign-off command alone, not by the ECO stage. The SRAM has a typical
 view only, so figures on paths through it are estimates, as in rev A. The
 hand-off views of rev B were written in r6 (``make handoff``).
+
+Run r7
+------
+
+Run r7 (``make signoff GRADE_RECORD=--record`` on a clean checkout of
+commit c6329ed) made rev B again, beside the 1.1 GHz grade. Its routed DEF
+equals r6's byte for byte (compared with a rebuild of commit 5c3a227), the
+ECO again moved 57 cells and added or resized none, and the sign-off
+command passed it (30 checks, the record among them). The own rev B checks
+gave 8 passed: the three checks and their negative cases as in r6, less
+the touched count, and the new comparison of rev B's pins with the
+committed pin table ``flow/revb_pins.txt``, which the grade places its pins
+from, and its negative case, which compares rev A's layout with the table
+and fails on the 57 moved output pins.

@@ -15,6 +15,22 @@ seille_eq,setup_slack_ns,0.041538
 seille_eq,synth_cells,56439
 seille_eq,timed_endpoints,34216
 seille_eq,wire_length_um,403577
+seille_eq_fast,bench_cycles_per_symbol,4
+seille_eq_fast,bench_workload_end_ns,10442
+seille_eq_fast,bench_workload_start_ns,1710
+seille_eq_fast,cell_area_um2,9168.09
+seille_eq_fast,core_area_um2,21657.3
+seille_eq_fast,die_area_um2,22973.7
+seille_eq_fast,excepted_endpoints,340
+seille_eq_fast,exceptions,14
+seille_eq_fast,hold_slack_ns,0.00504
+seille_eq_fast,max_delays_ns,0.909
+seille_eq_fast,period_ns,0.909
+seille_eq_fast,power_mw,130.789
+seille_eq_fast,setup_slack_ns,0.028264
+seille_eq_fast,synth_cells,55095
+seille_eq_fast,timed_endpoints,34216
+seille_eq_fast,wire_length_um,410101
 seille_eq_revb,bench_cycles_per_symbol,4
 seille_eq_revb,bench_workload_end_ns,11308
 seille_eq_revb,bench_workload_start_ns,1712
