@@ -12,7 +12,7 @@ run_check_simulation = env THREADS=$(THREADS) bash tools/simulate.sh $(1) $(2)
 # passed_log LOG: the run ended on its own summary with no failure
 passed_log = grep -qE '^[0-9]+ passed, 0 failed$$' $(1) && ! grep -qE '^FAIL ' $(1)
 
-.PHONY: own-checks bench-netlist-check bench-netlist-check-negative bench-netlist-broken pin-table-check pin-table-check-negative bench-period-check bench-period-check-negative bench-period-ns scan-shift-check scan-shift-check-negative reset-x-check reset-x-check-negative \
+.PHONY: own-checks pin-table-check pin-table-check-negative sram-model-check sram-model-check-negative sram-model-whole-unit scan-shift-check scan-shift-check-negative reset-x-check reset-x-check-negative \
 	reset-x-rtl reset-x-synth reset-x-routed slvt-check slvt-check-negative nonlinear-start-check
 
 # Cell models
@@ -119,97 +119,64 @@ nonlinear-start-check:
 	@echo "nonlinear start check: testbench run +test=nonlinear_start"
 	bash tools/bench.sh verilator +test=nonlinear_start
 
-# Testbench at the grade's period with the SRAM model in picoseconds
-# The sign-off command's bench compiles the SRAM model under a time unit of
-# 1 ns, and the model stamps each access with $$time in that unit. At the
-# grade's 909 ps a read and a write of one word in successive cycles can
-# round to one stamp, and the model then stops the run as a collision in
-# one cycle, which signoff/pending lists. This check builds the same bench
-# from the same files with a time unit of 1 ps for every file that names
-# none, and runs every run of the design description at its core period.
-BENCH_PERIOD_NS = $(shell python3 -c 'import json; print(json.load(open("$(DESIGN)"))["clocks"][0]["period_ns"])')
-BENCH_PERIOD_FILES = $(CELL_MODELS) $(MACRO_MODEL) $(RTL) $(BENCH_FILES)
+# SRAM model alone
+# The model's bench reads the model under a time unit of 1 ns, as the
+# sign-off command does, and runs at the grade's period and at rev A's. The
+# case 'apart' must pass with no error: accesses one cycle apart, and the
+# model's other behaviour. The case 'same' must stop on a read and a write
+# of one word on one edge, and read unknown.
+SRAM_MODEL_BENCH = tests/sram_model/sram_model_tb.sv
+SRAM_MODEL_PERIODS = 909 1000
 
-# bench_period TIME UNIT, FOLDER: build the bench and run every run
-define bench_period
+# sram_model MODEL, FOLDER: run both cases at each period
+define sram_model
 @mkdir -p $(2)
-@echo "bench period check: building with a time unit of $(1)"
-@verilator --binary --timing --timescale $(1)/1ps -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style \
-	--top-module $(BENCH_TOP) -Mdir $(2)/obj -o bench $(BENCH_PERIOD_FILES) > $(2)/build.log 2>&1 \
-	|| { tail -20 $(2)/build.log; echo "0 passed, 1 failed"; exit 1; }
 @passed=0; failed=0; \
-for run in $(BENCH_RUNS); do \
-	log=$(2)/$$run.log; \
-	$(2)/obj/bench $${run//,/ } +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
-	if grep -qx 'BENCH PASS' $$log && ! grep -qE 'BENCH FAIL|%Error|^Error' $$log; then \
-		passed=$$((passed + 1)); echo "PASS $$run at $(BENCH_PERIOD_NS) ns"; \
+for period in $(SRAM_MODEL_PERIODS); do \
+	log=$(2)/apart_$$period.log; \
+	$(call run_check_simulation,sram_model_tb,$(1) $(SRAM_MODEL_BENCH)) +case=apart +period_ps=$$period > $$log 2>&1; status=$$?; \
+	if test $$status -eq 0 && grep -qE '^MODEL PASS: [1-9][0-9]* reads' $$log && ! grep -qE 'MODEL FAIL|ERROR|%Error' $$log; then \
+		passed=$$((passed + 1)); echo "PASS apart at $$period ps: $$(grep -m1 '^MODEL PASS' $$log)"; \
 	else \
-		failed=$$((failed + 1)); echo "FAIL $$run at $(BENCH_PERIOD_NS) ns: $$(grep -m1 -E 'BENCH FAIL|%Error|^Error' $$log || tail -1 $$log)"; \
+		failed=$$((failed + 1)); echo "FAIL apart at $$period ps: status $$status, $$(grep -m1 -E 'MODEL FAIL|ERROR|%Error' $$log || tail -1 $$log)"; \
+	fi; \
+	log=$(2)/same_$$period.log; \
+	$(call run_check_simulation,sram_model_tb,$(1) $(SRAM_MODEL_BENCH)) +case=same +period_ps=$$period > $$log 2>&1; status=$$?; \
+	if test $$status -ne 0 && grep -qE 'ERROR: .*word 21 read and written in one cycle' $$log \
+		&& grep -q '^MODEL COLLISION X' $$log && ! grep -q 'MODEL FAIL' $$log; then \
+		passed=$$((passed + 1)); echo "PASS same edge at $$period ps: the collision stopped the run and read unknown"; \
+	else \
+		failed=$$((failed + 1)); echo "FAIL same edge at $$period ps: status $$status, $$(grep -m1 -E 'MODEL|ERROR' $$log || tail -1 $$log)"; \
 	fi; \
 done; \
 echo "$$passed passed, $$failed failed"; \
 test $$failed -eq 0
 endef
 
-bench-period-check:
-	$(call bench_period,1ps,$(OWN_DIR)/bench_period)
+sram-model-check:
+	@echo "sram model check: $(MACRO_MODEL)"
+	$(call sram_model,$(MACRO_MODEL),$(BUILD)/sram_model)
 
-# Under a time unit of 1 ns the model must stop host_writes as a collision
-bench-period-check-negative:
-	@echo "bench period check: negative test with a time unit of 1 ns"
-	@mkdir -p $(OWN_DIR)/bench_period_negative
-	@if $(MAKE) --no-print-directory bench-period-ns > $(OWN_DIR)/bench_period_negative/check.log 2>&1; then \
-		echo "bench period check: passed with a time unit of 1 ns"; exit 1; fi
-	@grep -E '^(FAIL |[0-9]+ passed)' $(OWN_DIR)/bench_period_negative/check.log
-	@grep -qE '^FAIL \+test=host_writes .*read and written in one cycle' $(OWN_DIR)/bench_period_negative/check.log \
-		|| { echo "bench period check: failed, but not on the collision in host_writes"; tail -5 $(OWN_DIR)/bench_period_negative/check.log; exit 1; }
-	@echo "bench period check: failed on the collision in host_writes as it must"
+# The model with its stamps from $$time, in the unit it is read under, as in
+# release 1.1, must fail the case 'apart' at 909 ps on the collision error
+# and pass it at 1000 ps
+SRAM_MODEL_WHOLE_UNIT = $(BUILD)/sram_model_negative/fakeregfile_64x64_time.v
+sram-model-check-negative:
+	@echo "sram model check: negative test with the stamps from \$$time"
+	@mkdir -p $(dir $(SRAM_MODEL_WHOLE_UNIT))
+	sed -e 's/\$$realtime/$$time/g' -e 's/^  realtime   /  time       /' $(MACRO_MODEL) > $(SRAM_MODEL_WHOLE_UNIT)
+	@grep -q 'realtime' $(SRAM_MODEL_WHOLE_UNIT) && { echo "sram model check: the stamps were not all changed"; exit 1; } || true
+	@if $(MAKE) --no-print-directory sram-model-whole-unit > $(BUILD)/sram_model_negative/check.log 2>&1; then \
+		echo "sram model check: passed with the stamps from \$$time"; exit 1; fi
+	@grep -E '^(PASS|FAIL|[0-9]+ passed)' $(BUILD)/sram_model_negative/check.log
+	@grep -qE '^FAIL apart at 909 ps: status [1-9][0-9]*, ERROR: .*read and written in one cycle' $(BUILD)/sram_model_negative/check.log \
+		&& grep -q '^PASS apart at 1000 ps' $(BUILD)/sram_model_negative/check.log \
+		&& grep -qx '3 passed, 1 failed' $(BUILD)/sram_model_negative/check.log \
+		|| { echo "sram model check: failed, but not on accesses one cycle apart at 909 ps alone"; exit 1; }
+	@echo "sram model check: failed on accesses one cycle apart at 909 ps as it must"
 
-bench-period-ns:
-	$(call bench_period,1ns,$(OWN_DIR)/bench_period_negative)
-
-# The routed netlist in host_writes at the grade's period
-# The sign-off command's netlist runs of host_writes stop on the same
-# stamps, so this run stands in for them: the routed netlist with the cell
-# models from Liberty, four states from X, and the SRAM model in
-# picoseconds.
-# bench_netlist NETLIST, LOG: run host_writes on a netlist
-define bench_netlist
-@mkdir -p $(dir $(2))
-@echo "bench netlist check: host_writes on $(1) at $(BENCH_PERIOD_NS) ns"
-@env SIM_TIMESCALE=1ps/1ps $(call run_check_simulation,$(BENCH_TOP),$(CELL_LIBRARY) $(MACRO_MODEL) $(1) $(BENCH_FILES)) \
-	+test=host_writes +period_ns=$(BENCH_PERIOD_NS) > $(2) 2>&1; status=$$?; \
-	if test $$status -eq 0 && grep -qx 'BENCH PASS' $(2) && ! grep -qE 'BENCH FAIL|%Error|^Error' $(2); then \
-		echo "PASS host_writes: $$(grep -m1 'words wrong' $(2))"; echo "1 passed, 0 failed"; \
-	else \
-		echo "FAIL host_writes: status $$status, $$(grep -m1 -E 'BENCH FAIL|%Error|^Error|words wrong' $(2) || tail -1 $(2))"; \
-		echo "0 passed, 1 failed"; exit 1; \
-	fi
-endef
-
-bench-netlist-check: $(CELL_LIBRARY)
-	$(call bench_netlist,$(CHECK_STAGE).v,$(OWN_DIR)/bench_netlist/host_writes.log)
-
-# The netlist with the write enable of kernel SRAM K7 tied low must lose
-# the host's writes to K7
-BENCH_NETLIST_BROKEN = $(OWN_DIR)/bench_netlist_negative/no_k7_write.v
-bench-netlist-check-negative: $(CELL_LIBRARY)
-	@echo "bench netlist check: negative test with the write enable of K7 tied low"
-	@mkdir -p $(dir $(BENCH_NETLIST_BROKEN))
-	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
-		start = text.index("u_storage.u_kernel_store.g_bank[7].u_sram.u_macro"); end = text.index(");", start); \
-		cell, count = re.subn(r"\.wen_in\([^)]*\)", ".wen_in(1'"'"'b0)", text[start:end]); \
-		count == 1 or sys.exit("no single wen_in at K7"); open(sys.argv[2], "w").write(text[:start] + cell + text[end:])' \
-		$(CHECK_STAGE).v $(BENCH_NETLIST_BROKEN)
-	@if $(MAKE) --no-print-directory bench-netlist-broken > $(OWN_DIR)/bench_netlist_negative/check.log 2>&1; then \
-		echo "bench netlist check: passed with K7's writes lost"; exit 1; fi
-	@grep -E '^(FAIL|PASS) ' $(OWN_DIR)/bench_netlist_negative/check.log
-	@grep -qE '^FAIL host_writes: .*(BENCH FAIL|[1-9][0-9]* words wrong)' $(OWN_DIR)/bench_netlist_negative/check.log \
-		|| { echo "bench netlist check: failed, but not on the kernel words"; tail -5 $(OWN_DIR)/bench_netlist_negative/check.log; exit 1; }
-	@echo "bench netlist check: failed on the kernel words as it must"
-
-bench-netlist-broken:
-	$(call bench_netlist,$(BENCH_NETLIST_BROKEN),$(OWN_DIR)/bench_netlist_negative/host_writes.log)
+sram-model-whole-unit:
+	$(call sram_model,$(SRAM_MODEL_WHOLE_UNIT),$(BUILD)/sram_model_negative)
 
 # Pins of a grade against rev B's pin table
 PIN_TABLE = flow/revb_pins.txt
@@ -237,12 +204,12 @@ pin-table-check-negative:
 # Each runs on its own, with the layout databases taken as they are. A check
 # that fails while signoff/pending lists it under its key counts as open.
 # A grade leaves out the nonlinear start, a testbench run of the RTL that
-# the grade shares with rev A, and adds the bench at its period on the RTL
-# and the routed netlist, and the comparison of its pins with rev B's.
+# the grade shares with rev A, and the SRAM model's bench, which is the same
+# for every level, and adds the comparison of its pins with rev B's.
 OWN_CHECKS = scan-shift-check reset-x-check slvt-check clock-tree-check floorplan-check \
-	$(if $(GRADE),bench-period-check bench-netlist-check pin-table-check,nonlinear-start-check) \
+	$(if $(GRADE),pin-table-check,nonlinear-start-check sram-model-check) \
 	scan-shift-check-negative reset-x-check-negative slvt-check-negative clock-tree-check-negative floorplan-check-negative \
-	$(if $(GRADE),bench-period-check-negative bench-netlist-check-negative pin-table-check-negative)
+	$(if $(GRADE),pin-table-check-negative,sram-model-check-negative)
 PENDING = signoff/pending
 own-checks:
 	@passed=0; failed=0; open=0; \

@@ -13,6 +13,10 @@ module fakeregfile_64x64 (
 );
 
   // Stamp each access at once, so that whichever port runs second sees the other
+  // The stamps are in real time from $realtime, which keeps the simulation's
+  // resolution, so that two edges one cycle apart never share a stamp
+  // whatever time unit the model is read under; $time would round both to
+  // that unit, and at a 909 ps period two edges can round to one nanosecond.
   /* verilator lint_off BLKSEQ */
 
   reg [63:0] memory [0:63];
@@ -21,8 +25,8 @@ module fakeregfile_64x64 (
   reg [5:0]  write_address;
   reg        read_seen;
   reg        write_seen;
-  time       read_time;
-  time       write_time;
+  realtime   read_time;
+  realtime   write_time;
   integer    read_count;
   integer    read_collision;
   integer    write_collision;
@@ -37,8 +41,8 @@ module fakeregfile_64x64 (
     read_word = {64{1'bx}};
     read_seen = 1'b0;
     write_seen = 1'b0;
-    read_time = 0;
-    write_time = 0;
+    read_time = 0.0;
+    write_time = 0.0;
     read_count = 0;
     read_collision = -1;
     write_collision = -1;
@@ -50,10 +54,10 @@ module fakeregfile_64x64 (
     if (ren_in === 1'b1) begin
       read_count = read_count + 1;
       read_seen = 1'b1;
-      read_time = $time;
+      read_time = $realtime;
       read_address = raddr_in;
       read_word <= memory[raddr_in];
-      if (write_seen && write_time == $time && write_address === raddr_in) begin
+      if (write_seen && write_time == $realtime && write_address === raddr_in) begin
         read_collision = read_count;
         if (armed) $error("%m: word %0d read and written in one cycle", raddr_in);
       end
@@ -74,7 +78,7 @@ module fakeregfile_64x64 (
   always @(posedge wclk) begin
     if (wen_in === 1'b1) begin
       write_seen = 1'b1;
-      write_time = $time;
+      write_time = $realtime;
       write_address = waddr_in;
       if (^waddr_in === 1'bx) begin
         for (word = 0; word < 64; word = word + 1) begin
@@ -83,7 +87,7 @@ module fakeregfile_64x64 (
       end else begin
         memory[waddr_in] <= (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
       end
-      if (read_seen && read_time == $time && read_address === waddr_in) begin
+      if (read_seen && read_time == $realtime && read_address === waddr_in) begin
         write_collision = read_count;
         if (armed) $error("%m: word %0d read and written in one cycle", waddr_in);
       end
