@@ -261,3 +261,43 @@ read is served within 11 cycles under line rate), the 12 macros, the
 history width (16 units of 16 bits in four 64-bit words), and room for the
 57 rev B output pins on the north edge between the last kernel SRAM and the
 keep-out.
+
+Finding of release 1.1: the SRAM model at the grade's period
+-------------------------------------------------------------
+
+The sign-off run of release 1.1 (run r7) left the 1.1 GHz grade open on
+four rows that blamed the sign-off command. The cause lay in the project's
+SRAM model, and release 1.1.1 fixes it there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - Run r7, grade at 909 ps: the sign-off command's bench stopped
+       ``test=host_writes`` in the model of K7, which reported word 21 read
+       and written in one cycle. The datapath read the word at 2577.575 ns
+       and the host wrote it one cycle later, at 2578.485 ns. The model sets
+       no time unit, so it is read under the 1 ns of the line before it, and
+       it stamped each access with ``$time``, which rounds both edges to
+       2578 ns. Coverage, mutants and the netlist runs of ``host_writes``
+       stopped on the same false collision. At any period that is a whole
+       number of nanoseconds the stamps were exact, so rev A and rev B never
+       met it.
+     - high
+     - The model stamps each access with ``$realtime`` into real variables,
+       which keep the simulation's resolution whatever time unit the model
+       is read under. The collision check, what a colliding read returns,
+       the arming, the power-up contents, the write mask and the treatment
+       of unknown enables and addresses are unchanged.
+     - Own check ``sram-model-check``: the model alone, read under 1 ns, at
+       909 and 1000 ps; accesses one cycle apart on 800 edges pass, and a
+       read and a write of one word on one edge stop the run and read
+       unknown. Its negative case, the stamps from ``$time`` again, stops
+       at 909 ps and passes at 1000 ps. The sign-off command's bench,
+       coverage, mutants and netlist runs of the grade at 909 ps (run r8).
