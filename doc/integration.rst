@@ -312,8 +312,10 @@ The grade ``seille_eq_fast`` runs ``core_clk`` at 909 ps (1.1 GHz), so each
 stream still takes one symbol every four core cycles, at 275 MBd. It is
 built by ``make GRADE=fast`` from the released RTL, unpatched, with the
 stage scripts of rev A and the settings of ``flow/grade_fast.tcl``, and
-signed off at its own level (``signoff/seille_eq_fast.toml``). Its views
-are those of the table above, written into ``build/handoff/fast/``.
+signed off at its own level (``signoff/seille_eq_fast.toml``), with
+``SIGNOFF PASS`` from release 1.1.1 on (run r8); its layout and views are
+those of release 1.1. Its views are those of the table above, written into
+``build/handoff/fast/``.
 
 =====================  ===================================================
 item                   the grade
@@ -337,7 +339,7 @@ AHB-Lite               1.0 ns in and out, as rev A
 
 The grade's clock tree is its own. The clock tree check measures an
 insertion of 274 ps at SS and 160 ps at FF and a skew of 35 ps and 21 ps on
-its routed layout (run r7), within the same limits of 350 ps and 80 ps, and
+its routed layout (runs r7 and r8), within the same limits of 350 ps and 80 ps, and
 the sign-off command reads a mean ``core_clk`` arrival of 234 ps at SS and
 142 ps at FF, which its port budgets count from.
 

@@ -12,7 +12,12 @@ decided it:
 - Run r7 is ``make signoff GRADE_RECORD=--record`` on a clean checkout of
   commit c6329ed. It built and signed off rev A, rev B and the grade, the
   grade with every pin placed from rev B's pin table, in 83 minutes with
-  the two chains side by side. Its figures are the release's.
+  the two chains side by side. Its figures are release 1.1's.
+
+Release 1.1.1 signed the grade off in run r8, on the same layout (see the
+record of r8). The own checks ``bench-period-check`` and
+``bench-netlist-check`` that this record names stood in for the sign-off
+command's runs at 909 ps until then, and are retired.
 
 Starting point
 --------------

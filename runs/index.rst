@@ -149,3 +149,33 @@ in um2. A record of each run is beside this table.
      - 0
      - 9,168 (sign-off's count)
      - grade_fast
+   * - r8, rev A
+     - commit 9b6d208 (release 1.1.1)
+     - sign-off, PASS
+     - +41.5
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 9,148 (sign-off's count)
+     - signoff_r8
+   * - r8, rev B
+     - ECO on r8 rev A
+     - sign-off, PASS
+     - +41.5
+     - 0
+     - +5.0
+     - not run
+     - 0
+     - 9,148 (sign-off's count)
+     - signoff_r8
+   * - r8, grade
+     - commit 9b6d208, 55,095 cells, SLVT
+     - sign-off, PASS
+     - +28.3 at 909 ps
+     - 0
+     - +5.0
+     - 0
+     - 0
+     - 9,168 (sign-off's count)
+     - signoff_r8
