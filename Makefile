@@ -162,6 +162,7 @@ flow-ci: $(CI_STAGE).odb
 include flow/backend.mk
 ifeq ($(GRADE),)
 include flow/revb.mk
+include flow/revc.mk
 endif
 include flow/views.mk
 include scripts/checks.mk
