@@ -31,6 +31,7 @@ cell_color = 0xB4B4B4
 kernel_color = 0x2F5D9E
 history_color = 0x2A8C8C
 keepout_color = 0xC0392B
+marker_color = 0xF2B705
 text_color = 0x202020
 
 # Sizes in um, chosen for a picture about 640 pixels wide
@@ -41,6 +42,7 @@ margin = 9.0
 pin_text_height = 3.6
 macro_text_height = 4.5
 keepout_text_height = 2.6
+marker_size = 3.0
 
 
 def fail(message):
@@ -178,6 +180,30 @@ for group, found in pins.items():
     edges = sorted({edge for edge, _ in found})
     print(f"picture: {len(found)} {group} pins on {', '.join(edges) or 'no edge'}")
 
+# Read the spare groups
+# The optional marker file is a spare inventory, one cell a line (instance,
+# cell, x and y of its origin in um, orientation, group). Each group is
+# marked by a square on the centre of its cells.
+groups = {}
+marker_file = globals().get("marker_file")
+if marker_file:
+    if not os.path.isfile(marker_file):
+        fail(f"{marker_file} is missing")
+    with open(marker_file) as inventory:
+        for line in inventory:
+            words = line.split()
+            if not words or words[0].startswith("#"):
+                continue
+            if len(words) != 6 or words[1] not in masters or masters[words[1]]["size"] is None:
+                fail(f"{marker_file}: cannot read '{line.strip()}'")
+            width, height = masters[words[1]]["size"]
+            x, y = float(words[2]), float(words[3])
+            box = pya.Box(round(x / dbu), round(y / dbu), round((x + width) / dbu), round((y + height) / dbu))
+            groups[words[5]] = groups.get(words[5], pya.Box()) + box
+    if not groups:
+        fail(f"{marker_file} lists no spare cells")
+    print(f"picture: {len(groups)} spare groups in {marker_file}")
+
 # Draw the picture as a layout of its own
 picture = pya.Layout()
 picture.dbu = dbu
@@ -215,6 +241,13 @@ macro_text_layer = add_layer(0xFFFFFF, 0xFFFFFF)
 for label, box, color in labels:
     canvas.shapes(macro_layers[color]).insert(box)
     canvas.shapes(macro_text_layer).insert(text(label, macro_text_height, box.center()))
+
+marker_layer = add_layer(marker_color, 0x101010)
+half_marker = round(marker_size / dbu / 2)
+for box in groups.values():
+    centre = box.center()
+    canvas.shapes(marker_layer).insert(pya.Box(centre.x - half_marker, centre.y - half_marker,
+                                               centre.x + half_marker, centre.y + half_marker))
 
 die_layer = add_layer(0x000000, 0x000000, 1)
 canvas.shapes(die_layer).insert(die)

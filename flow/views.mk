@@ -3,7 +3,7 @@
 HANDOFF_DIR = $(BUILD)/handoff
 VIEW_CORNERS = SS TT FF
 
-.PHONY: views handoff handoff-revisions handoff-rev-b picture picture-revb
+.PHONY: views handoff handoff-revisions handoff-rev-b handoff-rev-c picture picture-revb picture-revc
 
 # Constraints of each mode
 # MODES names the functional mode first and the scan shift mode second.
@@ -80,8 +80,33 @@ $(REVB_COPIES): $(REVB_VIEW_DIR)/%: flow/%
 handoff-rev-b: revb revb-gds $(call view_files,$(REVB_VIEW_DIR),$(REVB_VIEW_MODES)) $(REVB_COPIES)
 	@ls -l $(REVB_VIEW_DIR)
 
-# The views of rev A and rev B, and of each grade from its own build
-handoff-revisions: views handoff-rev-b
+# Rev C
+# The rev C paths come from flow/revc.mk, which the Makefile includes
+# ahead of this file as well.
+ifndef REVC_STAGE
+$(error flow/revc.mk must be included ahead of flow/views.mk)
+endif
+REVC_VIEW_DIR = $(HANDOFF_DIR)/rev_c
+REVC_VIEW_MODES = func_b shift_b
+$(eval $(call revision_views,$(REVC_VIEW_DIR),$(REVC_STAGE),$(REVC_GDS),$(FUNC_B_SDC),$(REVC_VIEW_MODES)))
+
+# Hand the ECO script and the spare inventory over with the views
+# The inventory is written by the ECO, and lists each spare with its cell,
+# placement and group.
+REVC_COPIES = $(REVC_VIEW_DIR)/eco_revc.tcl $(REVC_VIEW_DIR)/$(TOP)_spares.txt
+$(REVC_VIEW_DIR)/eco_revc.tcl: flow/eco_revc.tcl
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(REVC_VIEW_DIR)/$(TOP)_spares.txt: $(REVC_INVENTORY)
+	@mkdir -p $(@D)
+	cp $< $@
+
+handoff-rev-c: revc revc-gds $(call view_files,$(REVC_VIEW_DIR),$(REVC_VIEW_MODES)) $(REVC_COPIES)
+	@ls -l $(REVC_VIEW_DIR)
+
+# The views of rev A, rev B and rev C, and of each grade from its own build
+handoff-revisions: views handoff-rev-b handoff-rev-c
 
 handoff: handoff-revisions
 	@for grade in $(GRADES); do \
@@ -92,11 +117,12 @@ endif
 
 # Draw the layout for the README
 # doc/layout.png is a copy of the rev A picture from the run that the README
-# names.
+# names. A third argument names a spare inventory, whose groups are marked.
 define layout_picture
-$(2): $(1).odb flow/picture.py
+$(2): $(1).odb flow/picture.py $(3)
 	@echo "picture: drawing $(1).def"
-	klayout -zz -r flow/picture.py -rd def_file=$(1).def -rd png_file=$$@ > $$(basename $$@).log 2>&1 \
+	klayout -zz -r flow/picture.py -rd def_file=$(1).def -rd png_file=$$@ $(if $(3),-rd marker_file=$(3)) \
+		> $$(basename $$@).log 2>&1 \
 		|| { tail -5 $$(basename $$@).log; exit 1; }
 	@tail -1 $$(basename $$@).log
 endef
@@ -107,4 +133,7 @@ picture: $(LAYOUT_DIR)/layout.png
 ifeq ($(GRADE),)
 $(eval $(call layout_picture,$(REVB_STAGE),$(REVB_DIR)/layout.png))
 picture-revb: $(REVB_DIR)/layout.png
+
+$(eval $(call layout_picture,$(REVC_STAGE),$(REVC_DIR)/layout.png,$(REVC_INVENTORY)))
+picture-revc: $(REVC_DIR)/layout.png
 endif
