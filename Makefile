@@ -272,15 +272,17 @@ signoff-level:
 
 # Whole sign-off
 # Rev A is rebuilt and signed off, then rev B by its ECO on a copy of rev
-# A's routed layout. Each grade is built and signed off from the same RTL
+# A's routed layout, and rev C by its spare cells on a copy of rev B's.
+# Each grade is built and signed off from the same RTL
 # beside them, so the chains run at once. Within a chain the steps, and the
 # targets of each step, run one at a time, each stage with its pinned
 # thread count, and every line is marked with its chain. Every step runs
 # even where one before it failed, and any failure fails the target.
-# SIGNOFF_RECORD records the figures of rev A and rev B, GRADE_RECORD
-# those of the grades.
+# SIGNOFF_RECORD records the figures of rev A, rev B and rev C,
+# GRADE_RECORD those of the grades.
 GRADES = fast
-REVISION_STEPS = backend signoff-level revb revb-signoff own-checks revb-equiv revb-checks handoff-revisions
+REVISION_STEPS = backend signoff-level revb revb-signoff own-checks revb-equiv revb-checks \
+	revc revc-signoff revc-equiv revc-checks handoff-revisions
 GRADE_STEPS = backend signoff-level own-checks equiv-routed views
 GRADE_RECORD =
 signoff:
@@ -295,7 +297,7 @@ signoff-revisions:
 		echo "signoff: $$step"; \
 		$(MAKE) -j 1 --no-print-directory $$step SIGNOFF_RECORD=$(SIGNOFF_RECORD) || { status=1; echo "signoff: $$step FAILED"; }; \
 	done; \
-	exit $$status; } 2>&1 | sed -u 's/^/rev A and B: /'
+	exit $$status; } 2>&1 | sed -u 's/^/rev A to C: /'
 
 signoff-grade-%:
 	@{ status=0; \
@@ -311,7 +313,8 @@ versions:
 	@verilator --version
 
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/layout $(BUILD)/layout_revb $(BUILD)/equiv $(BUILD)/equiv_revb $(BUILD)/equiv_routed \
+	rm -rf $(BUILD)/synth $(BUILD)/layout $(BUILD)/layout_revb $(BUILD)/layout_revc $(BUILD)/equiv $(BUILD)/equiv_revb \
+		$(BUILD)/equiv_revc $(BUILD)/equiv_routed \
 		$(BUILD)/bench $(BUILD)/unit $(BUILD)/ci $(BUILD)/handoff $(BUILD)/signoff \
 		$(foreach grade,$(GRADES),$(BUILD)/synth_$(grade) $(BUILD)/layout_$(grade) $(BUILD)/equiv_$(grade) $(BUILD)/equiv_routed_$(grade) $(BUILD)/own_$(grade))
 

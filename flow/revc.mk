@@ -10,7 +10,7 @@ REVC_CHECKS = placement power_grid routed setup hold limits
 REVC_ENV = LAYOUT_DIR=$(REVC_DIR) LAYOUT_NETLIST=$(SYNTH_DIR)/$(TOP).v LAYOUT_SDC=$(FUNC_B_SDC) \
 	REVC_START=$(notdir $(REVB_STAGE))
 
-.PHONY: revc revc-gds revc-equiv revc-signoff revc-reach revc-reach-negative
+.PHONY: revc revc-gds revc-equiv revc-signoff revc-reach revc-reach-negative revc-checks
 
 # Copy the rev B routed stage
 # The spares go into a copy, so that rev B's folder is only read.
@@ -84,3 +84,17 @@ revc-reach-negative: $(REVC_STAGE).odb scripts/spare_reach.py
 	@grep -q '^FAIL reach' $(REVC_DIR)/checks/reach_negative.log \
 		|| { echo "revc check: failed, but not on the reach"; exit 1; }
 	@echo "revc check: reach failed with groups dropped as it must"
+
+# All rev C checks
+revc-checks:
+	@passed=0; failed=0; \
+	for check in revc-reach revc-reach-negative; do \
+		start=$$SECONDS; \
+		if $(MAKE) --no-print-directory $$check; then \
+			passed=$$((passed + 1)); echo "revc checks: $$check passed in $$((SECONDS - start)) s"; \
+		else \
+			failed=$$((failed + 1)); echo "revc checks: $$check FAILED after $$((SECONDS - start)) s"; \
+		fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
