@@ -165,6 +165,7 @@ include flow/revb.mk
 endif
 include flow/views.mk
 include scripts/checks.mk
+include eco/revc1.mk
 
 # Equivalence of the last netlist of the CI flow
 EQUIV_DIR = $(BUILD)/equiv$(GRADE_DIR)
@@ -245,7 +246,7 @@ grades-lock:
 
 # CI
 # Each step runs on its own, so one failure does not hide the others.
-CI_STEPS = versions model unit sram-model-check sram-model-check-negative bench signoff-bench grades-lock flow-ci equiv early floorplan-check floorplan-check-negative
+CI_STEPS = versions model unit sram-model-check sram-model-check-negative bench revc1-model signoff-bench grades-lock flow-ci equiv early floorplan-check floorplan-check-negative
 ci:
 	@mkdir -p $(BUILD)/ci
 	@passed=0; failed=0; \
