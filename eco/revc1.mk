@@ -14,8 +14,15 @@ revc1_design = $(shell python3 -c 'import json; d = json.load(open("$(REVC1_DESI
 REVC1_RTL := $(call revc1_design,d["files"])
 REVC1_BENCH_FILES := $(call revc1_design,d["bench"]["files"])
 REVC1_MODEL := $(call revc1_design,[d["model"]])
+REVC1_CELL_MODELS = $(CELL_MODELS:%=$(REVC1_SRC)/%) $(REVC1_SRC)/$(MACRO_MODEL)
 
-.PHONY: revc1-sources revc1-model revc1-synth
+# Every run ends on a check of STATUS.clip against the outputs it saw. The
+# clip cases that build their own outputs are in registers+rounding, and
+# readback, adaptation, profile_switch, host_writes and kernel_map deliver
+# saturated outputs of their case files.
+REVC1_RUNS := $(call revc1_design,[a.replace(" ", ",") for a in d["bench"]["plusargs"]])
+
+.PHONY: revc1-sources revc1-model revc1-bench revc1-synth
 
 # Copy and patch
 # Every hunk must apply as written, without fuzz, or the copy is not made.
@@ -48,6 +55,19 @@ revc1-sources: $(REVC1_SRC)/patched
 revc1-model: $(REVC1_SRC)/patched
 	@echo "rev C1 model: self-test"
 	cd $(REVC1_SRC)/model && python3 test_model.py
+
+# Testbench runs with the clip cases, on the patched RTL
+revc1-bench: $(REVC1_SRC)/patched
+	@mkdir -p $(REVC1_DIR)/bench
+	@for run in $(REVC1_RUNS); do \
+		log=$(REVC1_DIR)/bench/$${run#+}.log; \
+		echo "rev C1 bench: $$run in the simulator"; \
+		start=$$SECONDS; \
+		$(call run_simulation,$(BENCH_TOP),$(REVC1_CELL_MODELS) $(REVC1_RTL) $(REVC1_BENCH_FILES)) \
+			$${run//,/ } > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+		$(call bench_passed,$$log); \
+		echo "rev C1 bench: $$run passed in $$((SECONDS - start)) s, $$(grep -c 'clipped outputs' $$log) clip reports"; \
+	done
 
 # Synthesis of the patched RTL, with rev A's script and settings
 revc1-synth: $(REVC1_SRC)/patched
