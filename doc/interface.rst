@@ -187,3 +187,63 @@ access in the first cycle after either reset ends      ERROR, however short the 
                                                        handshake. Later accesses answer ERROR until
                                                        both halves are ready, then OKAY.
 =====================================================  =================================================
+
+Rev C1
+------
+
+Rev C1 (``seille_eq_revc1``) adds a sticky flag for saturated outputs to
+STATUS and reads revision 2 in ID. Everything else in this description holds
+for it unchanged. Rev A, rev B and rev C read revision 1 and have no bit 2.
+
+=======  ======  ======  ===========================================  ============
+offset   name    access  fields                                       reset
+=======  ======  ======  ===========================================  ============
+0x0000   ID      R       [31:16] 0x5E1E, [15:8] 0x02, [3:0] T         0x5E1E0205
+0x000C   STATUS  R/W1C   [0] drop (sticky, write 1 clears),           0x00000000
+                         [1] adapting (read only),
+                         [2] clip (sticky, write 1 clears)
+=======  ======  ======  ===========================================  ============
+
+``clip`` is set when an output delivered with ``out_valid`` has its I or Q
+part of either stream saturated, that is, when the rounded sum of that part
+lies above 8191 or below -8192 and is limited to 14 bits. A part that rounds
+to exactly 8191 or -8192 does not set it. Only a write of 1 to bit 2 and a
+core reset clear the bit. A write of 0 to bit 2 leaves it set, and so do
+writes of bit 2 to other registers and kernel words. Between bursts the merge
+tree holds its last sums, but only delivered outputs set ``clip``, so after
+you clear it, or after a core reset, it stays 0 until the next saturated
+output.
+
+The flag takes a few core cycles to reach STATUS. Counted in ``core_clk``
+edges from the edge on which ``out_valid`` of the saturated symbol rises:
+
+=====================================================  =========================
+step                                                   ``core_clk`` edge
+=====================================================  =========================
+``out_valid`` of the saturated symbol rises            E
+``clip`` set by a saturated output 0                   E - 1
+``clip`` set by a saturated output 1                   E + 1
+last edge that sets ``clip`` in time for the read      C + 4
+STATUS read data taken by the core                     C + 5
+=====================================================  =========================
+
+Here C is the first ``core_clk`` edge after the bridge's request toggle,
+which changes on the second ``hclk`` edge after the read's address phase. A
+STATUS read therefore returns ``clip`` = 1 when its address phase ends no
+more than eight core cycles (8 ns) before edge E. If you read STATUS after
+you have seen ``out_valid`` of the saturated symbol, you always see the bit.
+A read whose address phase ends earlier may return either value.
+
+Where requests meet, rev C1 adds these cases:
+
+=====================================================  =================================================
+case                                                   outcome
+=====================================================  =================================================
+saturated output in the cycle of a clearing write      ``STATUS.clip`` stays set
+``STATUS.clip`` cleared while saturated outputs go on  cleared, and set again by the next saturated
+                                                       output. A read after that output returns 1.
+core reset while saturated outputs go on               ``STATUS.clip`` reads 0 after the reset, and stays
+                                                       0 until a saturated output is delivered again.
+                                                       Outputs that the reset removes from the pipeline
+                                                       do not set it.
+=====================================================  =================================================
