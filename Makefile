@@ -246,7 +246,7 @@ grades-lock:
 
 # CI
 # Each step runs on its own, so one failure does not hide the others.
-CI_STEPS = versions model unit sram-model-check sram-model-check-negative bench revc1-model revc1-bench signoff-bench grades-lock flow-ci equiv early floorplan-check floorplan-check-negative
+CI_STEPS = versions model unit sram-model-check sram-model-check-negative bench revc1-model revc1-cases revc1-bench signoff-bench grades-lock flow-ci equiv early floorplan-check floorplan-check-negative
 ci:
 	@mkdir -p $(BUILD)/ci
 	@passed=0; failed=0; \

@@ -22,7 +22,7 @@ REVC1_CELL_MODELS = $(CELL_MODELS:%=$(REVC1_SRC)/%) $(REVC1_SRC)/$(MACRO_MODEL)
 # saturated outputs of their case files.
 REVC1_RUNS := $(call revc1_design,[a.replace(" ", ",") for a in d["bench"]["plusargs"]])
 
-.PHONY: revc1-sources revc1-model revc1-bench revc1-synth
+.PHONY: revc1-sources revc1-model revc1-cases revc1-bench revc1-synth
 
 # Copy and patch
 # Every hunk must apply as written, without fuzz, or the copy is not made.
@@ -55,6 +55,14 @@ revc1-sources: $(REVC1_SRC)/patched
 revc1-model: $(REVC1_SRC)/patched
 	@echo "rev C1 model: self-test"
 	cd $(REVC1_SRC)/model && python3 test_model.py
+
+# Rails in the case files
+# The bench takes a part on a rail of a checked output as clamped, which
+# holds while the case files are the model's outputs and none of them rounds
+# exactly onto a rail.
+revc1-cases: $(REVC1_SRC)/patched
+	@echo "rev C1 cases: rails in tests/cases"
+	cd $(REVC1_SRC)/model && python3 case_rails.py $(CURDIR)/tests/cases
 
 # Testbench runs with the clip cases, on the patched RTL
 revc1-bench: $(REVC1_SRC)/patched

@@ -1,3 +1,66 @@
+--- a/model/case_rails.py
++++ b/model/case_rails.py
+@@ -0,0 +1,60 @@
++#!/usr/bin/env python3
++# Rails in the testbench's case files
++
++import os
++import pathlib
++import sys
++
++os.environ.setdefault("OPENBLAS_NUM_THREADS", "1")
++os.environ.setdefault("OMP_NUM_THREADS", "1")
++
++import gen_cases
++import seille_model
++
++# The cases of the testbench's runs
++CASES = ("workload", "readback", "adaptation", "profile_switch", "resets", "host_writes", "drops",
++         "gaps", "rounding", "kernel_map")
++
++counts = {"clamped": 0, "exact": 0}
++model_merge = seille_model.merge
++
++
++# Count the parts that the model clamps, and those that round exactly onto a rail
++def counting_merge(partials):
++    for k in range(2):
++        rounded = (sum(p[k] for p in partials) + 4) >> 3
++        if not -8192 <= rounded <= 8191:
++            counts["clamped"] += 1
++        elif rounded in (-8192, 8191):
++            counts["exact"] += 1
++    return model_merge(partials)
++
++
++def committed_words(path):
++    return [int(line, 16) for line in path.read_text().split("\n")
++            if line.strip() and not line.startswith("//")]
++
++
++def main():
++    root = pathlib.Path(sys.argv[1])
++    seille_model.merge = counting_merge
++    failed = 0
++    for name in CASES:
++        print(f"case {name}", flush=True)
++        counts["clamped"] = 0
++        counts["exact"] = 0
++        case = gen_cases.CASES[name]()
++
++        # Check that the committed outputs are the model's, with no part exactly on a rail
++        same = committed_words(root / name / "expected.hex") == case.expected
++        passed = same and counts["exact"] == 0
++        failed += not passed
++        print(f"{'PASS' if passed else 'FAIL'} {name}: {counts['clamped']} parts clamped, "
++              f"{counts['exact']} exactly on a rail, expected.hex "
++              f"{'equal to' if same else 'unlike'} the model's outputs", flush=True)
++    print(f"{len(CASES) - failed} passed, {failed} failed")
++    return 1 if failed else 0
++
++
++if __name__ == "__main__":
++    sys.exit(main())
 --- a/model/seille_model.py
 +++ b/model/seille_model.py
 @@ -53,7 +53,7 @@

@@ -9,15 +9,16 @@
    localparam logic [31:0] CTRL_RESET = 32'h0000_0001;
    localparam logic [31:0] STEP_RESET = 32'h0000_0F0F;
    localparam logic [2:0] SIZE_WORD = 3'b010;
-@@ -424,6 +424,49 @@
+@@ -424,6 +424,50 @@
    longint first_output_edge = 0;
    longint last_output_edge = 0;
  
 +  // STATUS.clip as the outputs set it
 +  // A part on a rail (8191 or -8192) of a defined line that matched the model
-+  // is taken as clamped, since the case files hold no unclamped part on a
-+  // rail. Lines that the bench builds carry their own clamp. A rail anywhere
-+  // else may or may not be a clamp.
++  // is taken as clamped, since no output of the case files rounds exactly
++  // onto a rail (the model's case_rails.py checks this). Lines that the bench
++  // builds carry their own clamp. A rail anywhere else may or may not be a
++  // clamp.
 +  localparam logic [1:0] CLIP_NO = 2'd0;
 +  localparam logic [1:0] CLIP_YES = 2'd1;
 +  localparam logic [1:0] CLIP_MAYBE = 2'd2;
@@ -59,7 +60,7 @@
    function automatic string output_text(input logic [55:0] value);
      return $sformatf("(%0d,%0d) (%0d,%0d)", $signed(value[55:42]), $signed(value[41:28]),
                       $signed(value[27:14]), $signed(value[13:0]));
-@@ -466,6 +509,8 @@
+@@ -466,6 +510,8 @@
      if (outputs_in_stream == 0) first_output_edge = cycle;
      last_output_edge = cycle;
      outputs_in_stream++;
@@ -68,7 +69,7 @@
  
      // Compare, except where the delay line or the kernels are unknown
      if (!defined || entry.mode == CHECK_NONE) begin
-@@ -595,6 +640,7 @@
+@@ -595,6 +641,7 @@
        note($sformatf("core reset removed %0d symbols in flight", pending.size()));
      end
      pending.delete();
@@ -76,7 +77,7 @@
      core_resetting = 1'b0;
  
      repeat (RESET_SETTLE) @(negedge core_clk);
-@@ -645,6 +691,7 @@
+@@ -645,6 +692,7 @@
      if (hreadyout !== 1'b1 || hresp !== 1'b0) begin
        fail($sformatf("hreadyout %b, hresp %b after reset", hreadyout, hresp));
      end
@@ -84,7 +85,7 @@
      core_ready = 1'b1;
      wait_bridge();
    endtask
-@@ -662,6 +709,8 @@
+@@ -662,6 +710,8 @@
      foreach (seen_line[i]) seen_line[i] = 1'b0;
      foreach (match_line[i]) match_line[i] = 2'b00;
      foreach (accept_line[i]) accept_line[i] = 0;
@@ -93,7 +94,7 @@
    endtask
  
    // Register and kernel access
-@@ -678,10 +727,17 @@
+@@ -678,10 +728,17 @@
    task automatic write_register(input logic [15:0] address, input logic [31:0] data);
      logic [31:0] rdata;
      int response;
@@ -111,7 +112,7 @@
    endtask
  
    task automatic read_register(input logic [15:0] address, output logic [31:0] data);
-@@ -835,8 +891,47 @@
+@@ -835,8 +892,47 @@
      end
    endtask
  
@@ -160,7 +161,7 @@
    endtask
  
    // Window of a write under traffic. Each output is the old or the new one:
-@@ -2053,6 +2148,194 @@
+@@ -2053,6 +2149,194 @@
      end
      write_register(REG_CTRL, CTRL_RESET);
      note($sformatf("%0d transfers, %0d wait cycles in all", ahb.transfers, ahb.wait_cycles));
@@ -355,7 +356,7 @@
    endtask
  
    // Watchdog and verdict
-@@ -2131,6 +2414,8 @@
+@@ -2131,6 +2415,8 @@
          "nonlinear_start": run_nonlinear_start();
          default: fail($sformatf("no run named %s", part));
        endcase
