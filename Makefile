@@ -59,7 +59,7 @@ CELL_MODELS = $(wildcard tb/cells/*.v)
 LINEAR_TAPS =
 SYNTH_DIR = $(BUILD)/synth$(GRADE_DIR)
 
-.PHONY: all ci signoff signoff-revisions signoff-level grades-lock equiv-routed model bench bench-verilator unit synth flow-ci equiv early \
+.PHONY: all ci signoff signoff-revisions signoff-revb-checks signoff-revc revc-and-patch signoff-level grades-lock levels-lock equiv-routed model bench bench-verilator unit synth flow-ci equiv early \
 	floorplan-check floorplan-check-negative signoff-bench versions clean FORCE
 all: flow-ci
 
@@ -163,10 +163,11 @@ include flow/backend.mk
 ifeq ($(GRADE),)
 include flow/revb.mk
 include flow/revc.mk
+include eco/revc1.mk
+include flow/revc1.mk
 endif
 include flow/views.mk
 include scripts/checks.mk
-include eco/revc1.mk
 
 # Equivalence of the last netlist of the CI flow
 EQUIV_DIR = $(BUILD)/equiv$(GRADE_DIR)
@@ -245,9 +246,21 @@ grades-lock:
 			|| exit 1; \
 	done
 
+# Lock of rev B and rev C, and lock and design description of rev C1
+# Rev B and rev C share rev A's design description, which signoff-bench
+# checks. Rev C1's names the patched copies, which are made first.
+levels-lock: revc1-sources
+	@for level in revb revc; do \
+		echo "$$level: lock"; \
+		signoff run -j $(SIGNOFF_JOBS) signoff/seille_eq_$$level.toml --out $(BUILD)/signoff/lock_$$level --only lock \
+			|| exit 1; \
+	done
+	@echo "revc1: lock and design description"
+	signoff run -j $(SIGNOFF_JOBS) signoff/seille_eq_revc1.toml --out $(BUILD)/signoff/lock_revc1 --only lock,design
+
 # CI
 # Each step runs on its own, so one failure does not hide the others.
-CI_STEPS = versions model unit sram-model-check sram-model-check-negative bench revc1-model revc1-cases revc1-bench signoff-bench grades-lock flow-ci equiv early floorplan-check floorplan-check-negative
+CI_STEPS = versions model unit sram-model-check sram-model-check-negative bench revc1-model revc1-cases revc1-bench signoff-bench grades-lock levels-lock flow-ci equiv early floorplan-check floorplan-check-negative
 ci:
 	@mkdir -p $(BUILD)/ci
 	@passed=0; failed=0; \
@@ -273,40 +286,55 @@ signoff-level:
 
 # Whole sign-off
 # Rev A is rebuilt and signed off, then rev B by its ECO on a copy of rev
-# A's routed layout, and rev C by its spare cells on a copy of rev B's.
-# Each grade is built and signed off from the same RTL
-# beside them, so the chains run at once. Within a chain the steps, and the
-# targets of each step, run one at a time, each stage with its pinned
-# thread count, and every line is marked with its chain. Every step runs
-# even where one before it failed, and any failure fails the target.
-# SIGNOFF_RECORD records the figures of rev A, rev B and rev C,
-# GRADE_RECORD those of the grades.
+# A's routed layout. Rev B's checks then run beside rev C, made from a copy
+# of rev B, and rev C1, made from a copy of rev C, whose patched RTL is
+# synthesized beside rev C's ECO. Each grade is built and signed off from
+# the same RTL beside them, so the chains run at once. Within a chain the
+# steps, and the targets of each step, run one at a time, each stage with
+# its pinned thread count, and every line is marked with its chain. Every
+# step runs even where one before it failed, and any failure fails the
+# target. SIGNOFF_RECORD records the figures of rev A and rev B,
+# ECO_RECORD those of rev C and rev C1, GRADE_RECORD those of the grades.
 GRADES = fast
-REVISION_STEPS = backend signoff-level revb revb-signoff own-checks revb-equiv revb-checks \
-	revc revc-signoff revc-equiv revc-checks handoff-revisions
+REVISION_STEPS = backend signoff-level revb
+REVB_STEPS = revb-signoff own-checks revb-equiv revb-checks handoff-revisions
+REVC_STEPS = revc-and-patch revc-signoff revc-equiv revc-checks handoff-rev-c \
+	revc1 revc1-signoff revc1-equiv revc1-checks handoff-rev-c1
 GRADE_STEPS = backend signoff-level own-checks equiv-routed views
 GRADE_RECORD =
+ECO_RECORD =
 signoff:
 ifneq ($(GRADE),)
 	$(error make signoff builds every level: run it without GRADE)
 endif
 	@$(MAKE) --no-print-directory -j $(words x $(GRADES)) signoff-revisions $(addprefix signoff-grade-,$(GRADES))
 
-signoff-revisions:
-	@{ status=0; \
-	for step in $(REVISION_STEPS); do \
+# chain_steps STEPS, RECORD, SETTINGS: run each step, go on after a failure
+chain_steps = status=0; \
+	for step in $(1); do \
 		echo "signoff: $$step"; \
-		$(MAKE) -j 1 --no-print-directory $$step SIGNOFF_RECORD=$(SIGNOFF_RECORD) || { status=1; echo "signoff: $$step FAILED"; }; \
+		$(MAKE) -j 1 --no-print-directory $(3) $$step SIGNOFF_RECORD=$(2) || { status=1; echo "signoff: $$step FAILED"; }; \
 	done; \
-	exit $$status; } 2>&1 | sed -u 's/^/rev A to C: /'
+	exit $$status
+
+signoff-revisions:
+	@status=0; \
+	{ $(call chain_steps,$(REVISION_STEPS),$(SIGNOFF_RECORD)); } 2>&1 | sed -u 's/^/rev A and B: /' || status=1; \
+	$(MAKE) --no-print-directory -j 2 signoff-revb-checks signoff-revc || status=1; \
+	exit $$status
+
+signoff-revb-checks:
+	@{ $(call chain_steps,$(REVB_STEPS),$(SIGNOFF_RECORD)); } 2>&1 | sed -u 's/^/rev A and B: /'
+
+signoff-revc:
+	@{ $(call chain_steps,$(REVC_STEPS),$(ECO_RECORD)); } 2>&1 | sed -u 's/^/rev C and C1: /'
+
+# Rev C's ECO and the synthesis of rev C1's patched RTL at once
+revc-and-patch:
+	@$(MAKE) --no-print-directory -j 2 revc revc1-synth
 
 signoff-grade-%:
-	@{ status=0; \
-	for step in $(GRADE_STEPS); do \
-		echo "signoff: $$step"; \
-		$(MAKE) -j 1 --no-print-directory GRADE=$* $$step SIGNOFF_RECORD=$(GRADE_RECORD) || { status=1; echo "signoff: $$step FAILED"; }; \
-	done; \
-	exit $$status; } 2>&1 | sed -u 's/^/grade $*: /'
+	@{ $(call chain_steps,$(GRADE_STEPS),$(GRADE_RECORD),GRADE=$*); } 2>&1 | sed -u 's/^/grade $*: /'
 
 versions:
 	@$(tool_versions)
@@ -314,8 +342,9 @@ versions:
 	@verilator --version
 
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/layout $(BUILD)/layout_revb $(BUILD)/layout_revc $(BUILD)/equiv $(BUILD)/equiv_revb \
-		$(BUILD)/equiv_revc $(BUILD)/equiv_routed \
+	rm -rf $(BUILD)/synth $(BUILD)/layout $(BUILD)/layout_revb $(BUILD)/layout_revc $(BUILD)/layout_revc1 \
+		$(BUILD)/equiv $(BUILD)/equiv_revb $(BUILD)/equiv_revc $(BUILD)/equiv_revc1 $(BUILD)/equiv_routed \
+		$(BUILD)/revc1 $(BUILD)/synth_revc1 $(BUILD)/own_revc1 \
 		$(BUILD)/bench $(BUILD)/unit $(BUILD)/ci $(BUILD)/handoff $(BUILD)/signoff \
 		$(foreach grade,$(GRADES),$(BUILD)/synth_$(grade) $(BUILD)/layout_$(grade) $(BUILD)/equiv_$(grade) $(BUILD)/equiv_routed_$(grade) $(BUILD)/own_$(grade))
 

@@ -3,7 +3,7 @@
 HANDOFF_DIR = $(BUILD)/handoff
 VIEW_CORNERS = SS TT FF
 
-.PHONY: views handoff handoff-revisions handoff-rev-b handoff-rev-c picture picture-revb picture-revc
+.PHONY: views handoff handoff-revisions handoff-rev-b handoff-rev-c handoff-rev-c1 picture picture-revb picture-revc picture-revc1
 
 # Constraints of each mode
 # MODES names the functional mode first and the scan shift mode second.
@@ -105,10 +105,50 @@ $(REVC_VIEW_DIR)/$(TOP)_spares.txt: $(REVC_INVENTORY)
 handoff-rev-c: revc revc-gds $(call view_files,$(REVC_VIEW_DIR),$(REVC_VIEW_MODES)) $(REVC_COPIES)
 	@ls -l $(REVC_VIEW_DIR)
 
-# The views of rev A, rev B and rev C, and of each grade from its own build
-handoff-revisions: views handoff-rev-b handoff-rev-c
+# Rev C1
+# The rev C1 paths come from flow/revc1.mk and eco/revc1.mk, which the
+# Makefile includes ahead of this file as well.
+ifndef REVC1_STAGE
+$(error flow/revc1.mk must be included ahead of flow/views.mk)
+endif
+REVC1_VIEW_DIR = $(HANDOFF_DIR)/rev_c1
+REVC1_VIEW_MODES = func_b shift_b
+$(eval $(call revision_views,$(REVC1_VIEW_DIR),$(REVC1_STAGE),$(REVC1_GDS),$(FUNC_B_SDC),$(REVC1_VIEW_MODES)))
 
-handoff: handoff-revisions
+# Hand the ECO scripts, the patches and the ECO's records over with the views
+# The ECO writes the spares it used, the nets it rerouted and the chain
+# list with the two new flops.
+REVC1_SOURCES = flow/eco_revc1.tcl flow/eco_taps.py $(REVC1_PATCHES)
+REVC1_COPIES = $(addprefix $(REVC1_VIEW_DIR)/,$(notdir $(REVC1_SOURCES))) \
+	$(REVC1_VIEW_DIR)/$(TOP)_changes.txt $(REVC1_VIEW_DIR)/$(TOP)_scan_chains.txt
+$(REVC1_VIEW_DIR)/eco_revc1.tcl: flow/eco_revc1.tcl
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(REVC1_VIEW_DIR)/eco_taps.py: flow/eco_taps.py
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(REVC1_VIEW_DIR)/%.patch: eco/%.patch
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(REVC1_VIEW_DIR)/$(TOP)_changes.txt: $(REVC1_STAGE).odb
+	@mkdir -p $(@D)
+	cp $(REVC1_STAGE)_changes.txt $@
+
+$(REVC1_VIEW_DIR)/$(TOP)_scan_chains.txt: $(REVC1_STAGE).odb
+	@mkdir -p $(@D)
+	cp $(REVC1_CHAINS) $@
+
+handoff-rev-c1: revc1 revc1-gds $(call view_files,$(REVC1_VIEW_DIR),$(REVC1_VIEW_MODES)) $(REVC1_COPIES)
+	@ls -l $(REVC1_VIEW_DIR)
+
+# The views of rev A and rev B, and of each grade from its own build
+# Make signoff writes those of rev C and rev C1 in their own chain.
+handoff-revisions: views handoff-rev-b
+
+handoff: handoff-revisions handoff-rev-c handoff-rev-c1
 	@for grade in $(GRADES); do \
 		echo "views: grade $$grade"; \
 		$(MAKE) -j 1 --no-print-directory GRADE=$$grade views || exit 1; \
@@ -136,4 +176,7 @@ picture-revb: $(REVB_DIR)/layout.png
 
 $(eval $(call layout_picture,$(REVC_STAGE),$(REVC_DIR)/layout.png,$(REVC_INVENTORY)))
 picture-revc: $(REVC_DIR)/layout.png
+
+$(eval $(call layout_picture,$(REVC1_STAGE),$(REVC1_LAYOUT)/layout.png,$(REVC_INVENTORY)))
+picture-revc1: $(REVC1_LAYOUT)/layout.png
 endif
