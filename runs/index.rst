@@ -179,3 +179,13 @@ in um2. A record of each run is beside this table.
      - 0
      - 9,168 (sign-off's count)
      - signoff_r8
+   * - rev C on r8
+     - spares on r8 rev B, 767 cells
+     - sign-off, PASS
+     - +41.5
+     - 0
+     - +5.0
+     - not run
+     - 0
+     - 9,251 (sign-off's count, spares included)
+     - revc_spares
