@@ -8,7 +8,8 @@ placement, flops and clock tree. Rev A fits the current top-level floorplan,
 with the equalized outputs on the east edge. Rev B fits the final floorplan,
 in which the demapper sits above the block, so its outputs leave on the north
 edge. Rev B is made by an ECO script on the routed database of rev A and
-meets tighter port budgets.
+meets tighter port budgets. Rev C is rev B with spare cells in its free
+sites, for a later change in metal alone.
 
 A third level, the 1.1 GHz grade ``seille_eq_fast``, is a new layout of the
 same RTL for a modem that runs the equalizer at 1.1 GHz. It keeps rev B's
@@ -18,9 +19,10 @@ B's place. Its section below gives what differs.
 Views
 -----
 
-``make handoff`` writes the views of both revisions and of the grade from
+``make handoff`` writes the views of each revision and of the grade from
 their routed databases, rev A into ``build/handoff/rev_a/``, rev B into
-``build/handoff/rev_b/`` and the grade into ``build/handoff/fast/``. ``make
+``build/handoff/rev_b/``, rev C into ``build/handoff/rev_c/`` and the grade
+into ``build/handoff/fast/``. ``make
 views`` writes rev A alone, and ``make GRADE=fast views`` the grade alone.
 Nothing in these folders is kept under version control, and the target
 rebuilds every file whose inputs have changed.
@@ -63,9 +65,15 @@ file                       revision  contents, and how it is made
 ``revb_pin_order.txt``     B         the order of the output pins on the north
                                      edge, west to east, which the ECO script
                                      reads
+``eco_revc.tcl``           C         the script that adds the spare cells to
+                                     the routed database of rev B
+``seille_eq_spares.txt``   C         the spare inventory, written by that
+                                     script: instance, cell, placement origin
+                                     in um, orientation and group
 =========================  ========  ============================================
 
-The column revision names rev A, rev B and the grade (G).
+The column revision names rev A, rev B, rev C and the grade (G). Rev C has
+every file of rev B, with its own contents, in ``build/handoff/rev_c/``.
 
 The kit has one set of extraction rules, so the three SPEF files of a
 revision carry the same wires and differ only in rounding. One file is
@@ -304,6 +312,49 @@ runs from ``scan_in[i]`` to ``scan_out[i]``. ``scan_out`` is 0 while
 ``scan_en`` is 0. In shift, ``scan_en`` and ``test_mode`` are 1 and both
 clocks run at 10 ns. ``test_mode`` bypasses the two reset synchronizers, so
 the tester controls both resets directly.
+
+Rev C
+-----
+
+Rev C (``seille_eq_revc``) is rev B with spare cells, so that a later
+change of function can be made in metal and vias alone. It is made by
+``make revc`` from a copy of rev B's routed database, and has rev B's
+function, pins, outline, modes, constraints and port budgets. Every cell of
+rev B stays where it is, at its size. The spares take free sites in place
+of fill, and their tie nets are the only new nets. Timing at every mode
+and corner is within 1 ps of rev B's, so rev B's budgets hold for rev C
+unchanged.
+
+A spare group holds 13 LVT cells. Each is named ``spare_<group>_<cell>``,
+so ``spare_*`` finds them all:
+
+============  ==========================  =======
+cell          master                      count
+============  ==========================  =======
+inv0, inv1    ``INVx1_ASAP7_75t_L``       2
+nand0, nand1  ``NAND2x1_ASAP7_75t_L``     2
+nor0, nor1    ``NOR2x1_ASAP7_75t_L``      2
+aoi           ``AOI22x1_ASAP7_75t_L``     1
+oai           ``OAI22x1_ASAP7_75t_L``     1
+xor           ``XOR2x2_ASAP7_75t_L``      1
+buf           ``BUFx2_ASAP7_75t_L``       1
+dff0, dff1    ``SDFHx1_ASAP7_75t_L``      2
+tie           ``TIELOx1_ASAP7_75t_L``     1
+============  ==========================  =======
+
+Every input of a group, the flops' clock, scan enable and scan input
+included, is tied to the group's own tie-low cell, and the outputs are
+open. No spare loads a clock net or joins a scan chain. To use a spare,
+disconnect the pins you need from the tie net and connect them to the
+changed nets.
+
+The groups stand on a grid of tiles of about 20 um over the core, one at
+each tile's centre. The tile in the keep-out has none. Where a tile's
+centre falls on an SRAM, a group stands beside each of the SRAM's long
+sides instead. Rev C has 59 groups and 767 spare cells (102 um2), and
+every logic cell lies within 14.0 um of a group's centre (``make
+revc-reach``, against a limit of 15 um). The layout picture of rev C
+(``make picture-revc``) marks each group.
 
 The 1.1 GHz grade
 -----------------
