@@ -71,13 +71,13 @@ for ``seille_eq_revc`` yet::
    error run: runs/signoff.csv has no row for seille_eq_revc: run once with --record, and commit it
    SIGNOFF FAIL seille_eq_revc (not signed off): 29 passed; failed: record
 
-The second run, with ``--record``, gave the same figures, wrote its 16
-rows into ``runs/signoff.csv`` and ended::
+The second run, with ``--record``, gave the same figures and ended::
 
    SIGNOFF PASS seille_eq_revc: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
-The runs took 54 and 57 minutes with 4 jobs, the drc and mutant checks
-last. The record itself is compared from the next run on.
+Its rows were not kept: the rows of rev C in ``runs/signoff.csv`` come from
+run r9, the run of the release commit. The runs took 54 and 57 minutes with
+4 jobs, the drc and mutant checks last.
 
 =========================  ==========  ==========  ========
 slack (ps)                 rev B (r8)  rev C       change
