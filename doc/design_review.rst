@@ -2,8 +2,8 @@ Seille-EQ design review
 =======================
 
 The plan was reviewed twice against the requirements before design work,
-and its change of the kernel map once more, by readers who had no part in
-it. Each finding below came with a concrete failing case, worked by hand.
+its change of the kernel map once more, and its amendment for rev C and
+rev C1 a fourth time, by readers who had no part in it. Each finding below came with a concrete failing case, worked by hand.
 The plan was then fixed, and every finding has a test or a run that covers
 it. Runs named ``test=NAME`` are runs of the
 top-level testbench.
@@ -301,3 +301,72 @@ SRAM model, and release 1.1.1 fixes it there.
        unknown. Its negative case, the stamps from ``$time`` again, stops
        at 909 ps and passes at 1000 ps. The sign-off command's bench,
        coverage, mutants and netlist runs of the grade at 909 ps (run r8).
+
+Fourth review: spare cells (rev C) and a metal-only change (rev C1)
+--------------------------------------------------------------------
+
+After release 1.1.1 the plan gained rev C, rev B's routed layout with spare
+cells, and rev C1, a metal-only change on it that adds ``STATUS.clip`` and
+revision 0x02 in ``ID``. A reader who had no part in the change worked
+cases through the plan, the specification, the RTL and the sign-off
+command's rules for frozen tables, structure and equivalence.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - The merge tree's group registers have no reset and are clocked only
+       by ``partial_valid``, so after a burst whose last stream 1 sum rounds
+       to 9,000 the clamp condition stays 1. A spare flip-flop that
+       registers the clamp alone sets ``clip`` in every cycle: a write of
+       0x4 to STATUS never clears it, a core reset clears it only until the
+       held sum sets it again, and the netlist runs from random starts read
+       ``clip`` as 1 with nothing clipped. A gated leaf does not help:
+       ``out_clk`` misses stream 0 and ``slice_clk`` keeps a stale 1
+       through a reset.
+     - high
+     - The set term is ``group_valid`` and (I clamp or Q clamp), true once
+       for each delivered output of either stream. Both new flip-flops sit
+       on ungated ``core_clk`` leaves, and the RTL patch is written the same
+       way.
+     - The patched testbench: a core reset in mid-clipping followed by a
+       STATUS read, a clear after traffic has stopped, and ``clip`` checked
+       at 0 in every run without saturation, on the RTL and both netlists
+       in rev C1's sign-off (run r9).
+   * - S2
+     - An ``[[allow]]`` entry for constant outputs of ``spare_*`` matches
+       nothing, since the structure check reports constant outputs only at
+       the top's ports, and an entry that matches no finding fails, so rev
+       C and rev C1 would end SIGNOFF FAIL.
+     - medium
+     - No entry. The spares raise no structure finding: every input is
+       tied, and an open output is not one.
+     - The structure check of rev C and rev C1 in their sign-off (run r9).
+   * - S3
+     - Rev C keeps placement and the clock tree but not base layers. Fill
+       has no signal pins, so only base layers sees it, and a fill
+       exception then matches no change and fails, while a data-path cell
+       upsized in place after the tie routing keeps its location and
+       passes every kept item.
+     - medium
+     - Rev C keeps base layers too, except ``spare_*`` and the fill cell
+       types, and a goal holds ``cells_resized`` at 0.
+     - Rev C's frozen check and its ``cells_resized`` goal in its sign-off
+       (run r9).
+   * - S4
+     - The design has full scan, but rev C1's two new flip-flops would sit
+       off every chain, so no pattern loads the sticky bit, and the clamp,
+       sticky and read gates are unobservable.
+     - low
+     - The ECO stitches both flip-flops into two of the shortest core clock
+       chains in metal, with a spare buffer where hold at FF needs one, and
+       writes rev C1's chain list.
+     - ``make revc1-scan-shift-check``: the scan shift simulation through
+       every chain of rev C1's routed netlist, and its negative case (run
+       r9).

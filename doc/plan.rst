@@ -569,3 +569,81 @@ die area                        22,974 um2
 
 The die area stays below the goal of 23,300 um2 that the specification's
 limits set for the outline.
+
+Rev C and rev C1
+----------------
+
+Rev B has no spare cells, so any later change to its function would need
+new base layers. Rev C is rev B's routed layout with spare cells in its free
+sites, and rev C1 is the first change made on them in metal and vias
+alone. Rev A, rev B and the 1.1 GHz grade keep their own builds and
+layouts.
+
+Rev C has rev B's function, pins, pin order, outline, modes (``func_b``
+and ``shift_b``), constraints and port budgets. Its ECO script
+(``flow/eco_revc.tcl``) works on a copy of rev B's routed database. It lays
+a grid of about 20 um over the standard-cell rows, finds the free sites
+near each grid point by query, and puts one spare group into them in place
+of fill. Grid points on a macro, its halo, a channel's hard blockage or the
+keep-out move to the free side or are dropped. No other cell is moved,
+resized or removed. Each group has its own tie-low cell, to which every
+input of the group is tied, the flip-flops' clock, scan-enable and scan-in
+pins included, so no spare loads a clock net or joins a chain. Outputs are
+left open. The tie nets are routed incrementally and fill is inserted
+again after them.
+
+=====================  ==============================================
+item                   rev C
+=====================  ==============================================
+group                  2 ``INVx1``, 2 ``NAND2x1``, 2 ``NOR2x1``,
+                       1 ``AOI22x1``, 1 ``OAI22x1``, 1 ``XOR2x2``,
+                       1 ``BUFx2``, 2 ``SDFHx1``, 1 ``TIELOx1``
+                       (all LVT, the master that the design uses most
+                       for each function)
+names                  ``spare_<group>_<cell>``
+groups                 59, on a grid of 9 x 6 tiles of about 20 x 20 um
+spare cells            767, 102.4 um2 (about 1% of the cell area)
+reach                  every logic cell within 15 um of a group
+=====================  ==============================================
+
+Spare cells serve late changes and not the function, so every cell figure
+of rev C and rev C1 gives them apart from the logic.
+
+Rev C1 adds ``STATUS.clip`` and revision 0x02 in ``ID`` (see the Seille-EQ
+interface description). A host that runs a high-order ACM profile needs to
+know whether the merge tree saturated an output, since a clipped output
+feeds the slicer a wrong error and slows adaptation. The change is a patch
+in ``eco/`` that make applies to copies of the RTL, the model and the
+testbench. Its set term is ``group_valid`` and (I clamp or Q clamp). The
+group registers of the merge tree have no reset and hold their last sum
+between bursts and through a core reset, so the clamp condition alone
+would stay true after a clipped burst. The term is registered in a flip-flop
+beside the merge tree, and the sticky bit is a flip-flop beside the status
+register, so no new path crosses the core in one cycle. Both flip-flops are
+clocked from ungated ``core_clk`` leaves, since a gated leaf would miss
+stream 0 or keep a stale 1 through a reset.
+
+The ECO script (``flow/eco_revc1.tcl``) works on a copy of rev C's routed
+database and uses spare cells alone:
+
+- It finds the nets that the change taps by simulating rev C's netlist from
+  random register states (``flow/eco_taps.py``). A net is a tap when it
+  equals one of the change's terms, or its complement, on 16,384 vectors in
+  four rounds. The equivalence proofs of the finished layout confirm every
+  choice.
+- It builds the set term from the high and low halves of each clamp with a
+  ``NOR2``, a ``NAND2``, an inverter and an ``AOI22``, and the sticky bit
+  with a ``NAND2``, two ``NOR2``, an ``OAI22`` and an inverter.
+- Bit 2 of the read data of STATUS gains an inverter and an ``OAI22``
+  ahead of the kernel select, and the ID bits 8 and 9 gain two gates each.
+- It clocks each new flip-flop from the nearest ungated ``core_clk`` leaf
+  whose arrival lies within 20 ps of the tree's median, since a few leaves
+  near the root come 110 ps early and would cost the new paths their hold
+  margin.
+- It stitches each flip-flop into one of the shortest ``core_clk`` chains
+  (six chains of 516 flops tie; the ``hclk`` chain is shorter, but a core
+  flop on it would need a lockup latch), after the chain flop nearest to it
+  whose clock arrives within the same 20 ps, and adds a spare buffer where
+  hold at the fast corner misses 10 ps on a new scan path.
+- It reroutes only the nets whose connections changed, and adds, removes,
+  moves or resizes no cell, fill included.
