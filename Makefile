@@ -59,7 +59,7 @@ CELL_MODELS = $(wildcard tb/cells/*.v)
 LINEAR_TAPS =
 SYNTH_DIR = $(BUILD)/synth$(GRADE_DIR)
 
-.PHONY: all ci signoff signoff-revisions signoff-revb-checks signoff-revc revc-and-patch signoff-level grades-lock levels-lock equiv-routed model bench bench-verilator unit synth flow-ci equiv early \
+.PHONY: all ci signoff signoff-revisions signoff-revb-checks signoff-revc signoff-revc-checks signoff-revc1 revc-and-patch signoff-level grades-lock levels-lock equiv-routed model bench bench-verilator unit synth flow-ci equiv early \
 	floorplan-check floorplan-check-negative signoff-bench versions clean FORCE
 all: flow-ci
 
@@ -287,8 +287,9 @@ signoff-level:
 # Whole sign-off
 # Rev A is rebuilt and signed off, then rev B by its ECO on a copy of rev
 # A's routed layout. Rev B's checks then run beside rev C, made from a copy
-# of rev B, and rev C1, made from a copy of rev C, whose patched RTL is
-# synthesized beside rev C's ECO. Each grade is built and signed off from
+# of rev B while the patched RTL of rev C1 is synthesized, and once rev C's
+# layout stands, rev C's checks run beside rev C1, made from a copy of rev
+# C. Each grade is built and signed off from
 # the same RTL beside them, so the chains run at once. Within a chain the
 # steps, and the targets of each step, run one at a time, each stage with
 # its pinned thread count, and every line is marked with its chain. Every
@@ -298,8 +299,8 @@ signoff-level:
 GRADES = fast
 REVISION_STEPS = backend signoff-level revb
 REVB_STEPS = revb-signoff own-checks revb-equiv revb-checks handoff-revisions
-REVC_STEPS = revc-and-patch revc-signoff revc-equiv revc-checks handoff-rev-c \
-	revc1 revc1-signoff revc1-equiv revc1-checks handoff-rev-c1
+REVC_STEPS = revc-signoff revc-equiv revc-checks handoff-rev-c
+REVC1_STEPS = revc1 revc1-signoff revc1-equiv revc1-checks handoff-rev-c1
 GRADE_STEPS = backend signoff-level own-checks equiv-routed views
 GRADE_RECORD =
 ECO_RECORD =
@@ -326,8 +327,18 @@ signoff-revisions:
 signoff-revb-checks:
 	@{ $(call chain_steps,$(REVB_STEPS),$(SIGNOFF_RECORD)); } 2>&1 | sed -u 's/^/rev A and B: /'
 
+# Once rev C's layout stands, its checks and rev C1 go on side by side.
 signoff-revc:
-	@{ $(call chain_steps,$(REVC_STEPS),$(ECO_RECORD)); } 2>&1 | sed -u 's/^/rev C and C1: /'
+	@status=0; \
+	{ $(call chain_steps,revc-and-patch,$(ECO_RECORD)); } 2>&1 | sed -u 's/^/rev C: /' || status=1; \
+	$(MAKE) --no-print-directory -j 2 signoff-revc-checks signoff-revc1 || status=1; \
+	exit $$status
+
+signoff-revc-checks:
+	@{ $(call chain_steps,$(REVC_STEPS),$(ECO_RECORD)); } 2>&1 | sed -u 's/^/rev C: /'
+
+signoff-revc1:
+	@{ $(call chain_steps,$(REVC1_STEPS),$(ECO_RECORD)); } 2>&1 | sed -u 's/^/rev C1: /'
 
 # Rev C's ECO and the synthesis of rev C1's patched RTL at once
 revc-and-patch:
