@@ -9,7 +9,8 @@ with the equalized outputs on the east edge. Rev B fits the final floorplan,
 in which the demapper sits above the block, so its outputs leave on the north
 edge. Rev B is made by an ECO script on the routed database of rev A and
 meets tighter port budgets. Rev C is rev B with spare cells in its free
-sites, for a later change in metal alone.
+sites, for a later change in metal alone, and rev C1 is the first such
+change: it adds ``STATUS.clip`` and revision 0x02 in ``ID``.
 
 A third level, the 1.1 GHz grade ``seille_eq_fast``, is a new layout of the
 same RTL for a modem that runs the equalizer at 1.1 GHz. It keeps rev B's
@@ -21,8 +22,8 @@ Views
 
 ``make handoff`` writes the views of each revision and of the grade from
 their routed databases, rev A into ``build/handoff/rev_a/``, rev B into
-``build/handoff/rev_b/``, rev C into ``build/handoff/rev_c/`` and the grade
-into ``build/handoff/fast/``. ``make
+``build/handoff/rev_b/``, rev C into ``build/handoff/rev_c/``, rev C1 into
+``build/handoff/rev_c1/`` and the grade into ``build/handoff/fast/``. ``make
 views`` writes rev A alone, and ``make GRADE=fast views`` the grade alone.
 Nothing in these folders is kept under version control, and the target
 rebuilds every file whose inputs have changed.
@@ -70,10 +71,21 @@ file                       revision  contents, and how it is made
 ``seille_eq_spares.txt``   C         the spare inventory, written by that
                                      script: instance, cell, placement origin
                                      in um, orientation and group
+``eco_revc1.tcl``,         C1        the ECO script that makes rev C1 from the
+``eco_taps.py``                      routed database of rev C, and the script
+                                     that finds the nets it taps
+``revc1_*.patch``          C1        the patches of the RTL, the model and the
+                                     testbench that make rev C1's function
+``seille_eq_changes.txt``  C1        written by the ECO: the two registers it
+                                     makes of spare flops, each spare used with
+                                     its cell and place, and each net rerouted
+``seille_eq_scan``         C1        rev C1's chain list, with the two new
+``_chains.txt``                      flops in their chains
 =========================  ========  ============================================
 
-The column revision names rev A, rev B, rev C and the grade (G). Rev C has
-every file of rev B, with its own contents, in ``build/handoff/rev_c/``.
+The column revision names rev A, rev B, rev C, rev C1 and the grade (G).
+Rev C and rev C1 have every file of rev B, with their own contents, in
+``build/handoff/rev_c/`` and ``build/handoff/rev_c1/``.
 
 The kit has one set of extraction rules, so the three SPEF files of a
 revision carry the same wires and differ only in rounding. One file is
@@ -355,6 +367,34 @@ sides instead. Rev C has 59 groups and 767 spare cells (102 um2), and
 every logic cell lies within 14.0 um of a group's centre (``make
 revc-reach``, against a limit of 15 um). The layout picture of rev C
 (``make picture-revc``) marks each group.
+
+Rev C1
+------
+
+Rev C1 (``seille_eq_revc1``) changes rev C's function in metal and vias
+alone. It is made by ``make revc1`` from a copy of rev C's routed database,
+and keeps rev C's cells, placement, fill, pins, pin order, outline, modes,
+constraints and port budgets. Its registers are in the Seille-EQ interface
+description: ``STATUS`` gains bit 2, ``clip``, and ``ID`` reads revision
+0x02, so your software can tell rev C1 from the earlier levels.
+
+The ECO uses 19 spare cells of four groups and reroutes 44 nets. Two spare
+flip-flops become registers, and their clock pins join ungated ``core_clk``
+leaves. No clock cell changes:
+
+===================  =======================================  ============
+spare                register                                 chain
+===================  =======================================  ============
+``spare_30_dff1``    ``clip_set``, the set term, beside the   7, position
+                     merge tree                               353
+``spare_28_dff0``    ``clip``, the sticky bit, beside STATUS  2, position
+                                                              224
+===================  =======================================  ============
+
+Chains 2 and 7 therefore have 517 flops in rev C1, and the chain list in
+the views gives every chain. Every other chain, the scan ports and the test
+modes are as in rev A. Each new flop has a spare buffer ahead of its scan
+input for hold at the fast corner. Positions count from ``scan_in`` at 0.
 
 The 1.1 GHz grade
 -----------------
