@@ -15,6 +15,13 @@ $(if $(BUILD_READY),,$(error $(BUILD) cannot be created))
 
 SIGNOFF_JOBS = 8
 
+# Sign-off slots
+# A sign-off run holds up to 8 GB in its own process and more in its jobs,
+# and three at once ran the machine's 47 GB out (run r9), so at most
+# SIGNOFF_SLOTS run at a time and the others wait.
+SIGNOFF_SLOTS = 2
+signoff_slot = bash scripts/signoff_slot.sh $(BUILD)/signoff_slots $(SIGNOFF_SLOTS) --
+
 # Speed grade
 # Without GRADE, make builds rev A, and rev B from it. With GRADE=fast it
 # builds the 1.1 GHz grade from the same RTL and stage scripts, in folders of
@@ -59,7 +66,7 @@ CELL_MODELS = $(wildcard tb/cells/*.v)
 LINEAR_TAPS =
 SYNTH_DIR = $(BUILD)/synth$(GRADE_DIR)
 
-.PHONY: all ci signoff signoff-revisions signoff-revb-checks signoff-revc signoff-revc-checks signoff-revc1 revc-and-patch signoff-level grades-lock levels-lock equiv-routed model bench bench-verilator unit synth flow-ci equiv early \
+.PHONY: all ci signoff signoff-revisions signoff-reva signoff-revb signoff-revc signoff-revc1 revc-and-patch signoff-level grades-lock levels-lock equiv-routed model bench bench-verilator unit synth flow-ci equiv early \
 	floorplan-check floorplan-check-negative signoff-bench versions clean FORCE
 all: flow-ci
 
@@ -281,26 +288,29 @@ ci:
 SIGNOFF_OUT = $(BUILD)/signoff/$(TOP)$(GRADE_DIR)
 SIGNOFF_RECORD =
 signoff-level:
-	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF) --out $(SIGNOFF_OUT) $(SIGNOFF_RECORD) \
+	$(signoff_slot) signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF) --out $(SIGNOFF_OUT) $(SIGNOFF_RECORD) \
 		-D synth=$(SYNTH_DIR) -D layout=$(LAYOUT_DIR)
 
 # Whole sign-off
-# Rev A is rebuilt and signed off, then rev B by its ECO on a copy of rev
-# A's routed layout. Rev B's checks then run beside rev C, made from a copy
-# of rev B while the patched RTL of rev C1 is synthesized, and once rev C's
-# layout stands, rev C's checks run beside rev C1, made from a copy of rev
-# C. Each grade is built and signed off from
-# the same RTL beside them, so the chains run at once. Within a chain the
+# Rev A is rebuilt, rev B made by its ECO on a copy of rev A's routed
+# layout, and rev C by its spare cells on a copy of rev B's, while the
+# patched RTL of rev C1 is synthesized. Four chains then go on side by
+# side: rev A's sign-off and own checks, rev B's, rev C's, and rev C1,
+# made by its ECO on a copy of rev C. Each grade is built and signed off
+# from the same RTL in a chain of its own beside them. Within a chain the
 # steps, and the targets of each step, run one at a time, each stage with
 # its pinned thread count, and every line is marked with its chain. Every
 # step runs even where one before it failed, and any failure fails the
-# target. SIGNOFF_RECORD records the figures of rev A and rev B,
-# ECO_RECORD those of rev C and rev C1, GRADE_RECORD those of the grades.
+# target. The sign-off runs take slots (SIGNOFF_SLOTS), so each chain
+# does its other steps first. SIGNOFF_RECORD records the figures of rev A
+# and rev B, ECO_RECORD those of rev C and rev C1, GRADE_RECORD those of
+# the grades.
 GRADES = fast
-REVISION_STEPS = backend signoff-level revb
-REVB_STEPS = revb-signoff own-checks revb-equiv revb-checks handoff-revisions
-REVC_STEPS = revc-signoff revc-equiv revc-checks handoff-rev-c
-REVC1_STEPS = revc1 revc1-signoff revc1-equiv revc1-checks handoff-rev-c1
+REVISION_STEPS = backend revb revc-and-patch
+REVA_STEPS = signoff-level own-checks views
+REVB_STEPS = revb-equiv revb-checks handoff-rev-b revb-signoff
+REVC_STEPS = revc-equiv revc-checks handoff-rev-c revc-signoff
+REVC1_STEPS = revc1 revc1-equiv revc1-checks handoff-rev-c1 revc1-signoff
 GRADE_STEPS = backend signoff-level own-checks equiv-routed views
 GRADE_RECORD =
 ECO_RECORD =
@@ -320,21 +330,17 @@ chain_steps = status=0; \
 
 signoff-revisions:
 	@status=0; \
-	{ $(call chain_steps,$(REVISION_STEPS),$(SIGNOFF_RECORD)); } 2>&1 | sed -u 's/^/rev A and B: /' || status=1; \
-	$(MAKE) --no-print-directory -j 2 signoff-revb-checks signoff-revc || status=1; \
+	{ $(call chain_steps,$(REVISION_STEPS),$(SIGNOFF_RECORD)); } 2>&1 | sed -u 's/^/layouts: /' || status=1; \
+	$(MAKE) --no-print-directory -j 4 signoff-reva signoff-revb signoff-revc signoff-revc1 || status=1; \
 	exit $$status
 
-signoff-revb-checks:
-	@{ $(call chain_steps,$(REVB_STEPS),$(SIGNOFF_RECORD)); } 2>&1 | sed -u 's/^/rev A and B: /'
+signoff-reva:
+	@{ $(call chain_steps,$(REVA_STEPS),$(SIGNOFF_RECORD)); } 2>&1 | sed -u 's/^/rev A: /'
 
-# Once rev C's layout stands, its checks and rev C1 go on side by side.
+signoff-revb:
+	@{ $(call chain_steps,$(REVB_STEPS),$(SIGNOFF_RECORD)); } 2>&1 | sed -u 's/^/rev B: /'
+
 signoff-revc:
-	@status=0; \
-	{ $(call chain_steps,revc-and-patch,$(ECO_RECORD)); } 2>&1 | sed -u 's/^/rev C: /' || status=1; \
-	$(MAKE) --no-print-directory -j 2 signoff-revc-checks signoff-revc1 || status=1; \
-	exit $$status
-
-signoff-revc-checks:
 	@{ $(call chain_steps,$(REVC_STEPS),$(ECO_RECORD)); } 2>&1 | sed -u 's/^/rev C: /'
 
 signoff-revc1:

@@ -64,7 +64,7 @@ REVB_SIGNOFF_OUT = $(BUILD)/signoff/$(TOP)_revb
 REVB_SIGNOFF_JOBS = $(SIGNOFF_JOBS)
 revb-signoff: $(REVB_GDS)
 	@echo "revb: signing off $(REVB_STAGE).def into $(REVB_SIGNOFF_OUT)"
-	signoff run -j $(REVB_SIGNOFF_JOBS) $(REVB_SIGNOFF) --out $(REVB_SIGNOFF_OUT) $(SIGNOFF_RECORD) \
+	$(signoff_slot) signoff run -j $(REVB_SIGNOFF_JOBS) $(REVB_SIGNOFF) --out $(REVB_SIGNOFF_OUT) $(SIGNOFF_RECORD) \
 		-D reva=$(LAYOUT_DIR) -D layout=$(REVB_DIR) -D synth=$(SYNTH_DIR)
 
 # Own checks of rev B

@@ -62,7 +62,7 @@ revc-equiv: $(BUILD)/equiv_revc/passed
 REVC_SIGNOFF_OUT = $(BUILD)/signoff/$(TOP)_revc
 revc-signoff: $(REVC_GDS)
 	@echo "revc: signing off $(REVC_STAGE).def into $(REVC_SIGNOFF_OUT)"
-	signoff run -j $(SIGNOFF_JOBS) $(REVC_SIGNOFF) --out $(REVC_SIGNOFF_OUT) $(SIGNOFF_RECORD) \
+	$(signoff_slot) signoff run -j $(SIGNOFF_JOBS) $(REVC_SIGNOFF) --out $(REVC_SIGNOFF_OUT) $(SIGNOFF_RECORD) \
 		-D revb=$(REVB_DIR) -D layout=$(REVC_DIR) -D synth=$(SYNTH_DIR)
 
 # Reach of the spare groups

@@ -75,7 +75,7 @@ revc1-equiv: revc1-synth
 REVC1_SIGNOFF_OUT = $(BUILD)/signoff/$(TOP)_revc1
 revc1-signoff: $(REVC1_GDS) revc1-synth
 	@echo "revc1: signing off $(REVC1_STAGE).def into $(REVC1_SIGNOFF_OUT)"
-	signoff run -j $(SIGNOFF_JOBS) $(REVC1_SIGNOFF) --out $(REVC1_SIGNOFF_OUT) $(SIGNOFF_RECORD) \
+	$(signoff_slot) signoff run -j $(SIGNOFF_JOBS) $(REVC1_SIGNOFF) --out $(REVC1_SIGNOFF_OUT) $(SIGNOFF_RECORD) \
 		-D revc=$(REVC_DIR) -D layout=$(REVC1_LAYOUT) -D synth=$(REVC1_SYNTH_DIR)
 
 # Scan shift through every chain of rev C1

@@ -17,7 +17,9 @@ view_files = $(foreach corner,$(VIEW_CORNERS),$(1)/$(TOP)_$(corner).lib $(1)/$(T
 # revision_views DIR, STAGE, GDS, TIMING SDC, MODES
 # Each corner and each mode is written in a session of its own. A corner's
 # session writes the SPEF, the slow one the abstract and the netlist too,
-# and a mode's session reads the slow SPEF back.
+# and a mode's session reads the slow SPEF back. The sessions of each level
+# keep their run-time SRAM views in a folder beside its views, since
+# make signoff writes the views of several levels at once.
 define revision_views
 $(1)/inputs.sha: $(2).odb flow/views.tcl $(4) $(foreach mode,$(5),$(MODE_SDC.$(mode))) \
 		$(BACKEND_COMMON) $(LAYOUT_COMMON) FORCE
@@ -25,7 +27,7 @@ $(1)/inputs.sha: $(2).odb flow/views.tcl $(4) $(foreach mode,$(5),$(MODE_SDC.$(m
 
 $(1)/$(TOP)_%.lib: $(1)/inputs.sha
 	@echo "views: $(1), corner $$*"
-	VIEW_CORNER=$$* VIEW_DB=$(2).odb VIEW_SDC=$(4) VIEW_DIR=$(1) $(LAYOUT_ENV) \
+	VIEW_CORNER=$$* VIEW_DB=$(2).odb VIEW_SDC=$(4) VIEW_DIR=$(1) $(LAYOUT_ENV) LAYOUT_DIR=$(1)_session \
 		$$(call run_views,flow/views.tcl,$(1)/views_$$*.log) \
 		|| { tail -20 $(1)/views_$$*.log; exit 1; }
 	@test -s $$@ || { echo "views: $$@ was not written"; exit 1; }
@@ -38,7 +40,7 @@ $(1)/$(TOP).lef $(1)/$(TOP).v: $(1)/$(TOP)_SS.lib
 
 $(1)/$(TOP)_%.sdc: $(1)/inputs.sha $(1)/$(TOP)_SS.spef
 	@echo "views: $(1), mode $$*"
-	VIEW_MODE=$$* VIEW_CORNER=SS VIEW_DB=$(2).odb VIEW_SDC=$$(MODE_SDC.$$*) VIEW_DIR=$(1) $(LAYOUT_ENV) \
+	VIEW_MODE=$$* VIEW_CORNER=SS VIEW_DB=$(2).odb VIEW_SDC=$$(MODE_SDC.$$*) VIEW_DIR=$(1) $(LAYOUT_ENV) LAYOUT_DIR=$(1)_session \
 		$$(call run_views,flow/views.tcl,$(1)/views_$$*.log) \
 		|| { tail -20 $(1)/views_$$*.log; exit 1; }
 	@test -s $$@ || { echo "views: $$@ was not written"; exit 1; }
