@@ -338,7 +338,7 @@ command's rules for frozen tables, structure and equivalence.
      - The patched testbench: a core reset in mid-clipping followed by a
        STATUS read, a clear after traffic has stopped, and ``clip`` checked
        at 0 in every run without saturation, on the RTL and both netlists
-       in rev C1's sign-off (run r9).
+       in rev C1's sign-off (run r10).
    * - S2
      - An ``[[allow]]`` entry for constant outputs of ``spare_*`` matches
        nothing, since the structure check reports constant outputs only at
@@ -347,7 +347,7 @@ command's rules for frozen tables, structure and equivalence.
      - medium
      - No entry. The spares raise no structure finding: every input is
        tied, and an open output is not one.
-     - The structure check of rev C and rev C1 in their sign-off (run r9).
+     - The structure check of rev C and rev C1 in their sign-off (run r10).
    * - S3
      - Rev C keeps placement and the clock tree but not base layers. Fill
        has no signal pins, so only base layers sees it, and a fill
@@ -358,7 +358,7 @@ command's rules for frozen tables, structure and equivalence.
      - Rev C keeps base layers too, except ``spare_*`` and the fill cell
        types, and a goal holds ``cells_resized`` at 0.
      - Rev C's frozen check and its ``cells_resized`` goal in its sign-off
-       (run r9).
+       (run r10).
    * - S4
      - The design has full scan, but rev C1's two new flip-flops would sit
        off every chain, so no pattern loads the sticky bit, and the clamp,
@@ -369,4 +369,4 @@ command's rules for frozen tables, structure and equivalence.
        writes rev C1's chain list.
      - ``make revc1-scan-shift-check``: the scan shift simulation through
        every chain of rev C1's routed netlist, and its negative case (run
-       r9).
+       r10).

@@ -366,7 +366,12 @@ centre falls on an SRAM, a group stands beside each of the SRAM's long
 sides instead. Rev C has 59 groups and 767 spare cells (102 um2), and
 every logic cell lies within 14.0 um of a group's centre (``make
 revc-reach``, against a limit of 15 um). The layout picture of rev C
-(``make picture-revc``) marks each group.
+(``make picture-revc``, here drawn from run r10's layout) marks each group
+with a yellow square.
+
+.. image:: layout_revc.png
+   :width: 480
+   :alt: placed layout of rev C with its 59 spare groups marked
 
 Rev C1
 ------

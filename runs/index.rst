@@ -189,3 +189,73 @@ in um2. A record of each run is beside this table.
      - 0
      - 9,251 (sign-off's count, spares included)
      - revc_spares
+   * - rev C1 on r8
+     - ECO on rev C of r8, 19 spares used
+     - sign-off, all but the record passed
+     - +41.5
+     - 0
+     - +5.0
+     - not run
+     - 0
+     - 9,251 (sign-off's count, spares included)
+     - revc1_eco
+   * - r9
+     - commit e02c0d7, five levels
+     - rev A and grade PASS; rev B and rev C sign-off killed for lack of memory
+     - +41.5 (rev A)
+     - 0
+     - +5.1 (rev A)
+     - 0
+     - 0
+     - 9,148 (rev A)
+     - signoff_r9
+   * - r10, rev A
+     - commit ae4e63b (release 1.2)
+     - sign-off, PASS
+     - +41.5
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 9,148 (sign-off's count)
+     - signoff_r10
+   * - r10, rev B
+     - ECO on r10 rev A
+     - sign-off, PASS
+     - +41.5
+     - 0
+     - +5.0
+     - not run
+     - 0
+     - 9,148 (sign-off's count)
+     - signoff_r10
+   * - r10, rev C
+     - spares on r10 rev B, 767 cells
+     - sign-off, PASS
+     - +41.5
+     - 0
+     - +5.0
+     - not run
+     - 0
+     - 9,251 (spares included)
+     - signoff_r10
+   * - r10, rev C1
+     - ECO on r10 rev C, patched RTL
+     - sign-off, PASS
+     - +41.5
+     - 0
+     - +5.0
+     - not run
+     - 0
+     - 9,251 (spares included)
+     - signoff_r10
+   * - r10, grade
+     - commit ae4e63b, 55,095 cells, SLVT
+     - sign-off, PASS
+     - +28.3 at 909 ps
+     - 0
+     - +5.0
+     - 0
+     - 0
+     - 9,168 (sign-off's count)
+     - signoff_r10

@@ -3,8 +3,8 @@ Rev C1 metal-only ECO
 
 Rev C1 was developed on rev C made from run r8's rev B (``make revc1`` in a
 build that held r8's rev A and rev B), and signed off there once under
-``signoff/seille_eq_revc1.toml`` before the release run r9 built it from a
-clean checkout. The figures below are those of the development run; r9's
+``signoff/seille_eq_revc1.toml`` before the release run r10 built it from a
+clean checkout. The figures below are those of the development run; r10's
 are in its own record.
 
 Finding the taps

@@ -48,3 +48,35 @@ seille_eq_revb,setup_slack_ns,0.041538
 seille_eq_revb,synth_cells,56439
 seille_eq_revb,timed_endpoints,34216
 seille_eq_revb,wire_length_um,408422
+seille_eq_revc,bench_cycles_per_symbol,4
+seille_eq_revc,bench_workload_end_ns,11308
+seille_eq_revc,bench_workload_start_ns,1712
+seille_eq_revc,cell_area_um2,9250.57
+seille_eq_revc,core_area_um2,21657.3
+seille_eq_revc,die_area_um2,22973.7
+seille_eq_revc,excepted_endpoints,340
+seille_eq_revc,exceptions,14
+seille_eq_revc,hold_slack_ns,0.004979
+seille_eq_revc,max_delays_ns,1
+seille_eq_revc,period_ns,1
+seille_eq_revc,power_mw,118.432
+seille_eq_revc,setup_slack_ns,0.041511
+seille_eq_revc,synth_cells,56439
+seille_eq_revc,timed_endpoints,34216
+seille_eq_revc,wire_length_um,408923
+seille_eq_revc1,bench_cycles_per_symbol,4
+seille_eq_revc1,bench_workload_end_ns,11308
+seille_eq_revc1,bench_workload_start_ns,1712
+seille_eq_revc1,cell_area_um2,9250.57
+seille_eq_revc1,core_area_um2,21657.3
+seille_eq_revc1,die_area_um2,22973.7
+seille_eq_revc1,excepted_endpoints,340
+seille_eq_revc1,exceptions,14
+seille_eq_revc1,hold_slack_ns,0.004981
+seille_eq_revc1,max_delays_ns,1
+seille_eq_revc1,period_ns,1
+seille_eq_revc1,power_mw,118.394
+seille_eq_revc1,setup_slack_ns,0.041511
+seille_eq_revc1,synth_cells,56275
+seille_eq_revc1,timed_endpoints,34224
+seille_eq_revc1,wire_length_um,409324
