@@ -50,10 +50,12 @@ GRADE_FILES := $(call grade_setting,pin_table output_pin_order)
 $(if $(and $(FUNC_SDC),$(SHIFT_SDC),$(FLOW_SDC),$(MODES)),,$(error $(GRADE_SETTINGS) could not be read))
 SIGNOFF = signoff/seille_eq_$(GRADE).toml
 GRADE_DIR = _$(GRADE)
+GRADE_DESIGN := $(shell FLOW_GRADE=$(GRADE) tclsh flow/grade_setting.tcl grade_design 2> /dev/null)
 endif
 
 # Read the design description
-DESIGN = design$(GRADE_DIR).json
+# A grade has a description of its own unless its settings name another.
+DESIGN = $(or $(GRADE_DESIGN),design$(GRADE_DIR).json)
 design = $(shell python3 -c 'import json; d = json.load(open("$(DESIGN)")); print(" ".join($(1)))')
 RTL := $(call design,d["files"])
 BENCH_TOP := $(call design,[d["bench"]["top"]])
@@ -161,7 +163,7 @@ endef
 $(eval $(call layout_stage,1_floorplan,flow/floorplan.tcl,$(SYNTH_DIR)/$(TOP).v))
 $(eval $(call layout_stage,2_scan,flow/scan_insert.tcl,$(LAYOUT_DIR)/1_floorplan.odb))
 $(eval $(call layout_stage,3_pdn,flow/pdn.tcl,$(LAYOUT_DIR)/2_scan.odb))
-$(eval $(call layout_stage,4_place,flow/place.tcl,$(LAYOUT_DIR)/3_pdn.odb,flow/scan_stitch.tcl,placement power_grid clocked timed))
+$(eval $(call layout_stage,4_place,flow/place.tcl,$(LAYOUT_DIR)/3_pdn.odb,flow/scan_stitch.tcl flow/spares.tcl,placement power_grid clocked timed))
 
 CI_STAGE = $(LAYOUT_DIR)/4_place
 flow-ci: $(CI_STAGE).odb
@@ -174,6 +176,9 @@ include eco/revc1.mk
 include flow/revc1.mk
 endif
 include flow/views.mk
+ifeq ($(GRADE),compact)
+include flow/compact.mk
+endif
 include scripts/checks.mk
 
 # Equivalence of the last netlist of the CI flow
@@ -305,7 +310,7 @@ signoff-level:
 # does its other steps first. SIGNOFF_RECORD records the figures of rev A
 # and rev B, ECO_RECORD those of rev C and rev C1, GRADE_RECORD those of
 # the grades.
-GRADES = fast
+GRADES = fast compact
 REVISION_STEPS = backend revb revc-and-patch
 REVA_STEPS = signoff-level own-checks views
 REVB_STEPS = revb-equiv revb-checks handoff-rev-b revb-signoff

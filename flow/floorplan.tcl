@@ -308,6 +308,22 @@ set regions [dict create \
     host [edge_region bottom $host_span] \
     clocks [edge_region bottom $clock_span] \
     test [edge_region bottom $test_span]]
+set excluded_edges {-exclude top:*}
+
+# Put the outputs on the north edge
+# Where the settings ask for it without a pin table, the outputs go between
+# the north kernel row and the keep-out, west to east in the order of the
+# pin order file.
+if {$output_pin_edge eq "north" && $pin_table eq ""} {
+    set order [read_pin_order $output_pin_order]
+    if {[lsort $order] ne [lsort [dict get $groups outputs]]} {
+        error "floorplan: $output_pin_order must list each of the [llength [dict get $groups outputs]] outputs exactly once"
+    }
+    dict set groups outputs $order
+    set output_span [list [expr {$kernel_east + $corner_room}] [expr {$die_width - $keepout - $corner_room}]]
+    dict set regions outputs [edge_region top $output_span]
+    set excluded_edges {}
+}
 
 # Place the pins from a pin table
 # Where the settings name a pin table, every pin goes where the table puts
@@ -344,7 +360,7 @@ dict for {group names} $groups {
 }
 if {[dict size $groups]} {
     place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
-        -corner_avoidance $pin_corner_room -exclude top:*
+        -corner_avoidance $pin_corner_room {*}$excluded_edges
 }
 
 save_stage 1_floorplan

@@ -13,6 +13,12 @@ save_stage 4_1_global
 # Stitch the scan chains by location
 source [file join [file dirname [info script]] scan_stitch.tcl]
 
+# Place the spare cells
+# They go in after stitching, so that no chain takes a spare flop.
+if {$spare_grid_pitch ne ""} {
+    source [file join [file dirname [info script]] spares.tcl]
+}
+
 # Buffer the ports
 # Every port but the clocks gets a buffer of its own beside its pin, so that
 # the top level sees one known load or driver on each.

@@ -72,6 +72,12 @@ set scan_out_buffer BUFx2_ASAP7_75t_L
 set dont_use_cells {*_ASAP7_75t_R DFFHQx4* DFFLQ* SDF* DHL* DLL* ICG* *x1p*_ASAP7* *xp*_ASAP7*}
 set place_density 0.60
 
+# Spare cells
+# A level with spares designed in names the grid pitch in um and the cells
+# of one group, tag and master. Rev A has none.
+set spare_grid_pitch ""
+set spare_cells {}
+
 # Scan shift constraints, which the routed-layout repair meets as well
 set shift_sdc [file join [file dirname [info script]] .. constraints seille_eq_shift.sdc]
 
