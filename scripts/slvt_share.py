@@ -10,11 +10,13 @@ from pathlib import Path
 LIMIT_PCT = 32.0
 FLAVOUR = re.compile(r"_ASAP7_75t_(SL|L|R|SRAM)$")
 PHYSICAL = ("FILLER", "TAPCELL", "DECAP")
+SPARE = "spare_"
 
 
-# Count the instances of a DEF by master
+# Count the instances of a DEF by master, spares apart
 def def_masters(path):
     masters = Counter()
+    spares = Counter()
     inside = False
     declared = None
     with open(path) as handle:
@@ -25,23 +27,25 @@ def def_masters(path):
             elif line.startswith("END COMPONENTS"):
                 break
             elif inside and line.lstrip().startswith("- "):
-                masters[line.split()[2]] += 1
-    if declared is None or sum(masters.values()) != declared:
+                _, name, master = line.split()[:3]
+                (spares if name.startswith(SPARE) else masters)[master] += 1
+    if declared is None or sum(masters.values()) + sum(spares.values()) != declared:
         raise ValueError(f"{path}: COMPONENTS section unread or incomplete")
-    return masters
+    return masters, spares
 
 
-# Count the instances of a flat netlist by master
+# Count the instances of a flat netlist by master, spares apart
 def netlist_masters(path):
     masters = Counter()
+    spares = Counter()
     text = Path(path).read_text()
     for statement in text.split(";"):
         match = re.match(r"\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(", statement)
         if match and match[1] not in ("module", "input", "output", "inout", "wire", "assign"):
-            masters[match[1]] += 1
+            (spares if match[2].lstrip("\\").startswith(SPARE) else masters)[match[1]] += 1
     if not masters:
         raise ValueError(f"{path}: no instance read")
-    return masters
+    return masters, spares
 
 
 def share(masters):
@@ -57,6 +61,10 @@ def share(masters):
         else:
             flavours[match[1]] += count
     return flavours, physical, macros
+
+
+def listing(flavours):
+    return ", ".join(f"{flavour} {flavours[flavour]}" for flavour in ("L", "SL", "R", "SRAM") if flavours[flavour])
 
 
 def main():
@@ -83,7 +91,9 @@ def main():
     for label, path, reader in sources:
         print(f"slvt share: counting the instances of {path}")
         try:
-            flavours, physical, macros = share(reader(path))
+            masters, spare_masters = reader(path)
+            flavours, physical, macros = share(masters)
+            spares = share(spare_masters)[0]
         except (OSError, ValueError) as error:
             print(f"FAIL {label}: {error}")
             failed += 1
@@ -95,10 +105,14 @@ def main():
             continue
         slvt = flavours["SL"]
         percent = 100.0 * slvt / cells
-        total = cells + sum(physical.values()) + macros
-        every = 100.0 * (slvt + physical["SL"]) / total
-        counts = ", ".join(f"{flavour} {flavours[flavour]}" for flavour in ("L", "SL", "R", "SRAM") if flavours[flavour])
-        print(f"slvt share: {label}: {cells} logic cells ({counts}), {sum(physical.values())} fillers and taps, {macros} macros")
+        spare_count = sum(spare_masters.values())
+        total = cells + spare_count + sum(physical.values()) + macros
+        every = 100.0 * (slvt + spares["SL"] + physical["SL"]) / total
+        print(f"slvt share: {label}: {cells} logic cells ({listing(flavours)}), {sum(physical.values())} fillers and taps, {macros} macros")
+        if spare_count:
+            print(f"slvt share: {label}: {spare_count} spare cells ({listing(spares)}), left out of the share")
+        else:
+            print(f"slvt share: {label}: no spare cells")
         ok = percent <= arguments.limit_pct
         print(f"{'PASS' if ok else 'FAIL'} {label}: SLVT {slvt} of {cells} logic cells, {percent:.2f}%, "
               f"limit {arguments.limit_pct:g}% ({every:.2f}% of all {total} instances, fillers included)")
