@@ -10,7 +10,8 @@ REVC1_CHECKS = placement power_grid routed setup hold limits
 REVC1_ENV = LAYOUT_DIR=$(REVC1_LAYOUT) LAYOUT_NETLIST=$(SYNTH_DIR)/$(TOP).v LAYOUT_SDC=$(FUNC_B_SDC) \
 	REVC1_START=$(notdir $(REVC_STAGE)) REVC1_CHAINS=$(REVC1_LAYOUT)/scan_chains_revc.txt
 
-.PHONY: revc1 revc1-gds revc1-equiv revc1-signoff revc1-checks revc1-scan-shift-check revc1-scan-shift-check-negative
+.PHONY: revc1 revc1-gds revc1-equiv revc1-signoff revc1-checks revc1-scan-shift-check revc1-scan-shift-check-negative \
+	revc1-clock-tree-check revc1-clock-tree-check-negative revc1-slvt-check revc1-slvt-check-negative
 
 # Copy the rev C routed stage and its chain list
 # Rev C keeps rev A's chains, so their list comes from rev A's build.
@@ -89,12 +90,18 @@ revc1-scan-shift-check-negative:
 	@$(MAKE) --no-print-directory scan-shift-check-negative $(REVC1_OWN) \
 		SCAN_BROKEN_CHAIN=$$(awk '$$1 == "flop" && $$4 ~ /^spare_/ { print $$2; exit }' $(REVC1_CHAINS))
 
-REVC1_OWN_CHECKS = revc1-scan-shift-check revc1-scan-shift-check-negative
+# Clock tree and SLVT share
+# The used spares keep their names, so the share leaves them out with the
+# others.
+$(eval $(call level_checks,revc1,$(REVC1_STAGE),$(REVC1_LAYOUT)/checks))
+
+REVC1_OWN_CHECKS = revc1-scan-shift-check revc1-clock-tree-check revc1-slvt-check \
+	revc1-scan-shift-check-negative revc1-clock-tree-check-negative revc1-slvt-check-negative
 revc1-checks:
 	@passed=0; failed=0; \
 	for check in $(REVC1_OWN_CHECKS); do \
 		start=$$SECONDS; \
-		if $(MAKE) --no-print-directory $$check; then \
+		if $(MAKE) --no-print-directory -o $(REVC1_STAGE).odb $$check; then \
 			passed=$$((passed + 1)); echo "revc1 checks: $$check passed in $$((SECONDS - start)) s"; \
 		else \
 			failed=$$((failed + 1)); echo "revc1 checks: $$check FAILED after $$((SECONDS - start)) s"; \
