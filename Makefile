@@ -66,7 +66,7 @@ CELL_MODELS = $(wildcard tb/cells/*.v)
 LINEAR_TAPS =
 SYNTH_DIR = $(BUILD)/synth$(GRADE_DIR)
 
-.PHONY: all ci signoff signoff-revisions signoff-reva signoff-revb signoff-revc signoff-revc1 revc-and-patch signoff-level grades-lock levels-lock equiv-routed model bench bench-verilator unit synth flow-ci equiv early \
+.PHONY: all ci revb-early revc-early revc1-early signoff signoff-revisions signoff-reva signoff-revb signoff-revc signoff-revc1 revc-and-patch signoff-level grades-lock levels-lock equiv-routed model bench bench-verilator unit synth flow-ci equiv early \
 	floorplan-check floorplan-check-negative signoff-bench versions clean FORCE
 all: flow-ci
 
@@ -265,20 +265,78 @@ levels-lock: revc1-sources
 	@echo "revc1: lock and design description"
 	signoff run -j $(SIGNOFF_JOBS) signoff/seille_eq_revc1.toml --out $(BUILD)/signoff/lock_revc1 --only lock,design
 
+# Early sign-off of rev B, rev C and rev C1
+# CI places none of these levels, so each is judged on its synthesized
+# netlist, rev C1 on that of its patched RTL, into a folder of its own. A
+# netlist is taken as it is, so build it first (make synth, make
+# revc1-synth). SIGNOFF PARTIAL is the best verdict of an early run, and
+# any other fails.
+revb-early revc-early: EARLY_NETLIST = $(SYNTH_DIR)/$(TOP).v
+revc1-early: EARLY_NETLIST = $(REVC1_SYNTH_DIR)/$(TOP).v
+revb-early revc-early revc1-early: %-early:
+	@echo "early: constraints of $* on $(EARLY_NETLIST)"
+	@test -s $(EARLY_NETLIST) || { echo "early: $(EARLY_NETLIST) is missing"; exit 1; }
+	@mkdir -p $(BUILD)/signoff
+	signoff run -j $(THREADS) signoff/$(TOP)_$*.toml --out $(BUILD)/signoff/$(TOP)_$*.early --early $(EARLY_NETLIST) \
+		| tee $(BUILD)/signoff/$(TOP)_$*.early.log
+	@tail -1 $(BUILD)/signoff/$(TOP)_$*.early.log | grep -q '^SIGNOFF PARTIAL ' \
+		|| { echo "early: $* did not end on SIGNOFF PARTIAL"; exit 1; }
+
 # CI
-# Each step runs on its own, so one failure does not hide the others.
-CI_STEPS = versions model unit sram-model-check sram-model-check-negative bench revc1-model revc1-cases revc1-bench signoff-bench grades-lock levels-lock flow-ci equiv early floorplan-check floorplan-check-negative
+# Every step runs in a make of its own, with its output in
+# build/ci/STEP.log, and up to CI_JOBS steps run at once. A group
+# FIRST:NEXT,NEXT starts the steps after the colon once FIRST has ended,
+# since they read what it builds. They take the files of CI_BUILT as they
+# are, because two makes that check one stamp at once can each find it
+# changed and start the same stage. Every step runs even where another
+# failed, and the summary prints the last lines of each failed log.
+CI_JOBS = 4
+CI_STEPS = signoff-bench \
+	flow-ci:early,revb-early,revc-early,equiv,floorplan-check,floorplan-check-negative \
+	revc1-synth:revc1-early,unit,levels-lock,revc1-cases,revc1-model,revc1-bench \
+	model bench sram-model-check sram-model-check-negative grades-lock versions
+CI_BUILT = $(foreach folder,synth $(GRADES:%=synth_%),$(BUILD)/$(folder)/$(TOP).v) \
+	$(foreach folder,layout $(GRADES:%=layout_%),$(BUILD)/$(folder)/4_place.odb) \
+	$(REVC1_SRC)/patched $(REVC1_SYNTH_DIR)/$(TOP).v
+
+comma = ,
+ci_first = $(firstword $(subst :, ,$(1)))
+ci_next = $(subst $(comma), ,$(word 2,$(subst :, ,$(1))))
+CI_ALL = $(foreach group,$(CI_STEPS),$(call ci_first,$(group)) $(call ci_next,$(group)))
+CI_LATER = $(foreach group,$(CI_STEPS),$(call ci_next,$(group)))
+CI_TARGETS = $(CI_ALL:%=ci-step-%)
+.PHONY: $(CI_TARGETS)
+$(foreach group,$(CI_STEPS),$(foreach step,$(call ci_next,$(group)),$(eval ci-step-$(step): ci-step-$(call ci_first,$(group)))))
+
+$(CI_TARGETS): ci-step-%:
+	@echo "ci: $* started"
+	@start=$$SECONDS; \
+	if $(MAKE) --no-print-directory $(if $(filter $*,$(CI_LATER)),$(addprefix -o ,$(CI_BUILT))) $* \
+		> $(BUILD)/ci/$*.log 2>&1; then \
+		echo "passed in $$((SECONDS - start)) s" > $(BUILD)/ci/$*.status; \
+	else \
+		echo "FAILED after $$((SECONDS - start)) s" > $(BUILD)/ci/$*.status; \
+	fi; \
+	echo "ci: $* $$(cat $(BUILD)/ci/$*.status)"
+
 ci:
+	@rm -rf $(BUILD)/ci
 	@mkdir -p $(BUILD)/ci
+	@start=$$SECONDS; \
+	$(MAKE) --no-print-directory -j $(CI_JOBS) $(CI_TARGETS); \
+	echo "ci: steps ended after $$((SECONDS - start)) s"
 	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
-		echo "ci: $$step"; \
-		start=$$SECONDS; \
-		if $(MAKE) --no-print-directory $$step; then \
-			passed=$$((passed + 1)); echo "ci: $$step passed in $$((SECONDS - start)) s"; \
+	for step in $(CI_ALL); do \
+		if grep -q '^passed' $(BUILD)/ci/$$step.status 2> /dev/null; then \
+			passed=$$((passed + 1)); \
 		else \
-			failed=$$((failed + 1)); echo "ci: $$step FAILED after $$((SECONDS - start)) s"; \
+			failed=$$((failed + 1)); \
+			echo "ci: $$step failed, last lines of $(BUILD)/ci/$$step.log:"; \
+			tail -20 $(BUILD)/ci/$$step.log 2> /dev/null | sed 's/^/    /'; \
 		fi; \
+	done; \
+	for step in $(CI_ALL); do \
+		echo "ci: $$step $$(cat $(BUILD)/ci/$$step.status 2> /dev/null || echo 'did not run')"; \
 	done; \
 	echo "$$passed passed, $$failed failed" | tee $(BUILD)/ci/summary.txt; \
 	test $$failed -eq 0
