@@ -11,6 +11,25 @@ set target_host_chain 15
 set target_channel 10.0
 set free_north_from 130.0
 set planned_core_width 192.0
+set utilization_tolerance 2.0
+set density_limit 70.0
+
+# Targets of the compact derivative
+# Its floorplan stage stops beyond half a point of the planned utilization.
+# The kernel SRAMs face east and the history SRAMs stand upright in the
+# south-east. The north edge is free of macros over the keep-out only. The
+# chains hold every flop of the design but the reset synchronizers, and the
+# spare groups stay off them.
+set compact [expr {$flow_grade eq "compact"}]
+if {$compact} {
+    set target_utilization 60.0
+    set utilization_tolerance 0.5
+    set density_limit 75.0
+    set kernel_orient MY
+    set history_orient R0
+    set target_design_flops 7852
+    set spare_tags {inv0 inv1 nand0 nand1 nor0 nor1 aoi oai xor buf dff0 dff1 tie}
+}
 
 set layout_dir [expr {[info exists ::env(LAYOUT_DIR)] ? $::env(LAYOUT_DIR) : "build/layout"}]
 set tweak [expr {[info exists ::env(CHECK_FLOORPLAN_TWEAK)] ? $::env(CHECK_FLOORPLAN_TWEAK) : ""}]
@@ -86,6 +105,70 @@ dict for {stage file} $layouts {
 }
 set placed [dict get $layouts placed]
 
+# Pile cells of the global placement onto one logic cell near the core
+# centre, as many as fill a whole 40 x 40 um window
+proc pile_cells {block} {
+    set core [$block getCoreArea]
+    set centre_x [expr {([$core xMin] + [$core xMax]) / 2}]
+    set centre_y [expr {([$core yMin] + [$core yMax]) / 2}]
+    set cells {}
+    foreach inst [$block getInsts] {
+        if {![$inst isBlock] && ![$inst isFixed]} {
+            lappend cells $inst
+        }
+    }
+    set target [lindex [lsort -integer -index 0 [lmap inst $cells {
+        lassign [$inst getLocation] x y
+        list [expr {abs($x - $centre_x) + abs($y - $centre_y)}] $inst
+    }]] 0 1]
+    lassign [$target getLocation] x y
+    set units [$block getDbUnitsPerMicron]
+    set wanted [expr {40.0 * 40.0 * $units * $units}]
+    set piled 0.0
+    set moved 0
+    foreach inst $cells {
+        if {$piled >= $wanted} {
+            break
+        }
+        if {$inst eq $target} {
+            continue
+        }
+        $inst setLocation $x $y
+        set piled [expr {$piled + double([[$inst getMaster] getWidth]) * [[$inst getMaster] getHeight]}]
+        incr moved
+    }
+    puts [format "tweak: piled %d cells of %.0f um2 onto %s at %.1f %.1f um" $moved \
+        [expr {$piled / $units / $units}] [$target getName] [expr {double($x) / $units}] [expr {double($y) / $units}]]
+}
+
+# Tie one spare flop's pin to a net of the design: the clock of a chain
+# flop, or the net that feeds a chain flop's scan input
+proc spoil_spare {block pin} {
+    set spare ""
+    set flop ""
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] findMTerm SI] eq "NULL"} {
+            continue
+        }
+        if {[string match spare_* [$inst getName]]} {
+            if {$spare eq ""} {
+                set spare $inst
+            }
+        } elseif {$flop eq "" && [[$inst findITerm SI] getNet] ne "NULL"} {
+            set flop $inst
+        }
+    }
+    if {$spare eq "" || $flop eq ""} {
+        report 0 tweak "no spare flop or no chain flop to spoil"
+        return
+    }
+    set net [[$flop findITerm $pin] getNet]
+    set iterm [$spare findITerm $pin]
+    $iterm disconnect
+    $iterm connect $net
+    puts "tweak: [$spare getName] $pin on [$net getName], the $pin net of [$flop getName]"
+}
+
 # Spoil the placed layout on request
 # This shows that the check fails on a bad input: the first kernel SRAM is
 # turned on its side and moved off the M4 tracks, or kernel SRAM K3 is
@@ -111,6 +194,10 @@ if {$tweak eq "macro" && $placed ne ""} {
     }
 } elseif {$tweak eq "order"} {
     puts "tweak: the pin order file is read in reverse"
+} elseif {$tweak eq "density" && [dict get $layouts global] ne ""} {
+    pile_cells [dict get $layouts global]
+} elseif {$tweak in {spare_clock spare_scan_in} && $placed ne ""} {
+    spoil_spare $placed [expr {$tweak eq "spare_clock" ? "CLK" : "SI"}]
 } elseif {$tweak ne ""} {
     report 0 tweak "unknown tweak '$tweak'"
 }
@@ -129,9 +216,14 @@ item utilization {
     }
     set utilization [expr {100.0 * $used / (double([$core dx]) * [$core dy])}]
     set aspect [expr {double([$core dx]) / [$core dy]}]
-    report [expr {abs($utilization - $target_utilization) <= 2.0}] utilization \
-        [format "%.1f%% of a %.1f x %.1f um core at the floorplan, target %.0f%%" $utilization \
+    if {$compact} {
+        set detail [format "%.2f%% of a %.3f x %.3f um core at the floorplan, target %.0f%% within %.1f points" \
+            $utilization [um $block [$core dx]] [um $block [$core dy]] $target_utilization $utilization_tolerance]
+    } else {
+        set detail [format "%.1f%% of a %.1f x %.1f um core at the floorplan, target %.0f%%" $utilization \
             [um $block [$core dx]] [um $block [$core dy]] $target_utilization]
+    }
+    report [expr {abs($utilization - $target_utilization) <= $utilization_tolerance}] utilization $detail
     report [expr {abs($aspect - $target_aspect) <= 0.05}] aspect [format "core width over height %.3f" $aspect]
 }
 
@@ -201,11 +293,13 @@ item pins {
         set north [expr {[$box yMax] == [$die yMax]}]
         if {[string match in_* $name]} {
             set ok $west
-        } elseif {[string match out_* $name] && $::output_pin_edge eq "north"} {
+        } elseif {[string match out_* $name] && ($::compact || $::output_pin_edge eq "north")} {
             set ok [expr {$north && [$box xMax] <= [$keepout xMin]}]
             dict set output_x $name [expr {([$box xMin] + [$box xMax]) / 2}]
         } elseif {[string match out_* $name]} {
             set ok [expr {$east && [$box yMin] >= [$die yMax] / 2 && [$box yMax] <= [$keepout yMin]}]
+        } elseif {$base in $clocks && $::compact} {
+            set ok $south
         } elseif {$base in $clocks} {
             set ok [expr {$south && [$box xMin] >= [$die xMax] / 4 && [$box xMax] <= 3 * [$die xMax] / 4}]
         } elseif {$base in $host || $base in $test} {
@@ -224,7 +318,7 @@ item pins {
         "$count pins, [llength $wrong] on the wrong edge [lrange $wrong 0 4]"
 
     # North outputs stand west to east in the order of the pin order file
-    if {$::output_pin_edge eq "north"} {
+    if {$::compact || $::output_pin_edge eq "north"} {
         set order [read_pin_order $::output_pin_order]
         if {$::tweak eq "order"} {
             set order [lreverse $order]
@@ -248,8 +342,44 @@ foreach index {0 1 2 3} {
     lappend expected_sram_names "history $index"
 }
 
+# Place of one SRAM in the compact derivative
+# Kernel SRAMs 0 to 3 stand in the south row and 4 to 7 in the north row,
+# mirrored so that their pins face east. The history SRAMs stand upright
+# with their centres in the south-east quarter. No macro reaches the north edge over the keep-out.
+proc compact_macro {block inst sram problems_name} {
+    upvar 1 $problems_name problems
+    set core [$block getCoreArea]
+    set box [$inst getBBox]
+    set name [$inst getName]
+    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+    set south [expr {[$box yMin] - [$core yMin] < $row_height}]
+    set north [expr {[$core yMax] - [$box yMax] < $row_height}]
+    lassign $sram kind index
+    if {$kind eq "kernel"} {
+        if {[$inst getOrient] ne $::kernel_orient} {
+            lappend problems "$name orientation [$inst getOrient], not $::kernel_orient"
+        }
+        if {$index < 4 && !$south} {
+            lappend problems "$name not in the south row"
+        } elseif {$index >= 4 && !$north} {
+            lappend problems "$name not in the north row"
+        }
+    } elseif {$kind eq "history"} {
+        if {[$inst getOrient] ne $::history_orient} {
+            lappend problems "$name orientation [$inst getOrient], not $::history_orient"
+        }
+        if {[$box xMin] + [$box xMax] < [$core xMin] + [$core xMax] || [$box yMin] + [$box yMax] > [$core yMin] + [$core yMax]} {
+            lappend problems "$name outside the south-east quarter"
+        }
+    }
+    if {$north && [$box xMax] > [$::keepout_box_placed xMin]} {
+        lappend problems "$name on the north edge over the keep-out"
+    }
+}
+
 item macros {
     set block $placed
+    set keepout_box_placed [keepout_box $block]
     set core [$block getCoreArea]
     set tech [$block getTech]
     set grid [expr {[$tech hasManufacturingGrid] ? [$tech getManufacturingGrid] : 1}]
@@ -270,10 +400,13 @@ item macros {
         }
         lappend macros $inst
         set name [$inst getName]
+        set sram ""
         if {[string match $kernel_pattern $name] && [regexp {kernel\D*(\d+)} $name -> index]} {
-            lappend found_sram_names "kernel [scan $index %d]"
+            set sram "kernel [scan $index %d]"
+            lappend found_sram_names $sram
         } elseif {[string match $history_pattern $name] && [regexp {history\D*(\d+)} $name -> index]} {
-            lappend found_sram_names "history [scan $index %d]"
+            set sram "history [scan $index %d]"
+            lappend found_sram_names $sram
         } else {
             lappend problems "$name is neither a kernel nor a history SRAM"
         }
@@ -281,6 +414,9 @@ item macros {
         lassign [$inst getLocation] x y
         if {[$inst getOrient] ni {R0 MY}} {
             lappend problems "$name orientation [$inst getOrient]"
+        }
+        if {$::compact} {
+            compact_macro $block $inst $sram problems
         }
         if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
             lappend problems "$name outside the core"
@@ -295,7 +431,7 @@ item macros {
                 lappend problems "$name leaves a sliver of [um $block $gap] um at the core edge"
             }
         }
-        if {[$box yMax] > [$core yMax] - $row_height && [$box xMax] > $free_north} {
+        if {!$::compact && [$box yMax] > [$core yMax] - $row_height && [$box xMax] > $free_north} {
             lappend problems "$name on the north edge east of [um $block $free_north] um"
         }
         foreach mterm [[$inst getMaster] getMTerms] {
@@ -521,12 +657,140 @@ item "scan chains" {
 
     set loose {}
     foreach inst [$block getInsts] {
-        if {[[$inst getMaster] findMTerm SI] ne "NULL" && ![dict exists $on_chains $inst]} {
+        if {[[$inst getMaster] findMTerm SI] ne "NULL" && ![dict exists $on_chains $inst] && ![string match spare_* [$inst getName]]} {
             lappend loose [$inst getName]
         }
     }
     report [expr {[llength $loose] == 0}] "scan coverage" \
         "[dict size $on_chains] scan flops on chains, [llength $loose] left off [lrange $loose 0 2]"
+}
+
+# Flops of the design on the chains
+# Every flop of the logic is on a chain but the reset synchronizers, which
+# the scan plan leaves out by name.
+if {$compact} {
+    item "scan flop count" {
+        set design_flops 0
+        set excluded 0
+        foreach inst [$placed getInsts] {
+            if {![is_flop [$inst getMaster]] || [string match spare_* [$inst getName]]} {
+                continue
+            }
+            incr design_flops
+            set name [string map {\\ {}} [$inst getName]]
+            foreach pattern $scan_exclude {
+                if {[string match $pattern $name]} {
+                    incr excluded
+                    break
+                }
+            }
+        }
+        set chained [dict size $on_chains]
+        set listed_length 0
+        dict for {index chain} $listed {
+            incr listed_length [dict get $chain length]
+        }
+        report [expr {$design_flops == $target_design_flops && $chained + $excluded == $design_flops
+                && $listed_length == $chained}] "scan flop count" \
+            "$chained flops on the chains ($listed_length listed) and $excluded reset synchronizer flops off them,\
+            $design_flops flops in the design, $target_design_flops wanted"
+    }
+}
+
+# Spare groups
+# Each group holds one cell of each tag, fixed in place. Every input of its
+# cells is on the group's own tie net, which its tie-low cell alone drives,
+# and no spare flop is on a chain.
+if {$compact} {
+    item spares {
+        set groups [dict create]
+        foreach inst [$placed getInsts] {
+            if {[regexp {^spare_(\d+)_(\w+)$} [$inst getName] -> group tag]} {
+                dict set groups $group $tag $inst
+            }
+        }
+        set problems {}
+        set cells 0
+        set flops 0
+        dict for {group members} $groups {
+            incr cells [dict size $members]
+            if {[lsort [dict keys $members]] ne [lsort $spare_tags]} {
+                lappend problems "group $group holds [lsort [dict keys $members]]"
+            }
+            dict for {tag inst} $members {
+                set master [[$inst getMaster] getName]
+                if {![$inst isFixed]} {
+                    lappend problems "[$inst getName] is [$inst getPlacementStatus]"
+                }
+                if {$tag eq "tie" && ![string match TIELO* $master]} {
+                    lappend problems "[$inst getName] is $master"
+                }
+                if {[string match dff* $tag] && ![string match SDFHx*_ASAP7_75t_L $master]} {
+                    lappend problems "[$inst getName] is $master"
+                }
+            }
+        }
+        report [expr {[dict size $groups] > 0 && [llength $problems] == 0}] "spare groups" \
+            "[dict size $groups] groups, $cells cells, [llength $problems] problems [lrange $problems 0 2]"
+
+        set tied 0
+        set wrong {}
+        dict for {group members} $groups {
+            set net [$placed findNet spare_${group}_low]
+            set tie [expr {[dict exists $members tie] ? [dict get $members tie] : ""}]
+            if {$net eq "NULL" || $tie eq ""} {
+                lappend wrong "group $group has no tie net or tie cell"
+                continue
+            }
+            set drivers [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}]
+            if {$drivers ne [list $tie] || [llength [$net getBTerms]]} {
+                lappend wrong "[$net getName] is driven by [lmap inst $drivers {$inst getName}] and [llength [$net getBTerms]] ports"
+            }
+            foreach iterm [$net getITerms] {
+                if {[$iterm isInputSignal] && ![string match spare_${group}_* [[$iterm getInst] getName]]} {
+                    lappend wrong "[$net getName] reaches [[$iterm getInst] getName]"
+                }
+            }
+            dict for {tag inst} $members {
+                foreach iterm [$inst getITerms] {
+                    if {![$iterm isInputSignal]} {
+                        continue
+                    }
+                    set pin_net [$iterm getNet]
+                    if {$pin_net eq $net} {
+                        incr tied
+                    } else {
+                        lappend wrong "[$inst getName]/[[$iterm getMTerm] getName] on [expr {$pin_net eq "NULL" ? "no net" : [$pin_net getName]}]"
+                    }
+                }
+            }
+        }
+        report [expr {$tied > 0 && [llength $wrong] == 0}] "spare ties" \
+            "$tied input pins on their group's tie net, [llength $wrong] elsewhere [lrange $wrong 0 2]"
+
+        set chained {}
+        set spare_flops 0
+        dict for {group members} $groups {
+            dict for {tag inst} $members {
+                if {[[$inst getMaster] findMTerm SI] eq "NULL"} {
+                    continue
+                }
+                incr spare_flops
+                if {[dict exists $on_chains $inst]} {
+                    lappend chained [$inst getName]
+                }
+            }
+        }
+        dict for {index chain} $listed {
+            foreach name [dict get $chain flops] {
+                if {[string match spare_* $name]} {
+                    lappend chained "$name (scan_chains.txt)"
+                }
+            }
+        }
+        report [expr {$spare_flops > 0 && [llength $chained] == 0}] "spares off the chains" \
+            "$spare_flops spare flops, [llength $chained] on a chain [lrange $chained 0 2]"
+    }
 }
 
 # Routing layers
@@ -575,8 +839,9 @@ item "routing layers" {
 }
 
 # Density at global placement
-# Every 40 x 40 um window of the core, stepped by 4 um, is held below 70%
-# cell density over its free rows. Windows with less than a tenth of their
+# Every 40 x 40 um window of the core, stepped by 4 um, is held below the
+# limit of cell density over its free rows (70%, and 75% in the compact
+# derivative). Windows with less than a tenth of their
 # area in rows are left out, since a few cells there say little.
 item density {
     set block [dict get $layouts global]
@@ -643,8 +908,8 @@ item density {
             }
         }
     }
-    report [expr {$windows > 0 && $worst <= 0.70}] density \
-        [format "densest of %d windows %.1f%% at %s um, limit 70%%" $windows [expr {100 * $worst}] $worst_at]
+    report [expr {$windows > 0 && 100 * $worst <= $density_limit}] density \
+        [format "densest of %d windows %.1f%% at %s um, limit %.0f%%" $windows [expr {100 * $worst}] $worst_at $density_limit]
 }
 
 puts "$passed passed, $failed failed"
