@@ -5,7 +5,10 @@ The table lists every signal pin of a DEF, one line each: name, layer,
 centre x and y, and width and height, in um. The 1.1 GHz grade's floorplan
 places its pins from the table of rev B, which this script writes from rev
 B's routed DEF (make revb-pin-table). With --compare it checks a layout's
-pins against a committed table instead, and fails on any difference.
+pins against a committed table instead, and fails on any difference. With
+--order it checks only that each pin stands on the same edge as in the
+table and that each edge holds its pins in the table's order (west and east
+edges by y, north and south edges by x), as for a layout of another size.
 """
 
 import argparse
@@ -43,6 +46,102 @@ def read_pins(def_file):
     return pins
 
 
+def read_die(def_file):
+    with open(def_file) as handle:
+        for line in handle:
+            if line.startswith('UNITS DISTANCE MICRONS'):
+                units = int(line.split()[3])
+            match = re.match(r'DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)', line)
+            if match:
+                return tuple(int(value) / units for value in match.groups())
+    raise SystemExit(f'pin table: {def_file} has no rectangular die area')
+
+
+# Edge of a pin in a DEF: the die edge nearest its centre
+def def_edges(def_file, pins):
+    x0, y0, x1, y1 = read_die(def_file)
+    edges = {}
+    for name, (layer, x, y, width, height) in pins.items():
+        distances = {'west': x - x0, 'east': x1 - x, 'south': y - y0, 'north': y1 - y}
+        edges[name] = min(distances, key=distances.get)
+    return edges
+
+
+# Edge of a pin in the table, which holds no die: a pin longer in x stands on
+# the west or east edge, one longer in y on the south or north edge, and the
+# middle of the pins' span tells which of the two
+def table_edges(rows):
+    xs = [row[1] for row in rows.values()]
+    ys = [row[2] for row in rows.values()]
+    middle_x = (min(xs) + max(xs)) / 2
+    middle_y = (min(ys) + max(ys)) / 2
+    edges = {}
+    for name, (layer, x, y, width, height) in rows.items():
+        if width > height:
+            edges[name] = 'west' if x < middle_x else 'east'
+        elif height > width:
+            edges[name] = 'south' if y < middle_y else 'north'
+        else:
+            raise SystemExit(f'pin table: pin {name} is square, so its edge is unknown')
+    return edges
+
+
+def read_table(path):
+    rows = {}
+    for line in open(path):
+        fields = line.split()
+        if not fields or line.startswith('#'):
+            continue
+        if len(fields) != 6:
+            raise SystemExit(f'pin table: unread line in {path}: {line.strip()}')
+        rows[fields[0]] = (fields[1], *(float(value) for value in fields[2:]))
+    if not rows:
+        raise SystemExit(f'pin table: {path} lists no pins')
+    return rows
+
+
+def edge_order(edges, positions, edge):
+    axis = 1 if edge in ('west', 'east') else 0
+    return [name for name in sorted((name for name in edges if edges[name] == edge),
+                                    key=lambda name: (positions[name][axis], name))]
+
+
+# Compare the edges and the order along each edge
+def compare_order(def_file, table_file):
+    pins = read_pins(def_file)
+    rows = read_table(table_file)
+    built = def_edges(def_file, pins)
+    listed = table_edges(rows)
+    passed = failed = 0
+
+    def report(ok, item, detail):
+        nonlocal passed, failed
+        print(f'{"PASS" if ok else "FAIL"} {item}: {detail}')
+        passed += ok
+        failed += not ok
+
+    missing = sorted(set(listed) - set(built))
+    extra = sorted(set(built) - set(listed))
+    report(not missing and not extra, 'pin names',
+           f'{len(built)} pins of {def_file} against {len(listed)} in {table_file}, '
+           f'{len(missing)} missing {missing[:3]}, {len(extra)} not listed {extra[:3]}')
+    common = set(built) & set(listed)
+    moved = sorted(name for name in common if built[name] != listed[name])
+    report(not moved, 'pin edges', f'{len(common) - len(moved)} pins on the edge that the table gives them, '
+           f'{len(moved)} on another {[f"{name} {listed[name]} to {built[name]}" for name in moved[:3]]}')
+    for edge in ('west', 'north', 'east', 'south'):
+        kept = {name for name in common if built[name] == listed[name] == edge}
+        placed = [name for name in edge_order(built, {name: pin[1:3] for name, pin in pins.items()}, edge) if name in kept]
+        wanted = [name for name in edge_order(listed, {name: row[1:3] for name, row in rows.items()}, edge) if name in kept]
+        if not wanted and not any(edge == listed[name] for name in listed):
+            continue
+        astray = [placed[index] for index in range(len(placed)) if placed[index] != wanted[index]]
+        report(not astray, f'pin order {edge}', f'{len(placed)} pins, {len(astray)} out of the table\'s order '
+               f'{astray[:4]}')
+    print(f'{passed} passed, {failed} failed')
+    return 0 if failed == 0 else 1
+
+
 def format_pin(name, pin):
     return f'{name} {pin[0]} {pin[1]:.3f} {pin[2]:.3f} {pin[3]:.3f} {pin[4]:.3f}'
 
@@ -52,7 +151,10 @@ def main():
     parser.add_argument('--def', dest='def_file', required=True)
     parser.add_argument('--table', required=True)
     parser.add_argument('--compare', action='store_true', help='compare the DEF with the table')
+    parser.add_argument('--order', action='store_true', help='compare only the edges and the order along them')
     args = parser.parse_args()
+    if args.order:
+        return compare_order(args.def_file, args.table)
     pins = read_pins(args.def_file)
     lines = [format_pin(name, pins[name]) for name in sorted(pins)]
     if not args.compare:
