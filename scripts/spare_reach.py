@@ -16,6 +16,7 @@ parser = argparse.ArgumentParser(description="Largest distance from a logic cell
 parser.add_argument("--def", dest="def_file", required=True, help="placed or routed DEF")
 parser.add_argument("--limit", type=float, required=True, help="largest allowed distance in um")
 parser.add_argument("--drop-every", type=int, default=0, help="leave out every Nth group (negative test)")
+parser.add_argument("--inventory", help="spare inventory that must list exactly the spares of the DEF")
 arguments = parser.parse_args()
 
 
@@ -63,6 +64,37 @@ with open(arguments.def_file) as def_file:
                 name, master, x, y, orient = match.groups()
                 components.append((name.replace("\\", ""), master, int(x) / units, int(y) / units, orient))
 print(f"reach: read {len(components)} placed components from {arguments.def_file}")
+
+# Compare the spares with the inventory
+# The inventory gives each spare's origin in um and its orientation in the
+# database's names.
+def_orients = {"N": "R0", "S": "R180", "FN": "MY", "FS": "MX", "W": "R90", "E": "R270", "FW": "MXR90", "FE": "MYR90"}
+if arguments.inventory:
+    if not os.path.isfile(arguments.inventory):
+        fail("inventory", f"{arguments.inventory} is missing")
+    listed = {}
+    with open(arguments.inventory) as inventory:
+        for line in inventory:
+            fields = line.split()
+            if not fields or fields[0].startswith("#"):
+                continue
+            match = spare_name.match(fields[0])
+            if len(fields) != 6 or not match or match.group(1) != fields[5]:
+                fail("inventory", f"unread line in {arguments.inventory}: {line.strip()}")
+            listed[fields[0]] = (fields[1], float(fields[2]), float(fields[3]), fields[4])
+    placed = {name: (master, x, y, def_orients.get(orient, orient))
+              for name, master, x, y, orient in components if spare_name.match(name)}
+    missing = sorted(set(listed) - set(placed))
+    unlisted = sorted(set(placed) - set(listed))
+    differing = sorted(name for name in set(listed) & set(placed)
+                       if listed[name][0] != placed[name][0] or listed[name][3] != placed[name][3]
+                       or abs(listed[name][1] - placed[name][1]) > 0.0015 or abs(listed[name][2] - placed[name][2]) > 0.0015)
+    text = (f"{len(listed)} spares in {arguments.inventory}, {len(placed)} in the layout, {len(missing)} not placed "
+            f"{missing[:3]}, {len(unlisted)} not listed {unlisted[:3]}, {len(differing)} with another cell or place "
+            f"{differing[:3]}")
+    if missing or unlisted or differing or not listed:
+        fail("inventory", text)
+    print(f"PASS inventory: {text}")
 
 
 # Centre of a cell, whose rotated sides swap
