@@ -13,7 +13,9 @@ run_check_simulation = env THREADS=$(THREADS) bash tools/simulate.sh $(1) $(2)
 passed_log = grep -qE '^[0-9]+ passed, 0 failed$$' $(1) && ! grep -qE '^FAIL ' $(1)
 
 .PHONY: own-checks pin-table-check pin-table-check-negative sram-model-check sram-model-check-negative sram-model-whole-unit scan-shift-check scan-shift-check-negative reset-x-check reset-x-check-negative \
-	reset-x-rtl reset-x-synth reset-x-routed slvt-check slvt-check-negative nonlinear-start-check
+	reset-x-rtl reset-x-synth reset-x-routed slvt-check slvt-check-negative nonlinear-start-check \
+	floorplan-density-check-negative floorplan-spares-check-negative pin-order-check pin-order-check-negative \
+	spare-reach-check spare-reach-check-negative keepout-check keepout-check-negative cell-counts
 
 # Cell models
 # The models are written from the kit's Liberty into the build folder, since
@@ -200,16 +202,138 @@ pin-table-check-negative:
 		|| { echo "pin table check: failed, but not on the two swapped pins"; exit 1; }
 	@echo "pin table check: failed on the two swapped pins as it must"
 
+# Floorplan check on a spoiled layout
+# floorplan_negative TWEAK, FAILURE, WHAT: the check must fail on that item
+define floorplan_negative
+@echo "floorplan: negative test with $(3)"
+@mkdir -p $(OWN_DIR)/floorplan_negative
+@if CHECK_FLOORPLAN_TWEAK=$(1) $(FLOORPLAN_CHECK_ENV) openroad -exit -no_splash -threads $(THREADS) \
+	scripts/check_floorplan.tcl > $(OWN_DIR)/floorplan_negative/$(1).log 2>&1; then \
+	echo "floorplan: passed with $(3)"; exit 1; fi
+@grep -E '^(tweak|FAIL|[0-9]+ passed)' $(OWN_DIR)/floorplan_negative/$(1).log
+@grep -qE '^FAIL $(2)' $(OWN_DIR)/floorplan_negative/$(1).log \
+	|| { echo "floorplan: failed, but not on $(3)"; tail -5 $(OWN_DIR)/floorplan_negative/$(1).log; exit 1; }
+@echo "floorplan: failed with $(3) as it must"
+endef
+
+# Cells piled into one window of the global placement must fail on density
+floorplan-density-check-negative: $(CI_STAGE).odb
+	$(call floorplan_negative,density,density: .* limit [0-9]+%,cells piled into one window)
+
+# A spare flop's clock on a chain flop's clock net, and its scan input on a
+# chain net, must each fail on that pin
+floorplan-spares-check-negative: $(CI_STAGE).odb
+	$(call floorplan_negative,spare_clock,spare ties: .* 1 elsewhere \{?spare_[0-9]+_dff[01]/CLK on ,a spare flop's clock on the clock)
+	$(call floorplan_negative,spare_scan_in,spare ties: .* 1 elsewhere \{?spare_[0-9]+_dff[01]/SI on ,a spare flop's scan input on a chain)
+
+# Pin order against rev B's pin table
+# Each pin must stand on the edge that rev B gives it, and each edge must
+# hold its pins in rev B's order, wherever they stand along it.
+PIN_ORDER = python3 scripts/pin_table.py --def $(CHECK_STAGE).def --order
+pin-order-check:
+	@echo "pin order check: $(CHECK_STAGE).def against $(PIN_TABLE)"
+	$(PIN_ORDER) --table $(PIN_TABLE)
+
+# A table with two north pins swapped must fail on them alone
+pin-order-check-negative:
+	@echo "pin order check: negative test with out_s0_i[0] and out_s0_q[0] swapped"
+	@mkdir -p $(OWN_DIR)/pin_order_negative
+	python3 -c 'import sys; rows = [l.split() for l in open(sys.argv[1]) if not l.startswith("#")]; \
+		at = {r[0]: r for r in rows}; a, b = at["out_s0_i[0]"], at["out_s0_q[0]"]; a[2], b[2] = b[2], a[2]; \
+		open(sys.argv[2], "w").write("".join(" ".join(r) + "\n" for r in rows))' \
+		$(PIN_TABLE) $(OWN_DIR)/pin_order_negative/swapped.txt
+	@if $(PIN_ORDER) --table $(OWN_DIR)/pin_order_negative/swapped.txt > $(OWN_DIR)/pin_order_negative/check.log 2>&1; then \
+		echo "pin order check: passed with two pins swapped"; exit 1; fi
+	@cat $(OWN_DIR)/pin_order_negative/check.log
+	@grep -qE "^FAIL pin order north: [0-9]+ pins, 2 out of the table's order \['out_s0_i\[0\]', 'out_s0_q\[0\]'\]" \
+		$(OWN_DIR)/pin_order_negative/check.log && grep -qE '^[0-9]+ passed, 1 failed$$' $(OWN_DIR)/pin_order_negative/check.log \
+		|| { echo "pin order check: failed, but not on the two swapped pins alone"; exit 1; }
+	@echo "pin order check: failed on the two swapped pins as it must"
+
+# Reach of the spare groups
+# Every logic cell must lie within 15 um of a group's centre, and the
+# inventory must list exactly the spares of the layout.
+SPARE_INVENTORY = $(LAYOUT_DIR)/spares.txt
+SPARE_REACH_UM = 15.0
+SPARE_REACH = python3 scripts/spare_reach.py --def $(CHECK_STAGE).def --limit $(SPARE_REACH_UM)
+spare-reach-check:
+	@echo "spare reach check: $(CHECK_STAGE).def with $(SPARE_INVENTORY)"
+	$(SPARE_REACH) --inventory $(SPARE_INVENTORY)
+
+# Every second group dropped must fail on the reach, and an inventory with
+# one spare moved by 1 um on the inventory
+spare-reach-check-negative:
+	@echo "spare reach check: negative test with every second group dropped"
+	@mkdir -p $(OWN_DIR)/spare_reach_negative
+	@if $(SPARE_REACH) --inventory $(SPARE_INVENTORY) --drop-every 2 > $(OWN_DIR)/spare_reach_negative/dropped.log 2>&1; then \
+		cat $(OWN_DIR)/spare_reach_negative/dropped.log; echo "spare reach check: passed with groups dropped"; exit 1; fi
+	@cat $(OWN_DIR)/spare_reach_negative/dropped.log
+	@grep -q '^PASS inventory' $(OWN_DIR)/spare_reach_negative/dropped.log && grep -q '^FAIL reach' $(OWN_DIR)/spare_reach_negative/dropped.log \
+		|| { echo "spare reach check: failed, but not on the reach"; exit 1; }
+	@echo "spare reach check: failed on the reach as it must"
+	@echo "spare reach check: negative test with one spare of the inventory moved by 1 um"
+	awk '!done && !/^#/ && NF == 6 { $$3 = sprintf("%.3f", $$3 + 1); done = 1 } { print }' $(SPARE_INVENTORY) \
+		> $(OWN_DIR)/spare_reach_negative/spares.txt
+	@if $(SPARE_REACH) --inventory $(OWN_DIR)/spare_reach_negative/spares.txt > $(OWN_DIR)/spare_reach_negative/moved.log 2>&1; then \
+		cat $(OWN_DIR)/spare_reach_negative/moved.log; echo "spare reach check: passed with a spare moved"; exit 1; fi
+	@cat $(OWN_DIR)/spare_reach_negative/moved.log
+	@grep -qE '^FAIL inventory: .* 1 with another cell or place' $(OWN_DIR)/spare_reach_negative/moved.log \
+		|| { echo "spare reach check: failed, but not on the inventory"; exit 1; }
+	@echo "spare reach check: failed on the inventory as it must"
+
+# Keep-out of the routed layout
+# Rev B's keep-out item judges the routed DEF: no cell, and no signal wire
+# or via on M1 to M7, in the keep-out.
+KEEPOUT_CHECK = REVB_ITEMS=keepout REVB_DEF=$(CHECK_STAGE).def $(if $(GRADE),FLOW_GRADE=$(GRADE)) \
+	openroad -exit -no_splash -threads $(THREADS) scripts/check_revb.tcl
+keepout-check:
+	@echo "keep-out check: $(CHECK_STAGE).def"
+	@mkdir -p $(OWN_DIR)/keepout
+	$(KEEPOUT_CHECK) > $(OWN_DIR)/keepout/check.log 2>&1 \
+		|| { grep -E '^(PASS|FAIL)' $(OWN_DIR)/keepout/check.log; tail -1 $(OWN_DIR)/keepout/check.log; exit 1; }
+	@grep -E '^(PASS|FAIL)' $(OWN_DIR)/keepout/check.log
+	@tail -1 $(OWN_DIR)/keepout/check.log
+
+# A wire through the keep-out must fail on the wires alone
+keepout-check-negative:
+	@echo "keep-out check: negative test with a wire on M3 through the keep-out"
+	@mkdir -p $(OWN_DIR)/keepout
+	@if REVB_TWEAK=keepout_wire $(KEEPOUT_CHECK) > $(OWN_DIR)/keepout/negative.log 2>&1; then \
+		echo "keep-out check: passed with a wire in the keep-out"; exit 1; fi
+	@grep -E '^(tweak|PASS|FAIL|[0-9]+ passed)' $(OWN_DIR)/keepout/negative.log
+	@grep -q '^FAIL keep-out wires: 1 signal nets' $(OWN_DIR)/keepout/negative.log \
+		&& grep -qx '2 passed, 1 failed' $(OWN_DIR)/keepout/negative.log \
+		|| { echo "keep-out check: failed, but not on the wire alone"; exit 1; }
+	@echo "keep-out check: failed on the wire as it must"
+
+# Cell counts over the logic
+# The figures leave out spares, taps and fillers, and the compact
+# derivative's stand beside rev B's.
+CELL_COUNT_REVB = $(BUILD)/layout_revb/8_revb.def
+CELL_COUNT_LAYOUTS = $(if $(filter compact,$(GRADE)),"rev B=$(CELL_COUNT_REVB)") "$(or $(GRADE),rev A)=$(CHECK_STAGE).def"
+cell-counts:
+	python3 scripts/cell_counts.py $(CELL_COUNT_LAYOUTS)
+
 # All own checks
 # Each runs on its own, with the layout databases taken as they are. A check
 # that fails while signoff/pending lists it under its key counts as open.
 # A grade leaves out the nonlinear start, a testbench run of the RTL that
 # the grade shares with rev A, and the SRAM model's bench, which is the same
-# for every level, and adds the comparison of its pins with rev B's.
+# for every level, and adds the comparison of its pins with rev B's. The
+# compact derivative, whose pins stand elsewhere along rev B's edges,
+# compares their order, and adds its spares and keep-out.
+ifeq ($(GRADE),compact)
+OWN_CHECKS = scan-shift-check reset-x-check slvt-check clock-tree-check floorplan-check pin-order-check \
+	spare-reach-check keepout-check \
+	scan-shift-check-negative reset-x-check-negative slvt-check-negative clock-tree-check-negative floorplan-check-negative \
+	floorplan-density-check-negative floorplan-spares-check-negative pin-order-check-negative spare-reach-check-negative \
+	keepout-check-negative
+else
 OWN_CHECKS = scan-shift-check reset-x-check slvt-check clock-tree-check floorplan-check \
 	$(if $(GRADE),pin-table-check,nonlinear-start-check sram-model-check) \
 	scan-shift-check-negative reset-x-check-negative slvt-check-negative clock-tree-check-negative floorplan-check-negative \
 	$(if $(GRADE),pin-table-check-negative,sram-model-check-negative)
+endif
 PENDING = signoff/pending
 own-checks:
 	@passed=0; failed=0; open=0; \
