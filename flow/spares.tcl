@@ -95,7 +95,8 @@ puts [format "spares: grid of %d x %d tiles, %.2f x %.2f um: %d points, %d on SR
 
 # Find the free gaps
 # A row is free but for the fixed cells on it (taps and SRAMs with their
-# zones) and the hard blockages.
+# zones) and the hard blockages. The SRAMs cut the rows, so the segments at
+# one height are gathered.
 set fixed_boxes {}
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] in {FIRM LOCKED COVER} && ![[$inst getMaster] isBlock]} {
@@ -141,9 +142,12 @@ foreach row [$block getRows] {
             incr gap_count
         }
     }
+    if {[dict exists $gaps [$box yMin]]} {
+        set kept [concat [dict get $gaps [$box yMin]] $kept]
+    }
     dict set gaps [$box yMin] $kept
 }
-puts "spares: $gap_count free gaps in [dict size $gaps] rows"
+puts "spares: $gap_count free gaps in [dict size $gaps] rows of [llength [$block getRows]] segments"
 
 # Place the groups
 # Each cell takes the free spot nearest its grid point, and the gap it lands
@@ -225,6 +229,17 @@ for {set index 0} {$index < $group_count} {incr index} {
             }
         }
     }
+}
+
+# Keep the spares and their tie nets from repair
+# Repair would otherwise give every tied pin a tie cell of its own. The
+# supply pins are joined first, since a kept cell takes no new connection.
+global_connect
+foreach spare $planned {
+    [$block findInst [lindex $spare 0]] setDoNotTouch 1
+}
+for {set index 0} {$index < $group_count} {incr index} {
+    [$block findNet spare_${index}_low] setDoNotTouch 1
 }
 puts [format "spares: %d groups, %d cells of %.1f um2" $group_count [llength $planned] $spare_area]
 
