@@ -4,7 +4,7 @@ BACKEND_COMMON = flow/backend.tcl
 ROUTED_STAGE = $(LAYOUT_DIR)/7_eco
 GDS_FILE = $(LAYOUT_DIR)/$(TOP).gds
 
-.PHONY: cts route eco gds backend clock-tree-check clock-tree-check-negative layout-summary unit-slack
+.PHONY: cts route eco gds maps sram-clock-report backend clock-tree-check clock-tree-check-negative layout-summary unit-slack
 
 # Clock tree, routing and the routed-layout repair
 # These stages time two corners in one session, where the end checks of
@@ -23,6 +23,27 @@ $(eval $(call layout_stage,7_eco,flow/eco.tcl,$(LAYOUT_DIR)/7_1_eco_shift.odb,$(
 cts: $(LAYOUT_DIR)/5_cts.odb
 route: $(LAYOUT_DIR)/6_route.odb
 eco: $(ROUTED_STAGE).odb
+
+# Density and congestion maps
+# The density map is drawn from the global placement, and the congestion
+# map from a global route of the tree stage's database, as the routing
+# stage starts it. The maps and their figures go to LAYOUT_DIR/maps.
+MAPS_DIR = $(LAYOUT_DIR)/maps
+$(MAPS_DIR)/route.segments: $(LAYOUT_DIR)/5_cts.odb flow/maps.tcl $(BACKEND_COMMON)
+	@mkdir -p $(@D)
+	@rm -f $@
+	$(LAYOUT_ENV) $(call run_layout,flow/maps.tcl,$(MAPS_DIR)/route.log,placement) \
+		|| { tail -20 $(MAPS_DIR)/route.log; exit 1; }
+	@mv $(LAYOUT_DIR)/maps.segments $@
+
+$(MAPS_DIR)/maps.log: $(MAPS_DIR)/route.segments $(LAYOUT_DIR)/5_cts.odb flow/maps.py
+	python3 flow/maps.py --placed $(LAYOUT_DIR)/4_1_global.def --routed $(LAYOUT_DIR)/5_cts.def \
+		--segments $< --density-png $(MAPS_DIR)/density.png --congestion-png $(MAPS_DIR)/congestion.png \
+		> $@.tmp || { cat $@.tmp; exit 1; }
+	@mv $@.tmp $@
+	@cat $@
+
+maps: $(MAPS_DIR)/maps.log
 
 # Stream the layout
 # The stream is merged by KLayout from the DEF, the kit's cell layouts and
@@ -56,6 +77,14 @@ clock-tree-check-negative: $(ROUTED_STAGE).odb scripts/clock_tree_check.tcl
 	@grep -q '^FAIL skew slow' $(LAYOUT_DIR)/clock_tree_check_negative.log \
 		|| { echo "clock tree check: failed, but not on skew"; tail -5 $(LAYOUT_DIR)/clock_tree_check_negative.log; exit 1; }
 	@echo "clock tree check: failed on skew as it must"
+
+# Report the SRAMs' clock arrivals with the setup and hold margins at their pins
+SRAM_CLOCK_REPORT = $(LAYOUT_DIR)/sram_clocks.txt
+sram-clock-report: $(ROUTED_STAGE).odb scripts/sram_clock_report.tcl
+	@echo "sram clocks: $(ROUTED_STAGE)"
+	$(subst scripts/clock_tree_check.tcl,scripts/sram_clock_report.tcl,$(CLOCK_CHECK)) > $(SRAM_CLOCK_REPORT).log 2>&1 \
+		|| { grep 'sram clocks:' $(SRAM_CLOCK_REPORT).log; tail -3 $(SRAM_CLOCK_REPORT).log; exit 1; }
+	@grep '^sram clocks:' $(SRAM_CLOCK_REPORT).log | tee $(SRAM_CLOCK_REPORT)
 
 # Print the figures of every stage side by side
 LAYOUT_SUMMARIES = 5_cts 6_1_groute 6_route 7_1_eco_shift 7_eco
