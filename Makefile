@@ -206,9 +206,14 @@ $(ROUTED_EQUIV_DIR)/passed: $(ROUTED_EQUIV_DIR)/inputs.sha
 equiv-routed: $(ROUTED_EQUIV_DIR)/passed
 
 # Early sign-off of the placed design
+# SIGNOFF PARTIAL is the best verdict of an early run, and any other fails.
+EARLY_OUT = $(BUILD)/signoff/$(TOP)$(GRADE_DIR).early
 early: $(CI_STAGE).odb
 	@echo "early: constraints and taps on $(CI_STAGE).def"
-	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF) --early $(CI_STAGE).def
+	@mkdir -p $(BUILD)/signoff
+	signoff run -j $(THREADS) $(SIGNOFF) --out $(EARLY_OUT) --early $(CI_STAGE).def | tee $(EARLY_OUT).log
+	@tail -1 $(EARLY_OUT).log | grep -q '^SIGNOFF PARTIAL ' \
+		|| { echo "early: $(CI_STAGE).def did not end on SIGNOFF PARTIAL"; exit 1; }
 
 # Floorplan and scan targets
 FLOORPLAN_CHECK_ENV = LAYOUT_DIR=$(LAYOUT_DIR)$(if $(GRADE), FLOW_GRADE=$(GRADE))
@@ -295,9 +300,10 @@ revb-early revc-early revc1-early: %-early:
 # are, because two makes that check one stamp at once can each find it
 # changed and start the same stage. Every step runs even where another
 # failed, and the summary prints the last lines of each failed log.
-CI_JOBS = 4
+CI_JOBS = 5
 CI_STEPS = signoff-bench \
 	flow-ci:early,revb-early,revc-early,equiv,floorplan-check,floorplan-check-negative \
+	compact-flow-ci:compact-early,compact-equiv,compact-floorplan-check,compact-floorplan-check-negative,compact-floorplan-density-check-negative,compact-floorplan-spares-check-negative,compact-netlist \
 	revc1-synth:revc1-early,unit,levels-lock,revc1-cases,revc1-model,revc1-bench \
 	model bench sram-model-check sram-model-check-negative grades-lock versions
 CI_BUILT = $(foreach folder,synth $(GRADES:%=synth_%),$(BUILD)/$(folder)/$(TOP).v) \
@@ -313,16 +319,34 @@ CI_TARGETS = $(CI_ALL:%=ci-step-%)
 .PHONY: $(CI_TARGETS)
 $(foreach group,$(CI_STEPS),$(foreach step,$(call ci_next,$(group)),$(eval ci-step-$(step): ci-step-$(call ci_first,$(group)))))
 
+# The compact derivative's netlist is compared with rev A's once both exist
+ci-step-compact-netlist: ci-step-flow-ci
+
 $(CI_TARGETS): ci-step-%:
 	@echo "ci: $* started"
 	@start=$$SECONDS; \
-	if $(MAKE) --no-print-directory $(if $(filter $*,$(CI_LATER)),$(addprefix -o ,$(CI_BUILT))) $* \
+	if $(MAKE) --no-print-directory $(if $(filter $*,$(CI_LATER)),$(addprefix -o ,$(CI_BUILT)) CI_HOLD=1) $* \
 		> $(BUILD)/ci/$*.log 2>&1; then \
 		echo "passed in $$((SECONDS - start)) s" > $(BUILD)/ci/$*.status; \
 	else \
 		echo "FAILED after $$((SECONDS - start)) s" > $(BUILD)/ci/$*.status; \
 	fi; \
 	echo "ci: $* $$(cat $(BUILD)/ci/$*.status)"
+
+# Steps of the compact derivative
+# compact-STEP runs make GRADE=compact STEP, and passes on the files that
+# CI takes as they are.
+ifeq ($(GRADE),)
+COMPACT_CI = flow-ci early equiv floorplan-check floorplan-check-negative floorplan-density-check-negative \
+	floorplan-spares-check-negative
+.PHONY: $(COMPACT_CI:%=compact-%) compact-netlist
+$(COMPACT_CI:%=compact-%): compact-%:
+	@$(MAKE) --no-print-directory GRADE=compact $(if $(CI_HOLD),$(addprefix -o ,$(CI_BUILT))) $*
+
+compact-netlist:
+	@$(MAKE) --no-print-directory GRADE=compact $(if $(CI_HOLD),$(addprefix -o ,$(CI_BUILT))) \
+		compact-netlist-check compact-netlist-check-negative
+endif
 
 ci:
 	@rm -rf $(BUILD)/ci

@@ -28,3 +28,7 @@ compact-netlist-check-negative: $(SYNTH_DIR)/$(TOP).v
 	@grep -q '^FAIL netlist: differs' $(OWN_DIR)/netlist_negative/check.log \
 		|| { echo "compact: failed, but not on the difference"; tail -3 $(OWN_DIR)/netlist_negative/check.log; exit 1; }
 	@echo "compact: netlist check failed on the changed netlist as it must"
+
+# The placement stage writes the spare inventory
+$(COMPACT_INVENTORY): $(LAYOUT_DIR)/4_place.odb
+	@test -s $@ || { echo "compact: $@ was not written"; exit 1; }

@@ -58,6 +58,15 @@ $(eval $(call revision_views,$(VIEW_DIR),$(ROUTED_STAGE),$(GDS_FILE),$(FUNC_SDC)
 views: $(call view_files,$(VIEW_DIR),$(VIEW_MODES))
 	@ls -l $(VIEW_DIR)
 
+# Hand the compact derivative's spare inventory over with its views
+ifeq ($(GRADE),compact)
+$(VIEW_DIR)/$(TOP)_spares.txt: $(LAYOUT_DIR)/spares.txt
+	@mkdir -p $(@D)
+	cp $< $@
+
+views: $(VIEW_DIR)/$(TOP)_spares.txt
+endif
+
 ifeq ($(GRADE),)
 # Rev B
 # The rev B paths come from flow/revb.mk, which the Makefile must include
@@ -169,7 +178,7 @@ $(2): $(1).odb flow/picture.py $(3)
 	@tail -1 $$(basename $$@).log
 endef
 
-$(eval $(call layout_picture,$(ROUTED_STAGE),$(LAYOUT_DIR)/layout.png))
+$(eval $(call layout_picture,$(ROUTED_STAGE),$(LAYOUT_DIR)/layout.png,$(if $(filter compact,$(GRADE)),$(LAYOUT_DIR)/spares.txt)))
 picture: $(LAYOUT_DIR)/layout.png
 
 ifeq ($(GRADE),)
