@@ -391,7 +391,10 @@ signoff-level:
 # target. The sign-off runs take slots (SIGNOFF_SLOTS), so each chain
 # does its other steps first. SIGNOFF_RECORD records the figures of rev A
 # and rev B, ECO_RECORD those of rev C and rev C1, GRADE_RECORD those of
-# the grades.
+# the fast grade and COMPACT_RECORD those of the compact derivative. The
+# compact chain adds the netlist comparison, the maps, the SRAM clock
+# report and the picture, and its cell counts stand beside rev B's once
+# every chain has ended.
 GRADES = fast compact
 REVISION_STEPS = backend revb revc-and-patch
 REVA_STEPS = signoff-level own-checks views
@@ -399,13 +402,19 @@ REVB_STEPS = revb-equiv revb-checks handoff-rev-b revb-signoff
 REVC_STEPS = revc-equiv revc-checks handoff-rev-c revc-signoff
 REVC1_STEPS = revc1 revc1-equiv revc1-checks handoff-rev-c1 revc1-signoff
 GRADE_STEPS = backend signoff-level own-checks equiv-routed views
+GRADE_STEPS.compact = backend compact-netlist-check signoff-level own-checks equiv-routed maps sram-clock-report picture views
 GRADE_RECORD =
+COMPACT_RECORD =
 ECO_RECORD =
 signoff:
 ifneq ($(GRADE),)
 	$(error make signoff builds every level: run it without GRADE)
 endif
-	@$(MAKE) --no-print-directory -j $(words x $(GRADES)) signoff-revisions $(addprefix signoff-grade-,$(GRADES))
+	@status=0; \
+	$(MAKE) --no-print-directory -j $(words x $(GRADES)) signoff-revisions $(addprefix signoff-grade-,$(GRADES)) || status=1; \
+	{ echo "signoff: cell-counts"; $(MAKE) --no-print-directory GRADE=compact cell-counts || { echo "signoff: cell-counts FAILED"; exit 1; }; } 2>&1 \
+		| sed -u 's/^/grade compact: /' || status=1; \
+	exit $$status
 
 # chain_steps STEPS, RECORD, SETTINGS: run each step, go on after a failure
 chain_steps = status=0; \
@@ -437,8 +446,10 @@ signoff-revc1:
 revc-and-patch:
 	@$(MAKE) --no-print-directory -j 2 revc revc1-synth
 
+# The compact derivative has steps and a record setting of its own
 signoff-grade-%:
-	@{ $(call chain_steps,$(GRADE_STEPS),$(GRADE_RECORD),GRADE=$*); } 2>&1 | sed -u 's/^/grade $*: /'
+	@{ $(call chain_steps,$(or $(GRADE_STEPS.$*),$(GRADE_STEPS)),$(if $(filter compact,$*),$(COMPACT_RECORD),$(GRADE_RECORD)),GRADE=$*); } 2>&1 \
+		| sed -u 's/^/grade $*: /'
 
 versions:
 	@$(tool_versions)

@@ -647,3 +647,129 @@ database and uses spare cells alone:
   hold at the fast corner misses 10 ps on a new scan path.
 - It reroutes only the nets whose connections changed, and adds, removes,
   moves or resizes no cell, fill included.
+
+Compact derivative
+------------------
+
+The compact derivative ``seille_eq_compact`` is the block laid out again
+in an outline about 12% smaller than rev B's, for a modem line with a
+smaller slot. It is built from rev A's synthesized netlist, with rev A's
+RTL, period and synthesis settings, so its function, registers and ``ID``
+are rev A's. It has rev B's pin groups and pin order, rev B's constraints
+under the modes ``func_compact`` and ``shift_compact``, and spare cells
+designed in. Rev A, rev B, rev C, rev C1 and the 1.1 GHz grade keep their
+own builds.
+
+Outline
+~~~~~~~
+
+The core is sized for the cells after the scan swap and the macros at 60%,
+at an aspect of 3:2, and rounded to whole rows and sites. The floorplan
+stage stops if a netlist fills this core more than half a point away from
+60%.
+
+==============================  =====================
+figure                          value
+==============================  =====================
+cells before scan               7,904.1 um2
+growth of the scan swap         572.1 um2
+12 SRAM macros                  2,809.0 um2
+total                           11,285.2 um2
+core area needed at 60%         18,809 um2
+core                            167.994 x 112.050 um
+                                (415 rows of 3,111 sites)
+core area                       18,824 um2
+utilization at floorplan        59.95%
+die, with the 2.16 um inset     172.314 x 116.370 um
+die area                        20,052 um2
+==============================  =====================
+
+The binding figure is the specification's die-area goal of at most
+20,300 um2, 11.6% less than rev B's 22,974 um2. The planned outline is
+12.7% less. At the goal the utilization at floorplan could not fall below
+about 59.2%.
+
+Floorplan
+~~~~~~~~~
+
+The data flow is rev A's: samples enter on the west edge, the products fan
+out to the MAC units between the kernel SRAMs, and the merge tree pulls
+every term towards the outputs on the north edge. The floorplan is set
+from that flow on the smaller core, not scaled from rev A's.
+
+=======================  ==========================================  =============================================
+item                     compact derivative                          reason
+=======================  ==========================================  =============================================
+kernel SRAMs             K0 to K3 on the south edge, K4 to K7 on     Each unit sits beside the SRAM that it reads.
+                         the north edge, in four columns from        The 20 um west strip holds the capture
+                         x = 20 um at a 27 um pitch (origins at      registers, delay line and input buffers, and
+                         22.14, 49.14, 76.14 and 103.14 um),         the last column ends at 111.5 um, west of the
+                         mirrored (MY) so that the pins face east    output pins on the north edge.
+history SRAMs            H0 to H3 upright (R0) in two columns in     Beside the update engine, with the east
+                         the south-east corner, at 137.43 and        column flush with the core edge, since rows
+                         161.79 um, rows at 2.16 and 40.18 um        narrower than 14 um beside a macro get no taps
+keep-out                 20 x 20 um at the north-east corner         Hard placement blockage and routing
+                         (152.314, 96.370 to the die corner)         blockages on M1 to M7, as in rev B
+channels                 18.6 um between kernel columns, 25.9 um     The kernel channels carry each column's MAC
+                         from K3 and K7 to the history block,        units, and the history channels are soft
+                         16 um between history columns and 10 um     blocked, since logic placed there overflows
+                         between history rows                        their mouths in global routing
+halos                    1.08 um of rows around each SRAM, and a     Every SRAM input needs a few hold buffers at
+                         3 um soft blockage along each pin edge      the fast corner (50 ps hold time), so the pin
+                                                                     edges keep room for repair
+placement density        0.70                                        The cells fill about 62% of the free rows
+                                                                     before the tree, so rev A's 0.60 cannot be
+                                                                     met; 0.70 spreads the centre below the
+                                                                     window limit
+=======================  ==========================================  =============================================
+
+The density limit of the compact derivative is 75% in every 40 x 40 um
+window of free rows at global placement, windows with less than a tenth
+of their area in rows left out. Rev A's 70% cannot hold at an average of
+62%. A placement that exceeds the limit changes the floorplan, never the
+limit. CI checks it on every landing.
+
+Pins
+~~~~
+
+The pins keep rev B's groups by edge and rev B's committed pin order, and
+are placed anew along the edges of the smaller die. The samples stand on
+the west edge (4.0 to 112.4 um), the 57 outputs on the north edge between
+the north kernel row and the keep-out (115.5 to 148.3 um), and AHB, clocks,
+resets and test on the south edge (test 4.0 to 21.1 um, clocks and resets
+91.8 to 95.8 um, AHB 112.5 to 136.4 um).
+
+SRAM clocks
+~~~~~~~~~~~
+
+The SRAMs stay on the register tree. Their clock pins take an arrival early
+in the flops' spread, within the skew limit of 80 ps, for two reasons. The
+read data leave the kernel SRAMs with less setup margin than any other
+SRAM path (about 120 to 155 ps at the slow corner), so an earlier read
+clock gives that path more time. The write side has more than 190 ps to
+spare, so the hold buffers at the pin edges stay few. Advancing the SRAM
+clocks beyond the flops' earliest leaves would cost hold margin into the
+SRAMs, whose 50 ps hold time already sets the repair there. ``make
+sram-clock-report`` records the arrivals and margins of each SRAM.
+
+Spare cells
+~~~~~~~~~~~
+
+The spares are rev C's group on a grid of 8 x 6 tiles of 21.0 x 18.7 um.
+A grid point on an SRAM or its zone moves beside each of the SRAM's long
+sides, and one in the keep-out is dropped, which gives 59 groups of 13
+cells (767 cells, 102.4 um2). They are placed in the free sites nearest
+their points after the scan chains are stitched, so the stitcher never
+sees them, and are fixed, so that legalization moves the logic around
+them. Each group's inputs, the flops' clock, scan-enable and scan-in pins
+included, go to the group's own tie-low cell, and the outputs stay open.
+The spares and their tie nets are kept from repair, which would otherwise
+give every tied pin a tie cell of its own. Every logic cell must lie within
+15 um of a group. The inventory (``spares.txt``) goes into the hand-off
+views.
+
+The chains hold 7,844 of the design's 7,852 flops. The eight flops of the
+reset synchronizers are left off the chains, as in rev A, because a chain
+must not end on a synchronizer's first stage. Every cell figure of the
+derivative (cells, hold and clock buffers, area and the SLVT share) is
+taken over the logic alone, and the spares are counted apart.

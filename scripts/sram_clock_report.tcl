@@ -54,10 +54,12 @@ proc worst_slack {kind delay corner pins} {
 }
 
 # Collect the flops' arrivals for the spread beside the SRAMs
+# Clock gates and the SRAMs themselves are left out.
 sta::worst_slack_cmd max
 set flop_times {}
 foreach pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
-    if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
+    set master [get_property [get_cells -of_objects $pin] ref_name]
+    if {[string match ICG* $master] || $master eq $macro_master} {
         continue
     }
     dict for {corner time} [arrivals $pin] {
@@ -69,7 +71,7 @@ if {[dict size $flop_times] == 0} {
 }
 dict for {corner times} $flop_times {
     set sorted [lsort -real $times]
-    puts [format "sram clocks: flops at %s, %d pins from %.1f to %.1f ps" $corner [llength $sorted] \
+    puts [format "sram clocks: flops at the %s corner, %d clock pins from %.1f to %.1f ps" $corner [llength $sorted] \
         [lindex $sorted 0] [lindex $sorted end]]
 }
 
