@@ -259,3 +259,23 @@ in um2. A record of each run is beside this table.
      - 0
      - 9,168 (sign-off's count)
      - signoff_r10
+   * - compact, build 1
+     - rev A's netlist, 65,291 cells
+     - routed, own checks
+     - +25.5
+     - 0
+     - +5.0
+     - 0
+     - 0
+     - 12,244.6 (spares and extra ties included)
+     - compact_floorplan
+   * - compact, build 3
+     - rev A's netlist, 63,877 cells
+     - routed, own checks
+     - +22.2
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 12,164.0 (spares included)
+     - compact_floorplan
