@@ -2,8 +2,8 @@ Seille-EQ design review
 =======================
 
 The plan was reviewed twice against the requirements before design work,
-its change of the kernel map once more, and its amendment for rev C and
-rev C1 a fourth time, by readers who had no part in it. Each finding below came with a concrete failing case, worked by hand.
+its change of the kernel map once more, its amendment for rev C and
+rev C1 a fourth time, and its compact derivative a fifth time, by readers who had no part in it. Each finding below came with a concrete failing case, worked by hand.
 The plan was then fixed, and every finding has a test or a run that covers
 it. Runs named ``test=NAME`` are runs of the
 top-level testbench.
@@ -370,3 +370,109 @@ command's rules for frozen tables, structure and equivalence.
      - ``make revc1-scan-shift-check``: the scan shift simulation through
        every chain of rev C1's routed netlist, and its negative case (run
        r10).
+
+Fifth review: the compact derivative
+------------------------------------
+
+Release 1.3 adds ``seille_eq_compact``, the block laid out again from the
+frozen RTL in an outline about 12% smaller than rev B's, with spare cells
+designed in. A reader who had no part in the amendment worked cases through
+the plan's section Compact derivative, the specification and the sign-off
+command's rules for goals and cell counts. The rows give the failing case,
+the fix now in the plan and the specification, and what covers it; run r11
+is the sign-off run of release 1.3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - The amendment replaced rev A's 70% window limit with one derived
+       from the first clean global route, which CI never reaches: every
+       landing before that run has no limit, the run that sets it passes
+       by definition, and the average density at global placement rises
+       from 51% to 62%.
+     - medium
+     - The limit is 75% in every 40 x 40 um window of free rows at global
+       placement, in the specification's section Compact derivative; a
+       placement that exceeds it changes the floorplan, not the limit.
+       The limit went into the specification after the derivative's first
+       placement (build 1 of the run record "Compact floorplan"), not
+       before it, and has not changed since.
+     - ``make GRADE=compact floorplan-check`` at global placement in CI
+       (densest window 68.5% in build 3), and
+       ``floorplan-density-check-negative``, which piles cells into one
+       window and must fail on its density, in CI and in run r11.
+   * - D2
+     - Spares placed after global placement meet the stitching of the
+       chains at the same point: a stitcher that collects scan cells by
+       type takes the 100 to 120 spare flops, replaces their scan-in and
+       scan-enable ties with chain nets, and, with their clock tied low,
+       each chain that holds one fails the shift simulation.
+     - medium
+     - The spares are placed and fixed after the chains are stitched, the
+       scan plan leaves out ``spare_*`` by name, and the spares and their
+       tie nets are kept from repair.
+     - The floorplan check's scan items: 7,844 flops on 16 chains and the
+       8 reset-synchronizer flops off them, 7,852 in the design, no spare
+       on a chain, and every spare's clock, scan-enable and scan-in pins on
+       its tie net; its negative case ``floorplan-spares-check-negative``
+       puts one spare flop's clock on a chain flop's clock net, and then
+       its scan input on a chain net, and must fail on that pin each time. ``scan-shift-check`` flushes every chain of the routed
+       netlist, with its negative case (run r11).
+   * - D3
+     - With 767 spares counted, the 32% SLVT limit allows 20,452 SLVT
+       instances, 32.4% of the 63,146 logic instances, so a logic share
+       that breaks the limit passes. In rev C the logic was rev B's and
+       already checked, but the derivative's logic is placed and repaired
+       again.
+     - medium
+     - Cell, buffer, area and SLVT figures are taken over the logic alone,
+       without ``spare_*``; the spares stand on a line of their own, and
+       the logic's SLVT share is held to 32%.
+     - ``make GRADE=compact slvt-check`` over the logic, with its negative
+       case, and ``make GRADE=compact cell-counts`` beside rev B's (run
+       r11).
+   * - D4
+     - The plan called a die of at most 20,300 um2 12.6% smaller than rev
+       B's 22,974 um2. It is 11.6% smaller; only the planned outline of
+       20,052 um2 is 12.7% smaller.
+     - low
+     - The binding figure is the goal of 20,300 um2 (11.6% smaller), with
+       the planned outline stated apart. The goal bounds the utilization
+       at floorplan to about 59.2% or more.
+     - The ``die_area_um2`` goal of the derivative's sign-off (run r11),
+       and the floorplan stage, which stops on a netlist that fills the
+       core more than half a point away from 60%.
+   * - D5
+     - The plan justified planning the SRAM clock arrival by the area of
+       hold repair, but the 672 um2 of rev A's growth after placement is
+       already inside the 68% figure and leaves about 4,450 um2 of free
+       rows.
+     - low
+     - The SRAM clock arrival is planned from routing at the SRAM pin
+       edges and from the setup margin into the SRAMs, recorded, and held
+       within the skew limit. Hold buffers are reported against rev B's.
+     - ``make GRADE=compact clock-tree-check`` (insertion at most 350 ps,
+       skew at most 80 ps at every corner), ``make GRADE=compact
+       sram-clock-report`` with the SRAMs' arrivals and margins, and the
+       hold-buffer count of ``cell-counts`` against rev B's (run r11).
+
+The same reading found these sound, with the figures recomputed: the
+outline (59.95% in a 167.994 x 112.05 um core, die 20,052 um2); the free
+rows (about 13,700 um2, 62% before the clock tree and 68% after); pins per
+edge (49 west, 57 north, 128 south) on the shorter edges with the north bus
+west of the keep-out; the SRAM rows at about 27 um pitch with 18.6 um
+between macros, and the history block and keep-out within 112 um of
+height; rev B's budgets and modes under new names; IR drop, about 1.7% at
+the same power on the smaller die.
+
+The plan's wording that the chains hold exactly the design's 7,852 flops
+misstates the design: the 8 reset-synchronizer flops stay off the chains,
+as in rev A, so that no chain ends on a synchronizer's first stage. The
+check holds the chains to 7,844 and chains plus synchronizers to 7,852.

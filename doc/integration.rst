@@ -17,6 +17,12 @@ same RTL for a modem that runs the equalizer at 1.1 GHz. It keeps rev B's
 footprint, keep-out and pins, so it drops into the final floorplan in rev
 B's place. Its section below gives what differs.
 
+The compact derivative ``seille_eq_compact`` is another new layout of the
+same netlist, at 1.0 GHz, for a modem line with a smaller slot: its die is
+12.7% smaller than rev B's, its pins stand in rev B's groups and order on
+the shorter edges, and it has spare cells designed in. Its section at the
+end gives what differs.
+
 Views
 -----
 
@@ -24,7 +30,9 @@ Views
 their routed databases, rev A into ``build/handoff/rev_a/``, rev B into
 ``build/handoff/rev_b/``, rev C into ``build/handoff/rev_c/``, rev C1 into
 ``build/handoff/rev_c1/`` and the grade into ``build/handoff/fast/``. ``make
-views`` writes rev A alone, and ``make GRADE=fast views`` the grade alone.
+views`` writes rev A alone, ``make GRADE=fast views`` the grade alone, and
+``make GRADE=compact views`` the compact derivative into
+``build/handoff/compact/``.
 Nothing in these folders is kept under version control, and the target
 rebuilds every file whose inputs have changed.
 
@@ -446,3 +454,58 @@ power at 1.1 GHz is higher than rev A's at 1.0 GHz; the README, section
 Targets, gives both with the leakage shown apart. The SRAMs count 2.2 mW
 each at full load at 1.1 GHz, and every figure through them is an estimate
 as for the revisions.
+
+Compact derivative
+------------------
+
+The compact derivative, ``seille_eq_compact``, is the same RTL for a modem
+line with a smaller slot: rev A's synthesized netlist, byte for byte, laid
+out again at 1.0 GHz in a smaller outline with spare cells designed in. It
+is built by ``make GRADE=compact`` with the settings of
+``flow/grade_compact.tcl``, signed off at its own level
+(``signoff/seille_eq_compact.toml``) with ``SIGNOFF PASS`` in run r11, and
+its views are those of the table above, written into
+``build/handoff/compact/`` by ``make GRADE=compact views``, with its spare
+inventory as ``seille_eq_spares.txt`` in rev C's format. Its function,
+registers and ports are rev B's; its footprint and pin positions are its
+own, so it does not drop into rev B's place.
+
+=====================  ===================================================
+item                   the compact derivative
+=====================  ===================================================
+footprint              die 172.314 x 116.370 um (20,052 um2), core inset
+                       2.16 um; the 20 x 20 um keep-out in the north-east
+                       corner as in rev A; the specification, section
+                       Compact derivative, gives the outline and the
+                       SRAMs' places
+pins                   rev B's groups and, along each edge, rev B's order,
+                       placed anew on the shorter edges: the 49 sample
+                       inputs on the west edge (M4), the 57 outputs on the
+                       north edge west of the keep-out (M5), and the 128
+                       AHB-Lite, clock, reset and test pins on the south
+                       edge (M5); the abstract gives their positions
+modes                  ``func_compact`` and ``shift_compact``, with rev B's
+                       constraints
+``core_clk``           1.0 ns, as rev B
+``hclk``               2.5 ns, as rev B
+port budgets           rev B's: sample inputs 550 ps, outputs 500 ps, AHB-
+                       Lite 1.0 ns in and out
+supplies               as rev A: ``VDD`` and ``VSS`` on the M9 straps
+spare cells            59 groups of 13 cells (767), named
+                       ``spare_<group>_<cell>``, every input on the
+                       group's tie-low cell and every output open, every
+                       logic cell within 14.63 um of a group
+=====================  ===================================================
+
+The derivative's clock tree is its own. The clock tree check measures an
+insertion of 259.7 ps at SS and 146.8 ps at FF and a skew of 35.8 ps and
+20.2 ps on its routed layout (run r11), within the limits of 350 ps and
+80 ps, and the sign-off command reads a mean ``core_clk`` arrival of 232 ps
+at SS and 137 ps at FF, which its port budgets count from. Its SRAMs are
+clocked at 223.9 to 229.1 ps at SS, ahead of the flops.
+
+The spares stay off the scan chains: its 16 chains hold the same 7,844
+flops as rev A's, in an order of their own, and the chain list is the
+layout's own (``build/layout_compact/scan_chains.txt``). Its power at the
+workload is rev B's within 0.1%, 118.4 mW at TT with 1.63 mW of leakage
+(an estimate, as for the other levels).

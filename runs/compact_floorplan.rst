@@ -82,5 +82,8 @@ sram-clock-report``), early in the spread up to the latest flop at
 SRAMs is the smallest SRAM margin, 110 to 163 ps at SS, and hold into the
 SRAMs is at least 11.9 ps at FF.
 
-Not yet run on build 3: the sign-off command, the routed equivalence proof
-and the views. The release run r11 has not been made.
+The sign-off command, the routed equivalence proof and the views were not
+run on build 3 in development. Run r11, the release run of 1.3, built the
+same layout again from a clean checkout (its picture and maps equal the
+ones here byte for byte) and ran them all: SIGNOFF PASS, equivalent, views
+written. Its record, ``signoff_r11``, gives the figures beside rev B's.

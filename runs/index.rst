@@ -3,7 +3,8 @@ Seille-EQ runs
 
 Each row is a run that reached a stage and decided something. Slacks are at
 the slow corner (setup) and at the fast corner (hold) in mode ``func``, or
-``func_fast`` for the 1.1 GHz grade, in ps; area is the standard-cell area
+``func_fast`` for the 1.1 GHz grade and ``func_compact`` for the compact
+derivative, in ps; area is the standard-cell area
 in um2. A record of each run is beside this table.
 
 .. list-table::
@@ -279,3 +280,63 @@ in um2. A record of each run is beside this table.
      - 0
      - 12,164.0 (spares included)
      - compact_floorplan
+   * - r11, rev A
+     - commit 25a547b, r10's layout
+     - sign-off, PASS
+     - +41.5
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 9,148 (sign-off's count)
+     - signoff_r11
+   * - r11, rev B
+     - ECO on r11 rev A
+     - sign-off, PASS
+     - +41.5
+     - 0
+     - +5.0
+     - not run
+     - 0
+     - 9,148 (sign-off's count)
+     - signoff_r11
+   * - r11, rev C
+     - spares on r11 rev B, 767 cells
+     - sign-off, PASS
+     - +41.5
+     - 0
+     - +5.0
+     - not run
+     - 0
+     - 9,251 (spares included)
+     - signoff_r11
+   * - r11, rev C1
+     - ECO on r11 rev C, patched RTL
+     - sign-off, PASS
+     - +41.5
+     - 0
+     - +5.0
+     - not run
+     - 0
+     - 9,251 (spares included)
+     - signoff_r11
+   * - r11, grade
+     - commit 25a547b, r10's layout
+     - sign-off, PASS
+     - +28.3 at 909 ps
+     - 0
+     - +5.0
+     - 0
+     - 0
+     - 9,168 (sign-off's count)
+     - signoff_r11
+   * - r11, compact
+     - rev A's netlist, build 3's layout
+     - sign-off, PASS
+     - +30.5
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 9,249 (sign-off's count, spares included)
+     - signoff_r11

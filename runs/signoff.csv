@@ -15,6 +15,22 @@ seille_eq,setup_slack_ns,0.041538
 seille_eq,synth_cells,56439
 seille_eq,timed_endpoints,34216
 seille_eq,wire_length_um,403577
+seille_eq_compact,bench_cycles_per_symbol,4
+seille_eq_compact,bench_workload_end_ns,11308
+seille_eq_compact,bench_workload_start_ns,1712
+seille_eq_compact,cell_area_um2,9249.23
+seille_eq_compact,core_area_um2,18823.7
+seille_eq_compact,die_area_um2,20052.2
+seille_eq_compact,excepted_endpoints,340
+seille_eq_compact,exceptions,14
+seille_eq_compact,hold_slack_ns,0.005127
+seille_eq_compact,max_delays_ns,1
+seille_eq_compact,period_ns,1
+seille_eq_compact,power_mw,118.411
+seille_eq_compact,setup_slack_ns,0.030474
+seille_eq_compact,synth_cells,56439
+seille_eq_compact,timed_endpoints,34216
+seille_eq_compact,wire_length_um,385709
 seille_eq_fast,bench_cycles_per_symbol,4
 seille_eq_fast,bench_workload_end_ns,10442
 seille_eq_fast,bench_workload_start_ns,1710
