@@ -247,3 +247,69 @@ core reset while saturated outputs go on               ``STATUS.clip`` reads 0 a
                                                        Outputs that the reset removes from the pipeline
                                                        do not set it.
 =====================================================  =================================================
+
+Rev D
+-----
+
+Rev D (``seille_eq_revd``) is rev C1 with two link-quality registers, and
+reads revision 3 in ID. Everything else in this description, rev C1's
+``STATUS.clip`` included, holds for it unchanged.
+
+=======  ======  ======  ===========================================  ============
+offset   name    access  fields                                       reset
+=======  ======  ======  ===========================================  ============
+0x0000   ID      R       [31:16] 0x5E1E, [15:8] 0x03, [3:0] T         0x5E1E0305
+0x0014   MSE0    R       [15:0] mean squared error of output 0        0x00000000
+0x0018   MSE1    R       [15:0] mean squared error of output 1        0x00000000
+=======  ======  ======  ===========================================  ============
+
+Writes to ``MSE0`` and ``MSE1`` are ignored and answer OKAY, as for
+``SYMBOLS``. Offsets 0x001C to 0x003C still answer ERROR.
+
+``MSEk`` is the integer part of an average of the squared slicer error of
+output ``k`` over about the last 256 symbols, in units of 1/256 of the
+profile's half spacing squared. It reads alike in every profile. An error
+of one half spacing on one axis of every symbol reads 256, and an output
+that the slicer decides exactly reads 0. The Seille-EQ specification gives
+the scaling, the limits and the rounding. Each part of the error is limited
+to 8 bits of 1/16 half spacing, so ``MSEk`` reads at most 32768.
+
+Every delivered symbol counts, in every profile, frozen or not, except the
+first ``max(T, 4) - 1`` symbols after a core reset, whose outputs can be
+undefined. A constant error of ``w`` units reaches exactly ``w``.
+
+A symbol's error reaches the registers a fixed number of core cycles after
+it is accepted. Counted in ``core_clk`` edges from the edge on which
+``out_valid`` of the symbol rises:
+
+=====================================================  =========================
+step                                                   ``core_clk`` edge
+=====================================================  =========================
+``out_valid`` of the symbol rises                      E
+``MSE0`` updated                                       E + 9
+``MSE1`` updated                                       E + 11
+last update in time for the read                       C + 4
+read data taken by the core                            C + 5
+=====================================================  =========================
+
+Here C is the first ``core_clk`` edge after the bridge's request toggle, as
+for rev C1's ``STATUS.clip``. A read whose address phase ends 2 ns or more
+after edge E therefore includes the symbol in both registers, and a read
+whose address phase ends earlier may or may not.
+
+Where requests meet, rev D adds these cases:
+
+=====================================================  =================================================
+case                                                   outcome
+=====================================================  =================================================
+``MSEk`` read in the cycle of its update               the value before or after the update; which one
+                                                       is free
+``CTRL.profile`` written between two symbols           each symbol is scaled by the shift of its own
+                                                       profile entry
+core reset                                             ``MSE0`` and ``MSE1`` read 0 from the reset until
+                                                       the first update after it; the access in the first
+                                                       cycle after the reset ends answers ERROR, as for
+                                                       every register
+fabric reset alone                                     ``MSE0`` and ``MSE1`` keep their values and go on
+                                                       averaging
+=====================================================  =================================================

@@ -773,3 +773,150 @@ reset synchronizers are left off the chains, as in rev A, because a chain
 must not end on a synchronizer's first stage. Every cell figure of the
 derivative (cells, hold and clock buffers, area and the SLVT share) is
 taken over the logic alone, and the spares are counted apart.
+
+Rev D
+-----
+
+The modem's ACM controller chooses each link's profile from its margin, and
+the slicer error measures that margin. Rev D (``seille_eq_revd``) reports a
+mean squared error for each output in two read-only registers, ``MSE0`` and
+``MSE1``, and reads revision 0x03 in ``ID``. It is rev C1 with this change
+and nothing else, made as an ECO on rev C1's routed database. Rev A, rev B,
+rev C, rev C1, the 1.1 GHz grade and the compact derivative keep their own
+builds and layouts.
+
+Link-quality measure
+~~~~~~~~~~~~~~~~~~~~
+
+For every symbol with ``err_valid``, each of the four error parts (I and Q
+of outputs 0 and 1, 15 bits each, Q2.13) is scaled by the half spacing
+``2^s`` of the symbol's own profile entry and limited to 8 bits::
+
+   p = sat_8(floor(e / 2^(s-4)))     for s = 4 to 15
+   p = sat_8(e * 2^(4-s))            for s = 0 to 3
+
+where ``sat_8`` limits to -128..127. A part is thus the error in units of
+1/16 of the half spacing, and a decision error of one full half spacing
+gives 16. The slicer works at any shift, so the four small shifts are
+scaled up rather than by a negative shift. The symbol's energy is::
+
+   w = pI^2 + pQ^2
+
+at most 2 x 128^2 = 2^15, so ``w`` has 16 bits. It is in units of 1/256 of
+the half spacing squared, and reads alike in every profile: an error of
+one half spacing on one axis gives 256.
+
+Each output has an average ``M`` with 16 integer and 8 fraction bits (24
+bits, reset 0). For every counted symbol::
+
+   d = 256 w - M
+   M = M + ceil(d / 256)             for d > 0
+   M = M + floor(d / 256)            for d <= 0
+
+The step is rounded away from zero, so it is at least one LSB whenever
+``w`` and ``M`` differ. It never overshoots, since its size is at most
+``|d|``, and a constant ``w`` is reached exactly. A step rounded down would
+stall up to 255 LSB below ``w``, and an average started at 0 with ``w = 1``
+would read 0 for good. The weight of a symbol decays by 1/256 per symbol,
+so the memory is about 256 symbols (1 us at 250 MBd). ``M`` is at most
+``256 x 2^15 = 2^23``, which fits its 24 bits. ``MSEk`` reads the integer
+part ``M[23:8]`` in its bits 15:0.
+
+Every symbol with ``err_valid`` counts, in every profile, frozen or not,
+and in the adaptation hold-off, except the first ``max(T, 4) - 1`` symbols
+after every core reset. Their outputs can rest on samples from before the
+reset (see Pipeline), and one undefined saturated error would add 128 to
+``M`` and take about 1,600 symbols to decay below 1. A 3-bit count, which
+the core reset clears, skips them. The core reset clears both averages,
+the count and the pipeline. The fabric reset alone leaves them.
+
+Link-quality pipeline
+~~~~~~~~~~~~~~~~~~~~~
+
+The unit (``seille_eq_link_quality``) sits beside the slicer and runs on
+ungated ``core_clk``. One squarer serves the four parts, one per cycle,
+over the four cycles that ``err_0`` and ``err_1`` are held. The slicer's
+choice stage still holds the symbol's shift in the cycle before
+``err_valid``, and the unit registers it then, since the next symbol's
+shift reaches that stage on the following edge. Cycles count as in the
+pipeline table, from the accepting edge ``t0``:
+
+=============  ================================================================
+edge           link-quality unit
+=============  ================================================================
+``t0 + 21``    symbol's shift registered, ``err_0`` and ``err_1`` loaded,
+               ``err_valid`` 1 in cycle ``t0 + 21``
+``t0 + 22``    scaled part 0 I registered
+``t0 + 23``    part 0 Q, square of 0 I
+``t0 + 24``    part 1 I, square of 0 Q, energy of 0 I
+``t0 + 25``    part 1 Q, square of 1 I, ``w`` of output 0
+``t0 + 26``    square of 1 Q, energy of 1 I, ``M`` of output 0 updated
+``t0 + 27``    ``w`` of output 1
+``t0 + 28``    ``M`` of output 1 updated
+=============  ================================================================
+
+A symbol accepted four cycles later follows each step four edges later, and
+no register is loaded by two symbols in one edge. Each stage holds one
+register, so the squarer and each adder have a whole cycle.
+
+============================  =====  ============================================
+register                      bits   function
+============================  =====  ============================================
+shift                         4      symbol's shift
+part index and valid flags    6      which part each stage holds
+scaled part                   8      ``p`` of one part
+square                        15     ``p^2``, at most 2^14
+energy                        16     ``pI^2`` then ``w``
+average 0, average 1          48     ``M`` of each output
+skip count                    3      symbols skipped since the core reset
+============================  =====  ============================================
+
+The read multiplexer of the control registers gains words 5 and 6, and
+the AHB slave's register decode widens from words 0 to 4 to words 0 to 6.
+Words 7 to 15 still answer ERROR.
+
+Rev D ECO
+~~~~~~~~~
+
+The change is a set of patches in ``eco/revd/`` that make applies to
+copies of the RTL, the model and the testbench after rev C1's patches, so
+rev C1's own build never sees them. The patched RTL is synthesized in full
+with rev A's script and settings, and the ECO script (``flow/eco_revd.tcl``)
+takes its logic from that netlist into a copy of rev C1's routed database:
+
+- Both netlists are simulated from the same random register states
+  (``flow/eco_cones.py``), 16,384 vectors in four rounds. Every register
+  whose next state differs, or that is new, is listed, and its input cone
+  is taken from the new netlist. Each net of the cone that equals a net of
+  rev C1 on every vector is taken from rev C1 instead, unless fewer than 24
+  vectors of a round set it apart from a constant, and only the rest of
+  the cone is added.
+- A read of ``MSE0`` or ``MSE1`` needs both bridge halves out of reset, an
+  access in progress and an offset of 0x14 or 0x18, which uniform random
+  states almost never give. The bridge's reset flops are therefore drawn
+  near 0, the core's access flops near 1, and the offsets from the low
+  words. The simulation then finds 31 changed registers: bits 15 to 0 of
+  the core's response data, eleven request flops of the fabric bridge and
+  three of the AHB slave. The proofs of the finished layout against the
+  synthesized patched RTL confirm every choice.
+- The new cells are placed at the mean position of the cells that they
+  connect to, found over 60 rounds with rev C1's cells held, and are
+  legalized into the free sites after the fill there is removed. Every
+  other cell is locked meanwhile. Cells of rev C1 whose outputs no longer
+  reach a register or port are removed and reported.
+- Each new flip-flop is a scan flip-flop clocked from an ungated
+  ``core_clk`` leaf near it whose arrival lies within 10 ps of the tree's
+  median on rev C1's extracted wires, at most ten new flip-flops to a
+  leaf. A wider window cost a new path 51 ps of skew in the first trial.
+- The new flip-flops are split in two runs across the unit and stitched
+  into the two shortest ``core_clk`` chains. A new scan path under 10 ps of
+  hold at the fast corner gets a buffer ahead of its scan input.
+- The new and changed nets are routed incrementally, the rest keep their
+  wires, and fill is inserted again.
+- Timing and hold are repaired on the routed database in the same script,
+  in up to three rounds, with every clock cell, SRAM, spare and flip-flop
+  of rev C1 kept out of repair. Setup repair aims at 20 ps, since the new
+  adders are ripple chains that only sizing shortens.
+
+At most 1,500 instances may be added, resized or moved, as for rev B.
+Rev D keeps rev B's modes, constraints, port budgets and pins.
