@@ -167,5 +167,84 @@ the flops (241.4 to 259.7 ps), so the SRAMs set the early end of the skew;
 setup out of the kernel SRAMs has 110.1 to 162.9 ps at SS and hold into
 the SRAMs at least 11.9 ps at FF (``make GRADE=compact
 sram-clock-report``). Setup at SS is 11.1 ps worse than rev B's and still
-met; its worst path was not compared with rev B's. The global route of the tree's stage had
-no overflow, its busiest bin at 49.3%, and the router left no violation.
+met, and the worst paths of both are compared below. The global route of
+the tree's stage had no overflow, its busiest bin at 49.3%, and the router
+left no violation.
+
+Worst setup paths at SS
+-----------------------
+
+The worst setup paths of r11 in functional mode at SS were timed again in
+OpenSTA from the sign-off folders of the run, with each level's routed
+database, SS parasitics and constraints as the sign-off command had read
+them. The worst slacks came out as the command's, +30.47 ps for the
+compact derivative and +41.54 ps for rev B. Both paths run through a
+complex multiplier in one cycle, from an operand register to a product
+register:
+
+- compact derivative: ``u_datapath.u_product_generator.operand_b[3]`` to
+  ``u_datapath.u_product_generator.g_multiplier[0].u_multiplier.low_im[18]``
+- rev B: ``u_datapath.g_linear[0].u_linear.operand[1]`` to
+  ``u_datapath.g_linear[0].u_linear.product_im[26]``
+
+The two layouts have the same synthesized netlist, so the derivative's
+worst path was also timed in rev B's layout (last column). Clock arrivals
+are at the flops' clock pins, the launch with the late derate and the
+capture with the early one. Times in ps:
+
+=====================================  ========  ========  ================
+figure                                 rev B     compact   compact's path
+                                                           in rev B
+=====================================  ========  ========  ================
+cells after the launch flop            21        19        20
+launch clock arrival                   250.68    256.95    241.08
+capture clock arrival                  210.16    215.07    204.91
+clock pessimism removed                +13.23    +10.21    +7.83
+cell delays, clock to Q included       872.00    876.30    863.49
+net delays                             9.70      6.51      6.02
+data path                              881.70    882.80    869.50
+setup time of the end flop             19.46     25.05     26.27
+slack, with 30 ps uncertainty          +41.54    +30.47    +45.89
+=====================================  ========  ========  ================
+
+The same two flops have 15.42 ps less slack in the compact derivative than
+in rev B. The data path accounts for 13.30 ps of it, and two cells that
+timing repair chose differently for 15.7 ps. The second
+inverter of the operand's fanout, with 28 loads, is an INVx4 where rev B
+has an INVx5 (6.6 ps), and the majority gate of the carry chain is LVT
+where rev B's is SLVT (9.1 ps). The wires are not the cause. The net
+delays of the path add up to 6.51 against 6.02 ps, and the only net that
+is much longer, that of the operand's first inverter (32.3 against
+23.2 um between its pins, 9.4 against 7.3 fF of wire), costs 2.9 ps in
+its driver and its wire. The other cells of the path give back 5.3 ps.
+
+The clock costs 3.33 ps more. The derivative's root buffer drives nine
+branches where rev B's drives three, so the common part of the tree is
+17.5 ps longer, but it delays both flops alike and the pessimism removal
+returns its derate. The branches beyond it make the difference: the
+capture branch is 4.98 ps shorter than rev B's and the launch branch
+1.66 ps shorter. The end flop's setup time is 1.22 ps smaller.
+
+Rev B's own worst path has +61.19 ps in the compact derivative. Lines of
+the two reports follow, with fanout, load in fF, and slew, delay and
+arrival in ns. A delay here includes the wire into the cell::
+
+   compact derivative, func_compact, SS
+       23   22.4495    0.0762    0.0436    0.3727 ^ rebuffer661/Y (INVx4_ASAP7_75t_L)
+       28   21.7410    0.0695    0.0477    0.4204 v rebuffer3403/Y (INVx4_ASAP7_75t_L)
+        2    2.1391    0.0224    0.0376    1.0268 ^ _109870_/Y (MAJx2_ASAP7_75t_L)
+                                           0.0305   slack (MET)
+
+   rev B, func_b, SS, same flops
+       23   20.8784    0.0710    0.0421    0.3544 ^ rebuffer2862/Y (INVx4_ASAP7_75t_L)
+       28   21.8844    0.0597    0.0397    0.3941 v rebuffer645/Y (INVx5_ASAP7_75t_L)
+        2    1.9165    0.0196    0.0286    0.9975 ^ _109870_/Y (MAJx2_ASAP7_75t_SL)
+                                           0.0459   slack (MET)
+
+The loss is confined to a few paths. The derivative has 8 core_clk
+endpoints under 40 ps, where rev B has none, and 37 under 50 ps against
+25, but 500 under 75 ps against 549 and 1,023 under 100 ps against 1,076.
+The smaller worst slack therefore comes from different sizing choices of
+timing repair on a few multiplier paths, and not from the denser outline.
+Setup is met, and nothing was changed. Only the functional mode at SS was
+compared path by path, and hold was not.
