@@ -223,8 +223,8 @@ step                                                   ``core_clk`` edge
 ``out_valid`` of the saturated symbol rises            E
 ``clip`` set by a saturated output 0                   E - 1
 ``clip`` set by a saturated output 1                   E + 1
-last edge that sets ``clip`` in time for the read      C + 4
-STATUS read data taken by the core                     C + 5
+last edge that sets ``clip`` in time for the read      C + 3
+STATUS read data taken by the core                     C + 4
 =====================================================  =========================
 
 Here C is the first ``core_clk`` edge after the bridge's request toggle,
@@ -288,8 +288,8 @@ step                                                   ``core_clk`` edge
 ``out_valid`` of the symbol rises                      E
 ``MSE0`` updated                                       E + 9
 ``MSE1`` updated                                       E + 11
-last update in time for the read                       C + 4
-read data taken by the core                            C + 5
+last update in time for the read                       C + 3
+read data taken by the core                            C + 4
 =====================================================  =========================
 
 Here C is the first ``core_clk`` edge after the bridge's request toggle, as
