@@ -68,7 +68,7 @@ CELL_MODELS = $(wildcard tb/cells/*.v)
 LINEAR_TAPS =
 SYNTH_DIR = $(BUILD)/synth$(GRADE_DIR)
 
-.PHONY: all ci revb-early revc-early revc1-early signoff signoff-revisions signoff-reva signoff-revb signoff-revc signoff-revc1 revc-and-patch signoff-level grades-lock levels-lock equiv-routed model bench bench-verilator unit synth flow-ci equiv early \
+.PHONY: all ci revb-early revc-early revc1-early revd-early signoff signoff-revisions signoff-reva signoff-revb signoff-revc signoff-revc1 signoff-revc1-rest signoff-revd revc-and-patch signoff-level grades-lock levels-lock equiv-routed model bench bench-verilator unit synth flow-ci equiv early \
 	floorplan-check floorplan-check-negative signoff-bench versions clean FORCE
 all: flow-ci
 
@@ -173,7 +173,9 @@ ifeq ($(GRADE),)
 include flow/revb.mk
 include flow/revc.mk
 include eco/revc1.mk
+include eco/revd.mk
 include flow/revc1.mk
+include flow/revd.mk
 endif
 include flow/views.mk
 ifeq ($(GRADE),compact)
@@ -275,15 +277,19 @@ levels-lock: revc1-sources
 	@echo "revc1: lock and design description"
 	signoff run -j $(SIGNOFF_JOBS) signoff/seille_eq_revc1.toml --out $(BUILD)/signoff/lock_revc1 --only lock,design
 
-# Early sign-off of rev B, rev C and rev C1
+# Early sign-off of rev B, rev C, rev C1 and rev D
 # CI places none of these levels, so each is judged on its synthesized
-# netlist, rev C1 on that of its patched RTL, into a folder of its own. A
-# netlist is taken as it is, so build it first (make synth, make
-# revc1-synth). SIGNOFF PARTIAL is the best verdict of an early run, and
-# any other fails.
+# netlist, rev C1 and rev D on that of their patched RTL, into a folder of
+# its own. A netlist is taken as it is, so build it first (make synth, make
+# revc1-synth, make revd-synth). SIGNOFF PARTIAL is the best verdict of an
+# early run, and any other fails.
 revb-early revc-early: EARLY_NETLIST = $(SYNTH_DIR)/$(TOP).v
 revc1-early: EARLY_NETLIST = $(REVC1_SYNTH_DIR)/$(TOP).v
-revb-early revc-early revc1-early: %-early:
+revd-early: EARLY_NETLIST = $(REVD_SYNTH_DIR)/$(TOP).v
+# Rev D's bench data, which its design description names, come from its
+# patched model.
+revd-early: revd-cases
+revb-early revc-early revc1-early revd-early: %-early:
 	@echo "early: constraints of $* on $(EARLY_NETLIST)"
 	@test -s $(EARLY_NETLIST) || { echo "early: $(EARLY_NETLIST) is missing"; exit 1; }
 	@mkdir -p $(BUILD)/signoff
@@ -304,11 +310,14 @@ CI_JOBS = 5
 CI_STEPS = signoff-bench \
 	flow-ci:early,revb-early,revc-early,equiv,floorplan-check,floorplan-check-negative \
 	compact-flow-ci:compact-early,compact-equiv,compact-floorplan-check,compact-floorplan-check-negative,compact-floorplan-density-check-negative,compact-floorplan-spares-check-negative,compact-netlist \
+	fast-flow-ci:fast-early \
 	revc1-synth:revc1-early,unit,levels-lock,revc1-cases,revc1-model,revc1-bench \
+	revd-synth:revd-early \
 	model bench sram-model-check sram-model-check-negative grades-lock versions
 CI_BUILT = $(foreach folder,synth $(GRADES:%=synth_%),$(BUILD)/$(folder)/$(TOP).v) \
 	$(foreach folder,layout $(GRADES:%=layout_%),$(BUILD)/$(folder)/4_place.odb) \
-	$(REVC1_SRC)/patched $(REVC1_SYNTH_DIR)/$(TOP).v
+	$(REVC1_SRC)/patched $(REVC1_SYNTH_DIR)/$(TOP).v \
+	$(REVD_SRC)/patched $(REVD_SYNTH_DIR)/$(TOP).v
 
 comma = ,
 ci_first = $(firstword $(subst :, ,$(1)))
@@ -346,6 +355,14 @@ $(COMPACT_CI:%=compact-%): compact-%:
 compact-netlist:
 	@$(MAKE) --no-print-directory GRADE=compact $(if $(CI_HOLD),$(addprefix -o ,$(CI_BUILT))) \
 		compact-netlist-check compact-netlist-check-negative
+
+# Steps of the 1.1 GHz grade
+# The grade has a synthesis of its own, and its early run reads its own
+# placed design, so that its taps and scan ports are judged as rev A's are.
+FAST_CI = flow-ci early
+.PHONY: $(FAST_CI:%=fast-%)
+$(FAST_CI:%=fast-%): fast-%:
+	@$(MAKE) --no-print-directory GRADE=fast $(if $(CI_HOLD),$(addprefix -o ,$(CI_BUILT))) $*
 endif
 
 ci:
@@ -383,14 +400,16 @@ signoff-level:
 # layout, and rev C by its spare cells on a copy of rev B's, while the
 # patched RTL of rev C1 is synthesized. Four chains then go on side by
 # side: rev A's sign-off and own checks, rev B's, rev C's, and rev C1,
-# made by its ECO on a copy of rev C. Each grade is built and signed off
+# made by its ECO on a copy of rev C, which rev D's chain then follows.
+# Each grade is built and signed off
 # from the same RTL in a chain of its own beside them. Within a chain the
 # steps, and the targets of each step, run one at a time, each stage with
 # its pinned thread count, and every line is marked with its chain. Every
 # step runs even where one before it failed, and any failure fails the
 # target. The sign-off runs take slots (SIGNOFF_SLOTS), so each chain
 # does its other steps first. SIGNOFF_RECORD records the figures of rev A
-# and rev B, ECO_RECORD those of rev C and rev C1, GRADE_RECORD those of
+# and rev B, ECO_RECORD those of rev C and rev C1, REVD_RECORD those of
+# rev D, GRADE_RECORD those of
 # the fast grade and COMPACT_RECORD those of the compact derivative. The
 # compact chain adds the netlist comparison, the maps, the SRAM clock
 # report and the picture, and its cell counts stand beside rev B's once
@@ -400,12 +419,14 @@ REVISION_STEPS = backend revb revc-and-patch
 REVA_STEPS = signoff-level own-checks views
 REVB_STEPS = revb-equiv revb-checks handoff-rev-b revb-signoff
 REVC_STEPS = revc-equiv revc-checks handoff-rev-c revc-signoff
-REVC1_STEPS = revc1 revc1-equiv revc1-checks handoff-rev-c1 revc1-signoff
+REVC1_STEPS = revc1-equiv revc1-checks handoff-rev-c1 revc1-signoff
+REVD_STEPS = revd revd-equiv revd-checks handoff-rev-d revd-signoff
 GRADE_STEPS = backend signoff-level own-checks equiv-routed views
 GRADE_STEPS.compact = backend compact-netlist-check signoff-level own-checks equiv-routed maps sram-clock-report picture views
 GRADE_RECORD =
 COMPACT_RECORD =
 ECO_RECORD =
+REVD_RECORD =
 signoff:
 ifneq ($(GRADE),)
 	$(error make signoff builds every level: run it without GRADE)
@@ -439,8 +460,21 @@ signoff-revb:
 signoff-revc:
 	@{ $(call chain_steps,$(REVC_STEPS),$(ECO_RECORD)); } 2>&1 | sed -u 's/^/rev C: /'
 
+# Rev D starts from rev C1's routed layout, so its chain follows once that
+# layout stands, beside the rest of rev C1's. Rev D's make takes the layout
+# as it is, since two makes that check one stamp at once can each find it
+# changed.
 signoff-revc1:
+	@status=0; \
+	{ $(call chain_steps,revc1,$(ECO_RECORD)); } 2>&1 | sed -u 's/^/rev C1: /' || status=1; \
+	$(MAKE) --no-print-directory -j 2 signoff-revc1-rest signoff-revd || status=1; \
+	exit $$status
+
+signoff-revc1-rest:
 	@{ $(call chain_steps,$(REVC1_STEPS),$(ECO_RECORD)); } 2>&1 | sed -u 's/^/rev C1: /'
+
+signoff-revd:
+	@{ $(call chain_steps,$(REVD_STEPS),$(REVD_RECORD),-o $(REVC1_STAGE).odb); } 2>&1 | sed -u 's/^/rev D: /'
 
 # Rev C's ECO and the synthesis of rev C1's patched RTL at once
 revc-and-patch:
@@ -460,6 +494,7 @@ clean:
 	rm -rf $(BUILD)/synth $(BUILD)/layout $(BUILD)/layout_revb $(BUILD)/layout_revc $(BUILD)/layout_revc1 \
 		$(BUILD)/equiv $(BUILD)/equiv_revb $(BUILD)/equiv_revc $(BUILD)/equiv_revc1 $(BUILD)/equiv_routed \
 		$(BUILD)/revc1 $(BUILD)/synth_revc1 $(BUILD)/own_revc1 \
+		$(BUILD)/layout_revd $(BUILD)/equiv_revd $(BUILD)/revd $(BUILD)/synth_revd $(BUILD)/own_revd \
 		$(BUILD)/bench $(BUILD)/unit $(BUILD)/ci $(BUILD)/handoff $(BUILD)/signoff \
 		$(foreach grade,$(GRADES),$(BUILD)/synth_$(grade) $(BUILD)/layout_$(grade) $(BUILD)/equiv_$(grade) $(BUILD)/equiv_routed_$(grade) $(BUILD)/own_$(grade))
 
