@@ -3,7 +3,8 @@
 HANDOFF_DIR = $(BUILD)/handoff
 VIEW_CORNERS = SS TT FF
 
-.PHONY: views handoff handoff-revisions handoff-rev-b handoff-rev-c handoff-rev-c1 picture picture-revb picture-revc picture-revc1
+.PHONY: views handoff handoff-revisions handoff-rev-b handoff-rev-c handoff-rev-c1 handoff-rev-d picture picture-revb \
+	picture-revc picture-revc1 picture-revd
 
 # Constraints of each mode
 # MODES names the functional mode first and the scan shift mode second.
@@ -155,6 +156,44 @@ $(REVC1_VIEW_DIR)/$(TOP)_scan_chains.txt: $(REVC1_STAGE).odb
 handoff-rev-c1: revc1 revc1-gds $(call view_files,$(REVC1_VIEW_DIR),$(REVC1_VIEW_MODES)) $(REVC1_COPIES)
 	@ls -l $(REVC1_VIEW_DIR)
 
+# Rev D
+# The rev D paths come from flow/revd.mk and eco/revd.mk, which the
+# Makefile includes ahead of this file as well. The views take rev D's
+# routed database as it stands, since its ECO needs the synthesis of the
+# patched RTL first, which make revd runs.
+ifndef REVD_STAGE
+$(error flow/revd.mk must be included ahead of flow/views.mk)
+endif
+REVD_VIEW_DIR = $(HANDOFF_DIR)/rev_d
+REVD_VIEW_MODES = func_b shift_b
+$(eval $(call revision_views,$(REVD_VIEW_DIR),$(REVD_STAGE),$(REVD_GDS),$(FUNC_B_SDC),$(REVD_VIEW_MODES)))
+
+# Hand the ECO scripts, both sets of patches and the ECO's records over with the views
+# The ECO writes the cells that it added, removed, resized and moved, the
+# nets that it rerouted, and the chain list with the new flops.
+REVD_SOURCES = flow/eco_revd.tcl flow/eco_cones.py $(REVD_PATCHES)
+REVD_COPIES = $(addprefix $(REVD_VIEW_DIR)/,$(notdir $(REVD_SOURCES))) \
+	$(REVD_VIEW_DIR)/$(TOP)_changes.txt $(REVD_VIEW_DIR)/$(TOP)_scan_chains.txt
+
+# handoff_copy FOLDER, FILE
+define handoff_copy
+$(1)/$(notdir $(2)): $(2)
+	@mkdir -p $$(@D)
+	cp $$< $$@
+endef
+$(foreach source,$(REVD_SOURCES),$(eval $(call handoff_copy,$(REVD_VIEW_DIR),$(source))))
+
+$(REVD_VIEW_DIR)/$(TOP)_changes.txt: $(REVD_STAGE).odb
+	@mkdir -p $(@D)
+	cp $(REVD_STAGE)_changes.txt $@
+
+$(REVD_VIEW_DIR)/$(TOP)_scan_chains.txt: $(REVD_STAGE).odb
+	@mkdir -p $(@D)
+	cp $(REVD_CHAINS) $@
+
+handoff-rev-d: $(REVD_GDS) $(call view_files,$(REVD_VIEW_DIR),$(REVD_VIEW_MODES)) $(REVD_COPIES)
+	@ls -l $(REVD_VIEW_DIR)
+
 # The views of rev A and rev B, and of each grade from its own build
 # Make signoff writes those of rev C and rev C1 in their own chain.
 handoff-revisions: views handoff-rev-b
@@ -190,4 +229,29 @@ picture-revc: $(REVC_DIR)/layout.png
 
 $(eval $(call layout_picture,$(REVC1_STAGE),$(REVC1_LAYOUT)/layout.png,$(REVC_INVENTORY)))
 picture-revc1: $(REVC1_LAYOUT)/layout.png
+
+# Mark the new cells of rev D
+# Every cell of rev D that rev C1 lacks, fill left out, goes into a list in
+# the form of a spare inventory, each cell a group of its own, so that each
+# gets a marker.
+REVD_NEW_CELLS = $(REVD_LAYOUT)/11_revd_new_cells.txt
+$(REVD_NEW_CELLS): $(REVD_STAGE).odb
+	@echo "picture: new cells of $(REVD_STAGE).def"
+	@echo "# instance cell x_um y_um orientation group (x and y: placement origin)" > $@.next
+	awk 'FNR == 1 { file++ } \
+		/^UNITS DISTANCE MICRONS/ { units = $$4 } \
+		/^COMPONENTS/ { inside = 1; next } \
+		/^END COMPONENTS/ { inside = 0 } \
+		inside && $$1 == "-" && $$2 !~ /^FILLER/ { \
+			if (file == 1) { old[$$2] = 1; next } \
+			if ($$2 in old) next; \
+			for (i = 4; i < NF && $$i != "("; i++); \
+			printf "%s %s %.3f %.3f %s %s\n", $$2, $$3, $$(i + 1) / units, $$(i + 2) / units, $$(i + 4), $$2 }' \
+		$(REVD_START).def $(REVD_STAGE).def >> $@.next
+	@test $$(grep -vc '^#' $@.next) -gt 0 || { echo "picture: no new cell in $(REVD_STAGE).def"; rm -f $@.next; exit 1; }
+	@mv $@.next $@
+	@echo "picture: $$(grep -vc '^#' $@) new cells"
+
+$(eval $(call layout_picture,$(REVD_STAGE),$(REVD_LAYOUT)/layout.png,$(REVD_NEW_CELLS)))
+picture-revd: $(REVD_LAYOUT)/layout.png
 endif

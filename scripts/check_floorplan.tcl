@@ -33,6 +33,25 @@ if {$compact} {
 
 set layout_dir [expr {[info exists ::env(LAYOUT_DIR)] ? $::env(LAYOUT_DIR) : "build/layout"}]
 set tweak [expr {[info exists ::env(CHECK_FLOORPLAN_TWEAK)] ? $::env(CHECK_FLOORPLAN_TWEAK) : ""}]
+
+proc setting {name default} {
+    expr {[info exists ::env($name)] && $::env($name) ne "" ? $::env($name) : $default}
+}
+
+# Inputs of a level built by an ECO
+# Such a level has no floorplan or placement stages of its own. It is judged
+# on its routed layout, its own chain list and its output pin order, with
+# the utilization of the floorplan that it descends from, and leaves out
+# the items of stages that it never ran.
+set floorplan_def [setting CHECK_FLOORPLAN_START_DEF $layout_dir/2_scan.def]
+set global_def [setting CHECK_FLOORPLAN_GLOBAL_DEF $layout_dir/4_1_global.def]
+set placed_def [setting CHECK_FLOORPLAN_LAYOUT_DEF $layout_dir/4_place.def]
+set chain_file [setting CHECK_FLOORPLAN_CHAINS $layout_dir/scan_chains.txt]
+set skipped_items [setting CHECK_FLOORPLAN_SKIP ""]
+if {[setting CHECK_FLOORPLAN_PIN_ORDER ""] ne ""} {
+    set output_pin_edge north
+    set output_pin_order $::env(CHECK_FLOORPLAN_PIN_ORDER)
+}
 set passed 0
 set failed 0
 
@@ -49,6 +68,10 @@ proc report {ok item detail} {
 
 # Run one item, so that an item that can't run fails alone
 proc item {name body} {
+    if {$name in $::skipped_items} {
+        puts "SKIP $name: left out by CHECK_FLOORPLAN_SKIP"
+        return
+    }
     if {[catch {uplevel 1 $body} message]} {
         report 0 $name "could not run: $message"
     }
@@ -94,9 +117,15 @@ proc layer_index {name} {
 }
 
 # Read the layouts
-set layouts [dict create floorplan 2_scan.def global 4_1_global.def placed 4_place.def]
+# The global placement serves the density alone.
+set layouts [dict create floorplan $floorplan_def global $global_def placed $placed_def]
 dict for {stage file} $layouts {
-    if {[catch {read_layout $layout_dir/$file} block]} {
+    if {$stage eq "global" && "density" in $skipped_items} {
+        dict set layouts $stage ""
+        continue
+    }
+    puts "floorplan: $stage layout $file"
+    if {[catch {read_layout $file} block]} {
         report 0 "read $stage" $block
         dict set layouts $stage ""
     } else {
@@ -225,6 +254,23 @@ item utilization {
     }
     report [expr {abs($utilization - $target_utilization) <= $utilization_tolerance}] utilization $detail
     report [expr {abs($aspect - $target_aspect) <= 0.05}] aspect [format "core width over height %.3f" $aspect]
+}
+
+# Outline of an ECO level
+# Its utilization is read from another level's floorplan, which holds only
+# while both have one die and one core.
+if {[setting CHECK_FLOORPLAN_START_DEF ""] ne ""} {
+    item outline {
+        set start [dict get $layouts floorplan]
+        set boxes {}
+        foreach block [list $start $placed] {
+            lappend boxes [lmap rect [list [$block getDieArea] [$block getCoreArea]] {
+                lmap corner [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]] {format %.3f [um $block $corner]}
+            }]
+        }
+        report [expr {[lindex $boxes 0] eq [lindex $boxes 1]}] outline \
+            "die and core [lindex $boxes 1] um in [file tail $placed_def], [lindex $boxes 0] um in [file tail $floorplan_def]"
+    }
 }
 
 # Keep-out
@@ -587,7 +633,7 @@ proc driving_flop {net} {
 item "scan chains" {
     set block $placed
     set listed [dict create]
-    set file_handle [open $layout_dir/scan_chains.txt]
+    set file_handle [open $chain_file]
     foreach line [split [read $file_handle] \n] {
         if {[regexp {^chain (\d+) (\S+) (\S+) (\S+) (\d+)$} $line -> index clock input output length]} {
             dict set listed $index [dict create clock $clock length $length flops {}]
@@ -817,7 +863,7 @@ item "routing layers" {
 
     # Scan the routed nets of the DEF for signal wiring above M7
     set high_wires {}
-    set def_handle [open $layout_dir/4_place.def]
+    set def_handle [open $placed_def]
     set in_nets 0
     set net ""
     while {[gets $def_handle line] >= 0} {

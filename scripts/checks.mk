@@ -53,14 +53,16 @@ scan-shift-check-negative: $(CELL_LIBRARY)
 	@echo "scan shift check: failed on chain $(SCAN_BROKEN_CHAIN) as it must"
 
 # Four-state reset runs
-# reset_x NAME, FILES: one run of the reset bench on a design view
+# reset_x NAME, FILES: one run of the reset bench on a design view, with
+# RESET_X_PLUSARGS added to the command line
 RESET_X_BENCH = tb/seille_eq_tb_pkg.sv tb/seille_eq_ahb_master.sv tests/reset_x/reset_x_tb.sv
+RESET_X_PLUSARGS =
 RESET_X_RUNS = rtl synth routed
 define reset_x
 @mkdir -p $(OWN_DIR)/reset_x
 @echo "reset x check: $(1)"
 @for file in $(2); do test -f $$file || { echo "reset x check: $$file is missing"; echo "0 passed, 1 failed"; exit 1; }; done
-@$(call run_check_simulation,reset_x_tb,$(2) $(RESET_X_BENCH)) > $(OWN_DIR)/reset_x/$(1).log 2>&1; \
+@$(call run_check_simulation,reset_x_tb,$(2) $(RESET_X_BENCH)) $(RESET_X_PLUSARGS) > $(OWN_DIR)/reset_x/$(1).log 2>&1; \
 	status=$$?; grep -E '^(reset x:|PASS |FAIL |[0-9]+ passed)' $(OWN_DIR)/reset_x/$(1).log; \
 	test $$status -eq 0 && $(call passed_log,$(OWN_DIR)/reset_x/$(1).log) \
 	|| { echo "reset x check: $(1) failed (status $$status, see $(OWN_DIR)/reset_x/$(1).log)"; exit 1; }

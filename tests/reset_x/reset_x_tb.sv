@@ -19,6 +19,8 @@ module reset_x_tb;
   localparam logic [15:0] REG_STEP = 16'h0008;
   localparam logic [15:0] REG_STATUS = 16'h000C;
   localparam logic [15:0] REG_SYMBOLS = 16'h0010;
+  localparam logic [15:0] REG_MSE0 = 16'h0014;
+  localparam logic [15:0] REG_MSE1 = 16'h0018;
   localparam logic [15:0] REG_PROFILE0 = 16'h0040;
   // Profile 3, slot 1 (linear unit 0, phase 1)
   localparam logic [15:0] KERNEL_WORD = 16'h1000 + 16'h0300 + 16'h0004;
@@ -100,6 +102,22 @@ module reset_x_tb;
     .hrdata  (hrdata),
     .hresp   (hresp)
   );
+
+  // Revision under test
+  // +id_revision=N sets the revision that ID must read (1 by default), and
+  // +link_quality reads MSE0 and MSE1 at reset and after the symbols. The
+  // averages can only be known where the outputs are, so +link_quality also
+  // writes 0 to every slot of profile 0 before the symbols, as the kernel
+  // SRAMs start unknown. +clip takes STATUS bit 2 as the sticky clip flag,
+  // which the bench clears after the symbols and must then read 0.
+  int id_revision = 1;
+  bit link_quality = 1'b0;
+  bit clip = 1'b0;
+  initial begin
+    void'($value$plusargs("id_revision=%d", id_revision));
+    link_quality = $test$plusargs("link_quality");
+    clip = $test$plusargs("clip");
+  end
 
   // Results
   int passed = 0;
@@ -198,11 +216,21 @@ module reset_x_tb;
   end
 
   // Read data must be known in the last cycle of every read that answers OKAY
+  // Bit 2 of STATUS is the sticky clip flag of rev C1 and rev D (+clip). The
+  // outputs of the first symbols after the reset are undefined, and any of
+  // them can set it, so it is left out here until the bench has cleared it.
+  bit clip_unknown = 1'b0;
+
   task automatic read(input logic [15:0] address, output logic [31:0] data, output int response);
+    logic [31:0] known;
     ahb.transfer(1'b0, address, '0, 3'b010, data, response);
+    known = data;
+    if (clip_unknown && address == REG_STATUS) begin
+      known[2] = 1'b0;
+    end
     if (response == OKAY) begin
       okay_reads++;
-      if ($isunknown(data)) begin
+      if ($isunknown(known)) begin
         unknown_hrdata++;
         problem("hrdata", $sformatf("read 0x%04h returns %h", address, data));
       end
@@ -242,6 +270,11 @@ module reset_x_tb;
     logic [31:0] step;
     logic [31:0] kernel;
     logic [31:0] symbols;
+    logic [31:0] status_cleared;
+    int clip_response;
+    logic [31:0] mse_reset [2];
+    logic [31:0] mse [2];
+    int mse_responses [4];
     int response;
     int errors;
     bit ready;
@@ -272,13 +305,25 @@ module reset_x_tb;
     read(REG_STEP, step, response);
     read(REG_STATUS, data, response);
     read(REG_PROFILE0, data, response);
+    if (link_quality) begin
+      read(REG_MSE0, mse_reset[0], mse_responses[0]);
+      read(REG_MSE1, mse_reset[1], mse_responses[1]);
+    end
 
     // Write a kernel word and read it back
     write(KERNEL_WORD, 32'h1234_5678, response);
     read(KERNEL_WORD, kernel, response);
 
+    // Write the kernels of profile 0
+    if (link_quality) begin
+      for (int slot = 0; slot < 64; slot++) begin
+        write(16'h1000 + 16'(4 * slot), 32'd0, response);
+      end
+    end
+
     // Run symbols with accesses alongside
     $display("reset x: streaming %0d symbols", SYMBOLS);
+    clip_unknown = clip;
     fork
       stream(SYMBOLS);
       repeat (6) begin
@@ -288,6 +333,17 @@ module reset_x_tb;
     join
     repeat (40) @(negedge core_clk);
     read(REG_SYMBOLS, symbols, response);
+
+    // Clear the clip flag that the undefined outputs may have set
+    if (clip) begin
+      write(REG_STATUS, 32'h0000_0004, response);
+      clip_unknown = 1'b0;
+      read(REG_STATUS, status_cleared, clip_response);
+    end
+    if (link_quality) begin
+      read(REG_MSE0, mse[0], mse_responses[2]);
+      read(REG_MSE1, mse[1], mse_responses[3]);
+    end
     read(REG_CTRL, data, response);
     write(REG_CTRL, 32'h0000_0011, response);
     read(REG_CTRL, data, response);
@@ -306,11 +362,24 @@ module reset_x_tb;
           $sformatf("%0d unknown cycles, bits %b unknown at some time, the last at %t",
                     unknown_scan_out, unknown_scan_bits, last_unknown_scan));
     judge("reset values", wrong_in_reset == 0, $sformatf("%0d cycles off the reset values", wrong_in_reset));
-    judge("registers", id[31:8] === 24'h5E1E01 && ctrl === 32'h0000_0001 && step === 32'h0000_0F0F,
+    judge("registers", id[31:8] === {16'h5E1E, 8'(id_revision)} && ctrl === 32'h0000_0001 && step === 32'h0000_0F0F,
           $sformatf("ID %h, CTRL %h, STEP %h", id, ctrl, step));
     judge("kernel", kernel === 32'h1234_5678, $sformatf("kernel word reads %h", kernel));
     judge("symbols", out_pulses == SYMBOLS && symbols === SYMBOLS,
           $sformatf("%0d pulses of out_valid, SYMBOLS reads %h, %0d sent", out_pulses, symbols, SYMBOLS));
+    if (clip) begin
+      judge("clip", clip_response == OKAY && status_cleared[2] === 1'b0,
+            $sformatf("STATUS reads %h after a write of 1 to bit 2", status_cleared));
+    end
+    // The first symbols after the reset are skipped, so the averages must be
+    // known once the rest have been counted
+    if (link_quality) begin
+      judge("link quality", mse_responses[0] == OKAY && mse_responses[1] == OKAY && mse_responses[2] == OKAY
+            && mse_responses[3] == OKAY && mse_reset[0] === 32'd0 && mse_reset[1] === 32'd0
+            && !$isunknown(mse[0]) && !$isunknown(mse[1]) && mse[0][31:16] === 16'd0 && mse[1][31:16] === 16'd0,
+            $sformatf("MSE0 and MSE1 read %h and %h at reset, %h and %h after the symbols",
+                      mse_reset[0], mse_reset[1], mse[0], mse[1]));
+    end
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) begin
       $error("reset x: %0d items failed", failed);
