@@ -476,3 +476,91 @@ The plan's wording that the chains hold exactly the design's 7,852 flops
 misstates the design: the 8 reset-synchronizer flops stay off the chains,
 as in rev A, so that no chain ends on a synchronizer's first stage. The
 check holds the chains to 7,844 and chains plus synchronizers to 7,852.
+
+Sixth review: rev D, link-quality registers by a functional ECO
+---------------------------------------------------------------
+
+Release 1.4 adds rev D, ``seille_eq_revd``: rev C1 with ``MSE0`` and
+``MSE1`` and revision 0x03 in ``ID``, made by an ECO on rev C1's routed
+database that adds cells in free sites. A reader who had no part in the
+amendment got the requirements, the plan, the released specification,
+interface, RTL, rev C1's patches and configuration, and the sign-off
+command's rules for frozen tables, and worked cases through them. The rows
+give the failing case, the fix now in the plan and the specification, and
+what covers it; run r12 is the sign-off run of release 1.4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - Rev C1's build takes its patches as the sorted list of
+       ``eco/*.patch``. A rev D patch beside them sorts after rev C1's and
+       is applied to rev C1 too, so rev C1 is synthesized with ``MSE0``,
+       ``MSE1`` and ID revision 3, and its routed netlist, proof and bench
+       fail.
+     - high
+     - Rev D's patches live in ``eco/revd/``, which rev C1's wildcard does
+       not reach. Rev D's make include applies ``eco/revc1_*.patch`` and
+       then ``eco/revd/*.patch`` to copies of its own.
+     - Rev C1's proof and bench in run r12, with its routed DEF
+       byte-identical to r11's.
+   * - E2
+     - An average stepped by ``floor((w - M) / 2^8)`` stalls below ``w``
+       while the gap is under 256 LSB. From reset with ``w = 1`` it stops
+       at 1/256 and reads 0 for good, and ``w = 100`` reads 99.
+     - high
+     - The step is rounded away from zero, so it is at least one LSB,
+       never overshoots and reaches every constant exactly.
+     - The model's tests (``w`` of 1, 100 and 32768 from 0, and the floor
+       step's stall), and the bench's run ``link_quality`` with constant
+       errors read exactly, on the RTL and on the routed netlist (r12).
+   * - E3
+     - The shift field is 4 bits and the slicer works at any shift, but
+       ``e >> (s - 4)`` is undefined below 4. At ``s = 3`` an error of
+       +5 LSB should give a part of 10 and adds at most 1.
+     - medium
+     - Parts are ``sat_8(e * 2^(4-s))`` below 4 and
+       ``sat_8(floor(e / 2^(s-4)))`` from 4 on.
+     - The model's test at ``s = 3``, and the bench's run ``link_quality``
+       with every shift 0 to 15 on a profile of its own and saturated
+       parts of both signs.
+   * - E4
+     - The plan said a read in the first cycle after a core reset returns
+       0, but every access in that cycle answers ERROR, and under traffic
+       the first OKAY read can already see an update.
+     - medium
+     - That access answers ERROR as for every register. ``MSE0`` and
+       ``MSE1`` read 0 from the core reset until the first update after
+       it.
+     - The bench's runs ``link_quality`` and ``resets``: an access in the
+       first cycle after each reset (ERROR) and a first OKAY read with no
+       symbol accepted (0).
+   * - E5
+     - The first ``max(T, 4) - 1`` outputs after power-up or a reset that
+       cuts a symbol short are undefined. One saturated undefined error
+       adds 128 to ``M``, which takes about 1,600 symbols to decay below
+       1, so no exact check could pass and four-state simulation would
+       keep ``M`` unknown.
+     - medium
+     - Those symbols are not counted, by a 3-bit count that the core
+       reset clears, in the RTL, the model and the interface alike.
+     - Exact checks of every read in every run that reads ``MSE0`` or
+       ``MSE1``, on the RTL and on the routed netlist from the sign-off
+       command's random starts, and rev D's four-state reset simulation
+       (``make revd-checks``).
+
+The same reading found these sound: 8-bit parts give at most 2^15 per
+symbol, so ``w`` and the integer part of ``M`` need 16 bits; the units and
+the memory of about 256 symbols; one shared squarer, since ``err_0`` and
+``err_1`` are held at least four cycles and the shift travels with the
+symbol; about 1,000 instances for the logic, within the 1,500 touched; the
+goal on instances touched written as rev B's, and the clock-tree exception
+as rev C1's; words 5 and 6 clash with no register, and the slave's decode
+must widen to them; the new ID value; read-only registers that ignore
+writes and answer OKAY, as ``SYMBOLS`` does.

@@ -509,3 +509,77 @@ flops as rev A's, in an order of their own, and the chain list is the
 layout's own (``build/layout_compact/scan_chains.txt``). Its power at the
 workload is rev B's within 0.1%, 118.4 mW at TT with 1.63 mW of leakage
 (an estimate, as for the other levels).
+
+Rev D
+-----
+
+Rev D (``seille_eq_revd``) is rev C1 with two link-quality registers. It
+is made by ``make revd`` from a copy of rev C1's routed database, and keeps
+rev C1's pins, pin order, outline, SRAM places, clock tree, modes
+(``func_b`` and ``shift_b``), constraints and port budgets, so it drops
+into rev C1's slot without a change at the top. Its views are written by
+``make handoff-rev-d`` into ``build/handoff/rev_d/``, with the ECO script,
+both sets of patches, the list of changes and the chain list.
+
+Reading the link quality
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``ID`` reads revision 0x03 on rev D, so your software can tell it from rev
+C1 (0x02) and the earlier levels (0x01) before it reads ``MSE0`` (0x0014)
+and ``MSE1`` (0x0018). On the earlier levels those offsets answer ERROR.
+Each register holds, in its bits 15:0, an average of the squared slicer
+error of one output over about the last 256 symbols, in units of 1/256 of
+the profile's half spacing squared. The figure reads alike in every
+profile, so the ACM controller can compare it with one threshold table
+for all profiles:
+
+=====================================  ====================================
+``MSEk``                               meaning
+=====================================  ====================================
+0                                      every decision exact
+256                                    an error of one half spacing on one
+                                       axis, the decision boundary
+128                                    an error power 3 dB below that
+32768                                  the largest value, both axes limited
+=====================================  ====================================
+
+The register is an SNR estimate relative to the constellation: for an
+error power ``P`` in output LSBs squared and a half spacing ``2^s``,
+``MSEk`` is about ``256 P / 4^s``. A step of the ACM profile changes
+``s`` and the decision distance together, so the figure after a switch
+tells you the margin of the new profile directly. The average weights each
+older symbol by 1/256 less, so after a switch or a change of channel it
+takes about 256 symbols (1 us at 250 MBd) to cover two thirds of the step
+and about 770 symbols to come within 5%. The first four symbols after each
+core reset do not count. A read
+returns the value before or after an update in the same cycle, so compare
+successive reads against a threshold with some hysteresis rather than for
+exact change.
+
+The registers run on ``core_clk`` and need no access from the host to
+keep averaging, in every profile, frozen or not, and through the
+adaptation hold-off. A fabric reset alone leaves them running. A core
+reset clears them, and they read 0 until the first update after it.
+
+ECO
+~~~
+
+The ECO adds the 100 flip-flops of the link-quality unit and its logic
+(956 cells with the scan hold and repair buffers), removes 85 cells of rev
+C1's read and decode logic that the new cones replace, resizes 7 and moves
+7, so 970 instances are touched of the 1,500 allowed. It uses no spare
+cells; rev C's 767 spares stay free for later changes. No clock cell
+changes. The new flip-flops hang on 14 ungated ``core_clk`` leaves,
+at most ten to a leaf, and every core chain gains six to eight of them:
+
+=====================  ===================================================
+item                   rev D
+=====================  ===================================================
+core chains            15, of 523 or 524 flops (rev C1: 516 or 517)
+``hclk`` chain         95 flops, as rev C1
+new flops              ``u_datapath.u_link_quality.*``, each listed with
+                       its chain and position in the chain list
+=====================  ===================================================
+
+Everything else in the sections above on rev C1, rev C and rev B holds for
+rev D.
