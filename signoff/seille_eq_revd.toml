@@ -1,6 +1,12 @@
 include = "signoff/seille_eq.limits.toml"
 design = "design_revd.json"
 
+# The equivalence of the routed netlist with the resynthesized RTL leaves
+# 695 registers of the nonlinear units undecided at the default time-outs,
+# since synthesis of the patched RTL restructured units that the ECO keeps
+# from rev C1; eight times the time-outs leaves 13, and 32 times the same 13.
+patience = 8
+
 # Rev C1's routed layout, the rev D layout made from it, and the synthesis
 # of the RTL with both patches, from one build:
 # signoff run ... -D revc1=build/r12/layout_revc1 -D layout=build/r12/layout_revd -D synth=build/r12/synth_revd
