@@ -76,10 +76,15 @@ all: flow-ci
 # A stamp holds the hash of a step's inputs and settings, and is rewritten
 # only when that hash changes, so a step reruns on new content, not on new
 # dates.
+#
+# Several chains of make signoff can check one stamp at once, so each check
+# writes a file of its own and moves it in whole. With one shared file, one
+# make removed it while another compared it, and a step failed (run r12).
 define update_stamp
 @mkdir -p $(@D)
-@{ sha256sum $(filter-out FORCE,$^); echo '$(1)'; } | sha256sum > $@.next
-@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; echo "stamp: $(notdir $@) changed"; fi
+@next=$@.next.$$$$; \
+	{ sha256sum $(filter-out FORCE,$^); echo '$(1)'; } | sha256sum > $$next || { rm -f $$next; exit 1; }; \
+	if cmp -s $$next $@; then rm -f $$next; else mv -f $$next $@; echo "stamp: $(notdir $@) changed"; fi
 endef
 
 # Model
