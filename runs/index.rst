@@ -340,3 +340,103 @@ in um2. A record of each run is beside this table.
      - 0
      - 9,249 (sign-off's count, spares included)
      - signoff_r11
+   * - rev D trial 1
+     - ECO on rev C1 (r11's DEF), patched RTL
+     - ECO, routed
+     - +0.0 (stage)
+     - 0
+     - +4.0 (stage)
+     - not run
+     - 0
+     - 956 instances touched
+     - revd_eco
+   * - rev D trial 2
+     - as trial 1, extracted clock arrivals
+     - sign-off, FAIL (4 checks)
+     - +36.0
+     - 0
+     - +3.4
+     - not run
+     - 0
+     - 961 instances touched
+     - revd_eco
+   * - rev D trial 5
+     - as trial 2, input buffers, balanced chains, repair hook
+     - ECO, own checks, views
+     - +20.2 (stage)
+     - 0
+     - +4.5 (stage)
+     - not run
+     - 0
+     - 970 instances touched
+     - revd_eco
+   * - r12, rev A
+     - commit 187052d, r11's layout
+     - sign-off, PASS
+     - +41.5
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 9,148 (sign-off's count)
+     - signoff_r12
+   * - r12, rev B
+     - ECO on r12 rev A
+     - sign-off, PASS
+     - +41.5
+     - 0
+     - +5.0
+     - not run
+     - 0
+     - 9,148 (sign-off's count)
+     - signoff_r12
+   * - r12, rev C
+     - spares on r12 rev B
+     - sign-off, PASS
+     - +41.5
+     - 0
+     - +5.0
+     - not run
+     - 0
+     - 9,251 (spares included)
+     - signoff_r12
+   * - r12, rev C1
+     - ECO on r12 rev C, patched RTL
+     - sign-off, PASS
+     - +41.5
+     - 0
+     - +5.0
+     - not run
+     - 0
+     - 9,251 (spares included)
+     - signoff_r12
+   * - r12, rev D
+     - ECO on r12 rev C1, patched RTL
+     - sign-off, OPEN (equiv)
+     - +35.0
+     - 0
+     - +4.2
+     - not run
+     - 0
+     - 9,372 (spares included)
+     - signoff_r12
+   * - r12, grade
+     - commit 187052d, r11's layout
+     - sign-off, PASS
+     - +28.3 at 909 ps
+     - 0
+     - +5.0
+     - 0
+     - 0
+     - 9,168 (sign-off's count)
+     - signoff_r12
+   * - r12, compact
+     - rev A's netlist, r11's layout
+     - sign-off, PASS
+     - +30.5
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 9,249 (sign-off's count, spares included)
+     - signoff_r12

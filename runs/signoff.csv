@@ -96,3 +96,20 @@ seille_eq_revc1,setup_slack_ns,0.041511
 seille_eq_revc1,synth_cells,56275
 seille_eq_revc1,timed_endpoints,34224
 seille_eq_revc1,wire_length_um,409324
+seille_eq_revd,bench_cycles_per_symbol,4
+seille_eq_revd,bench_workload_end_ns,11308
+seille_eq_revd,bench_workload_start_ns,1712
+seille_eq_revd,cell_area_um2,9372.04
+seille_eq_revd,cells_touched,970
+seille_eq_revd,core_area_um2,21657.3
+seille_eq_revd,die_area_um2,22973.7
+seille_eq_revd,excepted_endpoints,340
+seille_eq_revd,exceptions,14
+seille_eq_revd,hold_slack_ns,0.003654
+seille_eq_revd,max_delays_ns,1
+seille_eq_revd,period_ns,1
+seille_eq_revd,power_mw,118.687
+seille_eq_revd,setup_slack_ns,0.035031
+seille_eq_revd,synth_cells,57558
+seille_eq_revd,timed_endpoints,34624
+seille_eq_revd,wire_length_um,423418
