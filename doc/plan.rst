@@ -908,9 +908,12 @@ takes its logic from that netlist into a copy of rev C1's routed database:
   ``core_clk`` leaf near it whose arrival lies within 10 ps of the tree's
   median on rev C1's extracted wires, at most ten new flip-flops to a
   leaf. A wider window cost a new path 51 ps of skew in the first trial.
-- The new flip-flops are split in two runs across the unit and stitched
-  into the two shortest ``core_clk`` chains. A new scan path under 10 ps of
-  hold at the fast corner gets a buffer ahead of its scan input.
+- Every ``core_clk`` chain takes a share of the new flip-flops that keeps
+  the fifteen core chains within one flop of each other (523 or 524), each
+  share entering after the chain flop nearest to the flops still left,
+  among those whose clocks arrive within 20 ps of the median. A new scan
+  path under 10 ps of hold at the fast corner gets a buffer ahead of its
+  scan input.
 - The new and changed nets are routed incrementally, the rest keep their
   wires, and fill is inserted again.
 - Timing and hold are repaired on the routed database in the same script,
