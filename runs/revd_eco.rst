@@ -27,10 +27,8 @@ address, its request write flag, and the AHB slave's ``accepted``,
 
 The cones take 834 cells from the new netlist and 293 nets from rev C1.
 Before any layout work, rev C1's netlist with these cells (written by the
-script's ``--netlist-out``) was proved against the patched RTL::
-
-   equivalence: revd_eco.v against the RTL
-   Verdict: EQUIVALENT (exit 0)
+script's ``--netlist-out``) was proved against the patched RTL with the
+project's proof script (``tools/equiv.sh``), which ended equivalent.
 
 An earlier cut, with 13 changed registers, left the proof undecided on 18
 compare points, bits 15 to 0 of the response data among them.

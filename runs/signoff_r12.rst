@@ -57,10 +57,8 @@ time-outs (``patience = 8``), and ``signoff/pending`` lists it under a
 reason that starts with 'tool:'. The ECO copies none of those units'
 logic; synthesis of the patched RTL restructured them (run record
 ``revd_eco``). The command's ``rtl`` check of the same netlist against the
-patched RTL passed, and the project's own proof stands in::
-
-   rev D: equivalence: 11_revd_named.v against the RTL
-   rev D: Verdict: EQUIVALENT (exit 0)
+patched RTL passed, and the project's own proof (``make revd-equiv``),
+which stands in, ended equivalent in the run's rev D chain.
 
 Rev C's proof step
 ------------------
@@ -78,10 +76,7 @@ another compared it::
 The stamps' contents were equal in every make, so no stage ran again, and
 every stamp file kept its date. Rev C's chain went on with its own checks,
 views and sign-off. After the run, ``make revc-equiv`` alone on the same
-build gave::
-
-   equivalence: 9_revc.v against the RTL
-   Verdict: EQUIVALENT (exit 0)
+build ended equivalent, with status 0.
 
 The stamps now write a file of their own per check and move it in whole
 (commit 44c9ef6), which leaves their contents as they were.
@@ -92,17 +87,17 @@ Layouts of the six earlier levels
 The routed DEF files of r12 equal r11's byte for byte (SHA-256, first 16
 digits):
 
-=============  ===========================  ====================
-level          DEF                          SHA-256
-=============  ===========================  ====================
-rev A          ``layout/7_eco.def``         ``e872d55a3576a6af``
-rev B          ``layout_revb/8_revb.def``   ``17939daaf32aaedc``
-rev C          ``layout_revc/9_revc.def``   ``bf1e2213729bcb7d``
-rev C1         ``layout_revc1/10_revc1.def`` ``31861a3dd4124b8d``
-grade          ``layout_fast/7_eco.def``    ``9a64c5e68427aece``
-compact        ``layout_compact/7_eco.def`` ``ca315834e49d0ec2``
-rev D          ``layout_revd/11_revd.def``  ``c67e673799095fdc``
-=============  ===========================  ====================
+=============  ===============================  ====================
+level          DEF                              SHA-256
+=============  ===============================  ====================
+rev A          ``layout/7_eco.def``             ``e872d55a3576a6af``
+rev B          ``layout_revb/8_revb.def``       ``17939daaf32aaedc``
+rev C          ``layout_revc/9_revc.def``       ``bf1e2213729bcb7d``
+rev C1         ``layout_revc1/10_revc1.def``    ``31861a3dd4124b8d``
+grade          ``layout_fast/7_eco.def``        ``9a64c5e68427aece``
+compact        ``layout_compact/7_eco.def``     ``ca315834e49d0ec2``
+rev D          ``layout_revd/11_revd.def``      ``c67e673799095fdc``
+=============  ===============================  ====================
 
 Rev D against rev C1
 --------------------
@@ -181,16 +176,16 @@ a nonlinear unit.
 Workload power at TT, from the sign-off command's power check on the
 workload run's activity (estimate, through the SRAMs' 2 mW each):
 
-=====================  =========  =========
-figure                 rev C1     rev D
-=====================  =========  =========
-total                  118.39 mW  118.69 mW
-internal               79.31 mW   79.44 mW
-switching              13.46 mW   13.61 mW
-leakage                1.629 mW   1.631 mW
-clock                  4.54 mW    4.60 mW
-workload energy        1,539.0 nJ 1,548.2 nJ
-=====================  =========  =========
+=====================  ===========  ===========
+figure                 rev C1       rev D
+=====================  ===========  ===========
+total                  118.39 mW    118.69 mW
+internal               79.31 mW     79.44 mW
+switching              13.46 mW     13.61 mW
+leakage                1.629 mW     1.631 mW
+clock                  4.54 mW      4.60 mW
+workload energy        1,539.0 nJ   1,548.2 nJ
+=====================  ===========  ===========
 
 The workload run ends on reads of ``MSE0`` and ``MSE1``, checked exactly
 against the model's averages (0x001C58 and 0x001F53 in 16.8 form), so
