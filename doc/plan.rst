@@ -923,3 +923,141 @@ takes its logic from that netlist into a copy of rev C1's routed database:
 
 At most 1,500 instances may be added, resized or moved, as for rev B.
 Rev D keeps rev B's modes, constraints, port budgets and pins.
+
+Low-power derivative
+--------------------
+
+The low-power derivative ``seille_eq_lp`` is rev A's function laid out
+again in rev B's footprint, with rev B's pins, pin order, keep-out, layers,
+power grid and constraints under the modes ``func_lp`` and ``shift_lp``,
+and with changes for power only. Its specification's goal is a workload
+power of at most 106.6 mW at TT over the streaming part of the workload
+run, from ``workload_start_ns`` to ``workload_end_ns``. The power patches
+live in ``eco/lp/`` and apply to a copy of the RTL, so the committed RTL
+and every other level are unchanged. The ID reads ``0x5E1E0105``, the
+outputs are bit-exact with rev A's and a symbol takes four cycles, and the
+testbench and its cases run on the derivative unchanged.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+The sign-off power check of rev B (run r12, TT, extracted wires, activity
+of the workload run on the routed netlist) gives the figures below. The
+streaming window is 1,712 to 11,308 ns of a 12,977 ns run.
+``scripts/power_breakdown.py`` writes the full tables, by unit, cell
+class, clock gate and SRAM port, into the run record of the low-power
+derivative.
+
+=====================================  ==========  =========
+figure (mW)                            whole run   window
+=====================================  ==========  =========
+total                                  118.43      127.41
+SRAM clock pins (24 pins)              64.56       64.56
+SRAM figure of the limits (2 mW each)  24.00       24.00
+clock buffers and clock gates          4.55        5.56
+flip-flops                             7.30        9.53
+other logic, hold buffers included     15.94       21.50
+leakage, all cells                     1.63        1.63
+=====================================  ==========  =========
+
+Every SRAM clock pin takes 1.345 pJ on each edge, whether its port is
+enabled or not, so the 24 pins draw 2.69 mW each at 1 GHz. In the window
+the kernel SRAMs read in 99.9% of the cycles and write in 12.4%, and the
+history SRAMs read in 25.0% and write in 99.9%. The datapath's gates that
+load every cycle at line rate (operands, products, rounding, kernels and
+update) are open in 99.9 to 100% of the window's cycles, and the others in
+the phases that they own.
+
+Recoveries
+~~~~~~~~~~
+
+Each recovery is listed with its estimated saving, largest first. The SRAM
+figures rest on the SRAM's abstract timing and power view, so they are
+estimates.
+
+====  ============================================  ==========  ==========  ======================================
+no.   recovery                                      window mW   whole mW    taken
+====  ============================================  ==========  ==========  ======================================
+1     gate each kernel SRAM's write clock with      18.86       19.55       yes
+      its write enable (8 pins)
+2     gate each history SRAM's read clock with      8.08        8.77        yes
+      its read enable (4 pins)
+3     write each regressor word only to the         8.08        6.52        no: the goal is met without it, and
+      history SRAM that the update reads it from                            its proof needs a record of stale
+      (narrowed write enable, 4 pins)                                       words at every read that an update
+                                                                            uses
+4     gate the kernel SRAMs' read clocks and the    0.02        8.37        yes, with 1 and 2, since every
+      history SRAMs' write clocks with their                                SRAM clock pin gets its gate
+      enables (12 pins)
+5     place each clock gate at the centroid of its  under 0.5   under 0.5   yes
+      sinks, and clock the SRAM gates one level
+      up the tree (a part of the tree's 5.4 mW
+      and the hold buffers' 0.7 mW)
+6     downsize and move cells to a higher           at most     at most     no: the leakage of every cell
+      threshold voltage where slack allows          0.8         0.8         together is 1.6 mW
+7     clock gates for the 588 flip-flops on         at most     at most     no: they draw 0.8 mW with their
+      ungated leaves                                0.5         0.5         clock pins, and are left for a
+                                                                            later release
+8     narrower enables on the existing gates,       not         not         no: not studied beyond the gate
+      and operand isolation                         estimated   estimated   shares, which show each datapath
+                                                                            gate open only in the phases of
+                                                                            its registers (25, 50 or 100%)
+====  ============================================  ==========  ==========  ======================================
+
+The gates of recoveries 1, 2 and 4 are estimated to save 27.0 mW in the
+window and 36.7 mW over the whole run, less their own power, which puts
+the derivative at about 100.5 mW in the window against the goal of
+106.6 mW.
+
+SRAM clock gates
+~~~~~~~~~~~~~~~~
+
+The SRAM wrapper puts a clock gate on each of the macro's two clock pins,
+behind the clock-gate wrapper with ``scan_en`` as its test enable. The
+read gate opens on the read enable and the write gate on the write enable,
+so each gate drops exactly the edges on which its port is disabled. The
+macro loads its read register only on a read-clock edge with the read
+enable high and writes only on a write-clock edge with the write enable
+high, so on a dropped edge it would neither change a word nor its read
+data, and nothing downstream can tell a dropped edge from a taken one. The
+read data are used in every cycle that a gate opens: kernel reads load the
+kernel registers, the kernel copy, the update adder or the host response,
+and history reads feed the update engine. The enables already carry the
+core reset, and no gate of an SRAM drives a flip-flop, so no reset is
+ORed into them.
+
+The patched wrapper checks in every testbench run that no gate holds an
+edge on which its port is enabled, and stops the run if one does. Two
+patches in ``eco/lp/negative/`` each drop a needed edge, the reads or the
+writes of every odd word, and ``make lp-gate-check-negative`` shows that
+the workload run then stops on that check. No gate of the derivative
+replaces an existing enable, so no register needs a register-by-register
+proof against rev A's RTL. The sign-off command proves the routed netlist
+equal to the synthesized patched RTL, and the project's own proof does the
+same.
+
+The flow's rule that only tree buffers may drive an SRAM clock pin allows
+exactly one clock gate on that path in this derivative, and the clock-tree
+stage stops on any other cell.
+
+Layout
+~~~~~~
+
+The outline, SRAM places, keep-out, power grid and routing layers are rev
+A's, and every pin stands where rev B has it. The netlist may fill the
+frozen core within two points of rev A's planned utilization.
+
+- Before the tree is built, every clock gate is moved to the centroid of
+  the pins that it clocks and legalized, so that the tree below it starts
+  among its sinks. An SRAM's gates then stand at its clock pins.
+- A gated SRAM clock pin arrives one gate delay after the leaf that clocks
+  its gate, which in the first layout put the SRAM clocks 10 to 15 ps
+  later in the flops' spread than rev B's, with 134 more hold buffers
+  after the tree. Each SRAM gate is therefore clocked from the net that
+  drives its leaf buffer, one level up the tree, so that the pins arrive
+  early in the spread as ungated ones do. The SRAM inputs have more than
+  200 ps of setup margin at the slow corner, so the earlier clock costs
+  nothing there, and it adds time to the kernel read paths, the tightest
+  SRAM paths.
+- Insertion delay and skew are judged with the SRAM clock pins among the
+  sinks, against the specification's 350 ps and 80 ps at every corner.
