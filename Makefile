@@ -68,7 +68,7 @@ CELL_MODELS = $(wildcard tb/cells/*.v)
 LINEAR_TAPS =
 SYNTH_DIR = $(BUILD)/synth$(GRADE_DIR)
 
-.PHONY: all ci revb-early revc-early revc1-early revd-early signoff signoff-revisions signoff-reva signoff-revb signoff-revc signoff-revc1 signoff-revc1-rest signoff-revd revc-and-patch signoff-level grades-lock levels-lock equiv-routed model bench bench-verilator unit synth flow-ci equiv early \
+.PHONY: power-breakdown revb-power-window lp-power-whole all ci revb-early revc-early revc1-early revd-early signoff signoff-revisions signoff-reva signoff-revb signoff-revc signoff-revc1 signoff-revc1-rest signoff-revd revc-and-patch signoff-level grades-lock levels-lock equiv-routed model bench bench-verilator unit synth flow-ci equiv early \
 	floorplan-check floorplan-check-negative signoff-bench versions clean FORCE
 all: flow-ci
 
@@ -182,6 +182,7 @@ include eco/revd.mk
 include flow/revc1.mk
 include flow/revd.mk
 endif
+include eco/lp.mk
 include flow/views.mk
 ifeq ($(GRADE),compact)
 include flow/compact.mk
@@ -263,7 +264,7 @@ signoff-bench:
 # Lock and design description of each grade
 # An edit of a locked file fails here too. The grade's flow runs in make
 # signoff.
-grades-lock:
+grades-lock: lp-sources
 	@for grade in $(GRADES); do \
 		echo "grade $$grade: lock and design description"; \
 		signoff run -j $(SIGNOFF_JOBS) signoff/seille_eq_$$grade.toml --out $(BUILD)/signoff/lock_$$grade --only lock,design \
@@ -316,13 +317,15 @@ CI_STEPS = signoff-bench \
 	flow-ci:early,revb-early,revc-early,equiv,floorplan-check,floorplan-check-negative \
 	compact-flow-ci:compact-early,compact-equiv,compact-floorplan-check,compact-floorplan-check-negative,compact-floorplan-density-check-negative,compact-floorplan-spares-check-negative,compact-netlist \
 	fast-flow-ci:fast-early \
+	lp-flow-ci:lp-early \
 	revc1-synth:revc1-early,unit,levels-lock,revc1-cases,revc1-model,revc1-bench \
 	revd-synth:revd-early \
 	model bench sram-model-check sram-model-check-negative grades-lock versions
 CI_BUILT = $(foreach folder,synth $(GRADES:%=synth_%),$(BUILD)/$(folder)/$(TOP).v) \
 	$(foreach folder,layout $(GRADES:%=layout_%),$(BUILD)/$(folder)/4_place.odb) \
 	$(REVC1_SRC)/patched $(REVC1_SYNTH_DIR)/$(TOP).v \
-	$(REVD_SRC)/patched $(REVD_SYNTH_DIR)/$(TOP).v
+	$(REVD_SRC)/patched $(REVD_SYNTH_DIR)/$(TOP).v \
+	$(LP_SRC)/patched
 
 comma = ,
 ci_first = $(firstword $(subst :, ,$(1)))
@@ -368,6 +371,13 @@ FAST_CI = flow-ci early
 .PHONY: $(FAST_CI:%=fast-%)
 $(FAST_CI:%=fast-%): fast-%:
 	@$(MAKE) --no-print-directory GRADE=fast $(if $(CI_HOLD),$(addprefix -o ,$(CI_BUILT))) $*
+
+# Steps of the low-power derivative
+# As for the 1.1 GHz grade, from the derivative's patched RTL.
+LP_CI = flow-ci early
+.PHONY: $(LP_CI:%=lp-%)
+$(LP_CI:%=lp-%): lp-%:
+	@$(MAKE) --no-print-directory GRADE=lp $(if $(CI_HOLD),$(addprefix -o ,$(CI_BUILT))) $*
 endif
 
 ci:
@@ -415,21 +425,24 @@ signoff-level:
 # does its other steps first. SIGNOFF_RECORD records the figures of rev A
 # and rev B, ECO_RECORD those of rev C and rev C1, REVD_RECORD those of
 # rev D, GRADE_RECORD those of
-# the fast grade and COMPACT_RECORD those of the compact derivative. The
+# the fast grade, COMPACT_RECORD those of the compact derivative and
+# LP_RECORD those of the low-power derivative. The
 # compact chain adds the netlist comparison, the maps, the SRAM clock
 # report and the picture, and its cell counts stand beside rev B's once
 # every chain has ended.
-GRADES = fast compact
+GRADES = fast compact lp
 REVISION_STEPS = backend revb revc-and-patch
 REVA_STEPS = signoff-level own-checks views
-REVB_STEPS = revb-equiv revb-checks handoff-rev-b revb-signoff
+REVB_STEPS = revb-equiv revb-checks handoff-rev-b revb-signoff revb-power-window
 REVC_STEPS = revc-equiv revc-checks handoff-rev-c revc-signoff
 REVC1_STEPS = revc1-equiv revc1-checks handoff-rev-c1 revc1-signoff
 REVD_STEPS = revd revd-equiv revd-checks handoff-rev-d picture-revd revd-signoff
 GRADE_STEPS = backend signoff-level own-checks equiv-routed views
 GRADE_STEPS.compact = backend compact-netlist-check signoff-level own-checks equiv-routed maps sram-clock-report picture views
+GRADE_STEPS.lp = backend signoff-level lp-power-whole own-checks equiv-routed sram-clock-report picture views
 GRADE_RECORD =
 COMPACT_RECORD =
+LP_RECORD =
 ECO_RECORD =
 REVD_RECORD =
 signoff:
@@ -440,7 +453,22 @@ endif
 	$(MAKE) --no-print-directory -j $(words x $(GRADES)) signoff-revisions $(addprefix signoff-grade-,$(GRADES)) || status=1; \
 	{ echo "signoff: cell-counts"; $(MAKE) --no-print-directory GRADE=compact cell-counts || { echo "signoff: cell-counts FAILED"; exit 1; }; } 2>&1 \
 		| sed -u 's/^/grade compact: /' || status=1; \
+	{ echo "signoff: power-breakdown"; $(MAKE) --no-print-directory power-breakdown || { echo "signoff: power-breakdown FAILED"; exit 1; }; } 2>&1 \
+		| sed -u 's/^/grade lp: /' || status=1; \
 	exit $$status
+
+# Power breakdown of rev B and the low-power derivative
+# The tables stand side by side, over the whole run and over the streaming
+# window, from the four power checks of make signoff.
+POWER_BREAKDOWN = $(BUILD)/signoff/power_breakdown.rst
+power-breakdown:
+	python3 scripts/power_breakdown.py \
+		"rev B, whole run=$(BUILD)/signoff/$(TOP)_revb,$(BUILD)/layout_revb/8_revb.def" \
+		"rev B, window=$(BUILD)/signoff/$(TOP)_revb_window,$(BUILD)/layout_revb/8_revb.def" \
+		"low-power, whole run=$(BUILD)/signoff/$(TOP)_lp_whole,$(BUILD)/layout_lp/7_eco.def" \
+		"low-power, window=$(BUILD)/signoff/$(TOP)_lp,$(BUILD)/layout_lp/7_eco.def" > $(POWER_BREAKDOWN).tmp
+	@mv $(POWER_BREAKDOWN).tmp $(POWER_BREAKDOWN)
+	@echo "power breakdown: $(POWER_BREAKDOWN)"
 
 # chain_steps STEPS, RECORD, SETTINGS: run each step, go on after a failure
 chain_steps = status=0; \
@@ -487,7 +515,7 @@ revc-and-patch:
 
 # The compact derivative has steps and a record setting of its own
 signoff-grade-%:
-	@{ $(call chain_steps,$(or $(GRADE_STEPS.$*),$(GRADE_STEPS)),$(if $(filter compact,$*),$(COMPACT_RECORD),$(GRADE_RECORD)),GRADE=$*); } 2>&1 \
+	@{ $(call chain_steps,$(or $(GRADE_STEPS.$*),$(GRADE_STEPS)),$(if $(filter compact,$*),$(COMPACT_RECORD),$(if $(filter lp,$*),$(LP_RECORD),$(GRADE_RECORD))),GRADE=$*); } 2>&1 \
 		| sed -u 's/^/grade $*: /'
 
 versions:
@@ -500,6 +528,7 @@ clean:
 		$(BUILD)/equiv $(BUILD)/equiv_revb $(BUILD)/equiv_revc $(BUILD)/equiv_revc1 $(BUILD)/equiv_routed \
 		$(BUILD)/revc1 $(BUILD)/synth_revc1 $(BUILD)/own_revc1 \
 		$(BUILD)/layout_revd $(BUILD)/equiv_revd $(BUILD)/revd $(BUILD)/synth_revd $(BUILD)/own_revd \
+		$(BUILD)/lp \
 		$(BUILD)/bench $(BUILD)/unit $(BUILD)/ci $(BUILD)/handoff $(BUILD)/signoff \
 		$(foreach grade,$(GRADES),$(BUILD)/synth_$(grade) $(BUILD)/layout_$(grade) $(BUILD)/equiv_$(grade) $(BUILD)/equiv_routed_$(grade) $(BUILD)/own_$(grade))
 

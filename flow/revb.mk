@@ -67,6 +67,17 @@ revb-signoff: $(REVB_GDS)
 	$(signoff_slot) signoff run -j $(REVB_SIGNOFF_JOBS) $(REVB_SIGNOFF) --out $(REVB_SIGNOFF_OUT) $(SIGNOFF_RECORD) \
 		-D reva=$(LAYOUT_DIR) -D layout=$(REVB_DIR) -D synth=$(SYNTH_DIR)
 
+# Rev B over the streaming window
+# A power-only run of rev B's layout with the low-power derivative's
+# window, from a configuration of its own, so that rev B's configuration
+# and records stay as they are.
+REVB_WINDOW_OUT = $(BUILD)/signoff/$(TOP)_revb_window
+revb-power-window: $(REVB_GDS)
+	@mkdir -p $(BUILD)/signoff
+	$(signoff_slot) signoff run -j $(REVB_SIGNOFF_JOBS) signoff/$(TOP)_revb_window.toml --only power --out $(REVB_WINDOW_OUT) \
+		-D reva=$(LAYOUT_DIR) -D layout=$(REVB_DIR) -D synth=$(SYNTH_DIR) | tee $(REVB_WINDOW_OUT).log
+	@grep -q '^PASS  power ' $(REVB_WINDOW_OUT).log || { echo "revb: the window power check did not pass"; exit 1; }
+
 # Own checks of rev B
 # Each judges the rev B layout, against rev A where a figure must stay, and
 # each negative case spoils one input in memory, so that its check must fail

@@ -217,7 +217,27 @@ $(2): $(1).odb flow/picture.py $(3)
 	@tail -1 $$(basename $$@).log
 endef
 
-$(eval $(call layout_picture,$(ROUTED_STAGE),$(LAYOUT_DIR)/layout.png,$(if $(filter compact,$(GRADE)),$(LAYOUT_DIR)/spares.txt)))
+# Mark the SRAM clock gates of the low-power derivative
+# The gates of the routed layout go into a list in the form of a spare
+# inventory, each SRAM a group, so that the picture marks them.
+LP_SRAM_GATES = $(LAYOUT_DIR)/sram_clock_gates.txt
+$(LP_SRAM_GATES): $(ROUTED_STAGE).odb
+	@echo "picture: SRAM clock gates of $(ROUTED_STAGE).def"
+	@echo "# instance cell x_um y_um orientation group (x and y: placement origin)" > $@.next
+	awk '/^UNITS DISTANCE MICRONS/ { units = $$4 } \
+		/^COMPONENTS/ { inside = 1; next } \
+		/^END COMPONENTS/ { inside = 0 } \
+		inside && $$1 == "-" && $$2 ~ /u_sram\.u_(read|write)_gate\.u_icg$$/ { \
+			for (i = 4; i < NF && $$i != "("; i++); \
+			group = $$2; sub(/\.u_(read|write)_gate\.u_icg$$/, "", group); \
+			printf "%s %s %.3f %.3f %s %s\n", $$2, $$3, $$(i + 1) / units, $$(i + 2) / units, $$(i + 4), group }' \
+		$(ROUTED_STAGE).def >> $@.next
+	@test $$(grep -vc '^#' $@.next) -eq 24 || { echo "picture: $$(grep -vc '^#' $@.next) SRAM clock gates, not 24"; rm -f $@.next; exit 1; }
+	@mv $@.next $@
+	@echo "picture: 24 SRAM clock gates"
+
+LAYOUT_MARKERS = $(if $(filter compact,$(GRADE)),$(LAYOUT_DIR)/spares.txt,$(if $(filter lp,$(GRADE)),$(LP_SRAM_GATES)))
+$(eval $(call layout_picture,$(ROUTED_STAGE),$(LAYOUT_DIR)/layout.png,$(LAYOUT_MARKERS)))
 picture: $(LAYOUT_DIR)/layout.png
 
 ifeq ($(GRADE),)

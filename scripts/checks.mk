@@ -3,7 +3,8 @@
 # These checks judge the layout outputs that are there and never rebuild
 # them, so a missing file fails the check instead of starting the flow.
 CHECK_STAGE = $(or $(ROUTED_STAGE),$(LAYOUT_DIR)/7_eco)
-CHECK_CHAINS = $(LAYOUT_DIR)/scan_chains.txt
+# The low-power derivative orders its chains again when the tree is built
+CHECK_CHAINS = $(LAYOUT_DIR)/$(if $(filter lp,$(GRADE)),scan_chains_cts.txt,scan_chains.txt)
 CELL_LIBRARY = $(BUILD)/cells/asap7_cells.v
 # A grade keeps its check outputs apart from rev A's
 OWN_DIR = $(BUILD)$(if $(GRADE),/own$(GRADE_DIR))
@@ -87,11 +88,12 @@ reset-x-check:
 
 # The RTL with the reset of out_valid taken out must fail on out_valid
 RESET_X_PATCHED = $(OWN_DIR)/reset_x_negative/seille_eq_merge_tree.sv
+RESET_X_MERGE_TREE = $(filter %/seille_eq_merge_tree.sv,$(RTL))
 reset-x-check-negative:
 	@echo "reset x check: negative test without the reset of out_valid"
-	python3 tests/reset_x/drop_reset.py --signal out_valid rtl/seille_eq_merge_tree.sv $(RESET_X_PATCHED)
+	python3 tests/reset_x/drop_reset.py --signal out_valid $(RESET_X_MERGE_TREE) $(RESET_X_PATCHED)
 	@if $(call run_check_simulation,reset_x_tb,$(CELL_MODELS) $(MACRO_MODEL) \
-		$(subst rtl/seille_eq_merge_tree.sv,$(RESET_X_PATCHED),$(RTL)) $(RESET_X_BENCH)) \
+		$(subst $(RESET_X_MERGE_TREE),$(RESET_X_PATCHED),$(RTL)) $(RESET_X_BENCH)) \
 		> $(OWN_DIR)/reset_x_negative/rtl.log 2>&1; then \
 		echo "reset x check: passed without the reset of out_valid"; exit 1; fi
 	@grep -E '^(FAIL |[0-9]+ passed)' $(OWN_DIR)/reset_x_negative/rtl.log
@@ -323,13 +325,19 @@ cell-counts:
 # the grade shares with rev A, and the SRAM model's bench, which is the same
 # for every level, and adds the comparison of its pins with rev B's. The
 # compact derivative, whose pins stand elsewhere along rev B's edges,
-# compares their order, and adds its spares and keep-out.
+# compares their order, and adds its spares and keep-out. The low-power
+# derivative adds the keep-out, and the negative case of the gate checks
+# in its patched SRAM wrapper, whose positive case is every testbench run.
 ifeq ($(GRADE),compact)
 OWN_CHECKS = scan-shift-check reset-x-check slvt-check clock-tree-check floorplan-check pin-order-check \
 	spare-reach-check keepout-check \
 	scan-shift-check-negative reset-x-check-negative slvt-check-negative clock-tree-check-negative floorplan-check-negative \
 	floorplan-density-check-negative floorplan-spares-check-negative pin-order-check-negative spare-reach-check-negative \
 	keepout-check-negative
+else ifeq ($(GRADE),lp)
+OWN_CHECKS = scan-shift-check reset-x-check slvt-check clock-tree-check floorplan-check pin-table-check keepout-check \
+	scan-shift-check-negative reset-x-check-negative slvt-check-negative clock-tree-check-negative floorplan-check-negative \
+	pin-table-check-negative keepout-check-negative lp-gate-check-negative
 else
 OWN_CHECKS = scan-shift-check reset-x-check slvt-check clock-tree-check floorplan-check \
 	$(if $(GRADE),pin-table-check,nonlinear-start-check sram-model-check) \
