@@ -875,6 +875,26 @@ The read multiplexer of the control registers gains words 5 and 6, and
 the AHB slave's register decode widens from words 0 to 4 to words 0 to 6.
 Words 7 to 15 still answer ERROR.
 
+Link-quality testbench
+~~~~~~~~~~~~~~~~~~~~~~
+
+The patched testbench follows both averages from the model's energies of
+each delivered line, and checks every read of ``MSE0`` and ``MSE1`` against
+them in every run that reads the registers. Two tests are aimed at the
+unit, and run one after the other in one run of the bench
+(``+test=registers+rounding+link_quality+mse_reset``). The test
+``link_quality`` streams the model's link-quality case: constant
+errors from zero, exact decisions and saturated parts, every shift on a
+profile of its own, and a core reset in mid-traffic, with reads under
+traffic on both sides of the updates. The test ``mse_reset`` checks the
+reset value. It sends the case's constant errors (``w`` of 1 and 100) one
+symbol at a time, from power-up and again from a core reset that follows
+averages away from 0, and reads both registers after every symbol, 267
+symbols each time, against the averaging above started from 0. An average
+that left the reset at another value reads differently only at a few
+counts (from 1/256 with ``w = 1``, only at the 255th counted symbol), so
+reads at intervals would miss it.
+
 Rev D ECO
 ~~~~~~~~~
 

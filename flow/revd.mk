@@ -90,7 +90,8 @@ REVD_NEW_FLOPS = u_datapath.u_link_quality.
 .PHONY: revd-checks revd-scan-shift-check revd-scan-shift-check-negative revd-clock-tree-check \
 	revd-clock-tree-check-negative revd-slvt-check revd-slvt-check-negative revd-keepout-check \
 	revd-keepout-check-negative revd-reset-x-check revd-reset-x-rtl revd-reset-x-synth revd-reset-x-routed \
-	revd-reset-x-check-negative revd-floorplan-check revd-floorplan-check-negative
+	revd-reset-x-check-negative revd-floorplan-check revd-floorplan-check-negative revd-mse-reset-check \
+	revd-mse-reset-check-negative
 
 # Scan shift through every chain of rev D
 # The new flops join chains of rev C1, so rev D has a chain list of its own.
@@ -197,6 +198,54 @@ revd-reset-x-check-negative: $(REVD_SRC)/patched
 		|| { echo "reset x check: failed, but not on the averages"; tail -5 $(REVD_NO_SKIP_LOG); exit 1; }
 	@echo "reset x check: failed on the averages as it must"
 
+# MSE reads after every symbol from a reset
+# The bench's test mse_reset, run alone, sends the link-quality case's
+# constant errors one symbol at a time, from power-up and from a core reset,
+# and reads MSE0 and MSE1 after each symbol. A run passes only where both
+# parts ran.
+REVD_MSE_RESET_DIR = $(REVD_OWN_DIR)/mse_reset
+REVD_MSE_RESET_RUN = +test=mse_reset
+
+# revd_mse_reset NAME,RTL: the run on one set of RTL files, logged as NAME
+revd_mse_reset = $(call run_simulation,$(BENCH_TOP),$(REVD_CELL_MODELS) $(2) $(REVD_BENCH_FILES)) $(REVD_MSE_RESET_RUN) \
+	> $(REVD_MSE_RESET_DIR)/$(1).log 2>&1
+
+revd-mse-reset-check: $(REVD_SRC)/patched $(REVD_CASES)/written
+	@echo "mse reset check: reads after every symbol on the patched RTL"
+	@mkdir -p $(REVD_MSE_RESET_DIR)
+	@$(call revd_mse_reset,rtl,$(REVD_RTL)) || { tail -20 $(REVD_MSE_RESET_DIR)/rtl.log; exit 1; }
+	@$(call bench_passed,$(REVD_MSE_RESET_DIR)/rtl.log)
+	@grep -E '^\[[0-9]+\] mse reset (from power-up|after a core reset): ' $(REVD_MSE_RESET_DIR)/rtl.log
+	@test $$(grep -cE '^\[[0-9]+\] mse reset (from power-up|after a core reset): [0-9]+ symbols, each followed by reads' \
+		$(REVD_MSE_RESET_DIR)/rtl.log) -eq 2 || { echo "mse reset check: passed without both parts"; exit 1; }
+	@echo "mse reset check: passed"
+
+# Averages that leave the reset at 1/256 must fail on an MSE0 and an MSE1
+# read after the core reset, and on nothing but MSE reads
+REVD_MSE_MUTANT = eco/revd/negative/average_reset.patch
+REVD_MSE_MUTANT_SRC = $(REVD_MSE_RESET_DIR)/mutant
+REVD_MSE_MUTANT_LOG = $(REVD_MSE_RESET_DIR)/mutant.log
+REVD_MSE_MUTANT_RTL = $(patsubst %/rtl/seille_eq_link_quality.sv,$(REVD_MSE_MUTANT_SRC)/rtl/seille_eq_link_quality.sv,$(REVD_RTL))
+REVD_MSE_FAILURE = ^\[[0-9]+\] ERROR: cycle [0-9]+: mse reset after a core reset, symbol [0-9]+: MSE$(1) reads [0-9]+, the averaging from 0 gives [0-9]+$$
+
+revd-mse-reset-check-negative: $(REVD_SRC)/patched $(REVD_CASES)/written $(REVD_MSE_MUTANT)
+	@echo "mse reset check: negative test with both averages reset to 1/256"
+	@rm -rf $(REVD_MSE_MUTANT_SRC)
+	@mkdir -p $(REVD_MSE_MUTANT_SRC)/rtl
+	cp $(REVD_SRC)/rtl/seille_eq_link_quality.sv $(REVD_MSE_MUTANT_SRC)/rtl/
+	@patch -p1 --fuzz=0 --batch --forward --no-backup-if-mismatch -d $(REVD_MSE_MUTANT_SRC) < $(REVD_MSE_MUTANT) \
+		> $(REVD_MSE_RESET_DIR)/patch.log 2>&1 && ! grep -qE 'offset|fuzz' $(REVD_MSE_RESET_DIR)/patch.log \
+		|| { cat $(REVD_MSE_RESET_DIR)/patch.log; echo "mse reset check: $(REVD_MSE_MUTANT) does not apply as written"; exit 1; }
+	@test -n "$(filter $(REVD_MSE_MUTANT_SRC)/%,$(REVD_MSE_MUTANT_RTL))" \
+		|| { echo "mse reset check: the link-quality unit is not in $(REVD_DESIGN)"; exit 1; }
+	@if $(call revd_mse_reset,mutant,$(REVD_MSE_MUTANT_RTL)); then \
+		echo "mse reset check: passed with the averages reset to 1/256"; exit 1; fi
+	@grep -E 'ERROR: cycle .*the averaging from 0|^BENCH' $(REVD_MSE_MUTANT_LOG)
+	@grep -qE '$(call REVD_MSE_FAILURE,0)' $(REVD_MSE_MUTANT_LOG) && grep -qE '$(call REVD_MSE_FAILURE,1)' $(REVD_MSE_MUTANT_LOG) \
+		&& ! grep -E '^\[[0-9]+\] ERROR: ' $(REVD_MSE_MUTANT_LOG) | grep -qvE ': MSE[01] reads ' \
+		|| { echo "mse reset check: failed, but not on the MSE reads alone"; tail -5 $(REVD_MSE_MUTANT_LOG); exit 1; }
+	@echo "mse reset check: failed on the MSE reads as it must"
+
 # Floorplan and scan targets of rev D
 # Rev D keeps rev A's floorplan, so its utilization is read from rev A's
 # floorplan stage, and its die and core are held to that stage's. It has no
@@ -222,9 +271,10 @@ revd-floorplan-check-negative:
 
 # All rev D checks
 REVD_OWN_CHECKS = revd-scan-shift-check revd-clock-tree-check revd-slvt-check revd-keepout-check \
-	revd-reset-x-check revd-floorplan-check \
+	revd-reset-x-check revd-floorplan-check revd-mse-reset-check \
 	revd-scan-shift-check-negative revd-clock-tree-check-negative revd-slvt-check-negative \
-	revd-keepout-check-negative revd-reset-x-check-negative revd-floorplan-check-negative
+	revd-keepout-check-negative revd-reset-x-check-negative revd-floorplan-check-negative \
+	revd-mse-reset-check-negative
 revd-checks:
 	@passed=0; failed=0; \
 	for check in $(REVD_OWN_CHECKS); do \

@@ -573,7 +573,7 @@
                        second_rdata, second_response);
      if (first_response != ERROR || second_response != OKAY
          || second_rdata !== ID_VALUE) begin
-@@ -2339,6 +2662,152 @@
+@@ -2339,6 +2662,238 @@
      note($sformatf("clip: %0d lines, %0d clipped outputs", line, clipped_outputs));
    endtask
  
@@ -723,10 +723,96 @@
 +    end
 +  endtask
 +
++  // Averages read after every symbol from a reset
++  // Each symbol goes alone, and both registers are read once its updates
++  // have landed, so every read has one right value. A wrong reset value of
++  // an average shows in its integer part at only a few symbol counts, so no
++  // count is left unread, over the average's memory of 256 symbols and until
++  // MSE0 has held its constant energy for a few symbols.
++  localparam int MEMORY_SYMBOLS = 256;
++  localparam int READS_AFTER_SETTLING = 8;
++
++  task automatic read_every_symbol(input string from);
++    logic [23:0] average [2];
++    logic [15:0] value;
++    logic [31:0] constant_energy;
++    int response;
++    int line;
++    int counted;
++    int settled;
++    string what;
++    constant_energy = {meta[9][15:0], meta[8][15:0]};
++    average = '{24'd0, 24'd0};
++    line = 0;
++    counted = 0;
++    settled = 0;
++    expect_quality_value(0, 16'd0, $sformatf("mse reset %s, no symbol", from));
++    expect_quality_value(1, 16'd0, $sformatf("mse reset %s, no symbol", from));
++    while (counted < MEMORY_SYMBOLS || settled < READS_AFTER_SETTLING) begin
++      if (line >= int'(meta[1])) begin
++        fail($sformatf("mse reset %s: the case has only %0d lines of constant errors", from, meta[1]));
++        return;
++      end
++
++      // Send one symbol and wait for both updates
++      stream(line, 1, line, CHECK_EXACT, LINE_RATE);
++      drain();
++      repeat (MSE1_LATENCY) @(negedge core_clk);
++      line++;
++
++      // Step the averages from 0 by the specification's rule
++      if (line > SKIPPED_SYMBOLS) begin
++        if (energy[line - 1] !== constant_energy) begin
++          fail($sformatf("mse reset %s: line %0d has energies %h, not the constant %h", from, line - 1,
++                         energy[line - 1], constant_energy));
++        end
++        for (int index = 0; index < 2; index++) begin
++          average[index] = approach(average[index], constant_energy[16 * index +: 16]);
++        end
++        counted++;
++      end
++
++      // Read both registers
++      what = $sformatf("mse reset %s, symbol %0d", from, line);
++      for (int index = 0; index < 2; index++) begin
++        read_quality(index, what, value, response);
++        if (response == OKAY && value !== average[index][23:8]) begin
++          fail($sformatf("%s: MSE%0d reads %0d, the averaging from 0 gives %0d", what, index, value,
++                         average[index][23:8]));
++        end
++      end
++      if (average[0] == {constant_energy[15:0], 8'd0}) settled++;
++    end
++    note($sformatf("mse reset %s: %0d symbols, each followed by reads of MSE0 and MSE1, ending at %0d and %0d",
++                   from, line, average[0][23:8], average[1][23:8]));
++  endtask
++
++  task automatic run_mse_reset();
++    int constant_profile;
++    load_case("link_quality", 1'b0, 1'b0, "", QUALITY_FOLDER);
++    constant_profile = meta[6];
++    preload_profiles(32'd1 << constant_profile);
++    note($sformatf("mse reset: constant energies %0d and %0d on profile %0d", meta[8], meta[9],
++                   constant_profile));
++
++    // From power-up
++    write_register(REG_PROFILE0 + 16'(4 * constant_profile), meta[7]);
++    write_register(REG_CTRL, {24'd0, 4'(constant_profile), 4'd1});
++    read_every_symbol("from power-up");
++
++    // From a core reset with both averages away from 0
++    // The reset restores CTRL and the profile table, so both are written again.
++    core_reset(5.0, 1'b0, 1'b0);
++    wait_bridge();
++    write_register(REG_PROFILE0 + 16'(4 * constant_profile), meta[7]);
++    write_register(REG_CTRL, {24'd0, 4'(constant_profile), 4'd1});
++    read_every_symbol("after a core reset");
++  endtask
++
    // Watchdog and verdict
  
    initial begin
-@@ -2356,6 +2825,7 @@
+@@ -2356,6 +2911,7 @@
      total = failures + ahb.violations;
      note($sformatf("%0d outputs checked, %0d lost to resets, %0d transfers, %0d AHB violations",
                     outputs_checked, outputs_lost, ahb.transfers, ahb.violations));
@@ -734,11 +820,12 @@
      finished = 1'b1;
      if (total == 0) begin
        $display("BENCH PASS");
-@@ -2413,10 +2883,19 @@
+@@ -2413,10 +2969,20 @@
          "rounding": run_rounding();
          "kernel_map": run_kernel_map();
          "nonlinear_start": run_nonlinear_start();
 +        "link_quality": run_link_quality();
++        "mse_reset": run_mse_reset();
          default: fail($sformatf("no run named %s", part));
        endcase
        note($sformatf("%s: %0d clipped outputs", part, clipped_outputs));
