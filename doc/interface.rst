@@ -211,8 +211,15 @@ to exactly 8191 or -8192 does not set it. Only a write of 1 to bit 2 and a
 core reset clear the bit. A write of 0 to bit 2 leaves it set, and so do
 writes of bit 2 to other registers and kernel words. Between bursts the merge
 tree holds its last sums, but only delivered outputs set ``clip``, so after
-you clear it, or after a core reset, it stays 0 until the next saturated
-output.
+you clear it, it stays 0 until the next saturated output.
+
+A core reset clears ``clip``, but the outputs of the first ``max(T, 4) - 1``
+symbols after it, for the tap count ``T``, rest partly on samples from
+before the reset, and after power-up on the random contents of the delay
+line (see the specification's section Pipeline). Any of them can be
+saturated and set ``clip``. To judge only the new stream, clear the bit once
+``SYMBOLS`` reads ``max(T, 4) + 4`` or more (9 at ``T = 5``). By then those
+outputs have reached STATUS, whatever the spacing of the symbols.
 
 The flag takes a few core cycles to reach STATUS. Counted in ``core_clk``
 edges from the edge on which ``out_valid`` of the saturated symbol rises:
@@ -242,10 +249,10 @@ case                                                   outcome
 saturated output in the cycle of a clearing write      ``STATUS.clip`` stays set
 ``STATUS.clip`` cleared while saturated outputs go on  cleared, and set again by the next saturated
                                                        output. A read after that output returns 1.
-core reset while saturated outputs go on               ``STATUS.clip`` reads 0 after the reset, and stays
-                                                       0 until a saturated output is delivered again.
-                                                       Outputs that the reset removes from the pipeline
-                                                       do not set it.
+core reset while saturated outputs go on               ``STATUS.clip`` reads 0 after the reset. Outputs
+                                                       that the reset removes from the pipeline do not
+                                                       set it, but the first ``max(T, 4) - 1`` outputs
+                                                       after the reset can, as above.
 =====================================================  =================================================
 
 Rev D
@@ -276,7 +283,9 @@ to 8 bits of 1/16 half spacing, so ``MSEk`` reads at most 32768.
 
 Every delivered symbol counts, in every profile, frozen or not, except the
 first ``max(T, 4) - 1`` symbols after a core reset, whose outputs can be
-undefined. A constant error of ``w`` units reaches exactly ``w``.
+undefined. A constant error of ``w`` units reaches exactly ``w``. The same
+outputs can set ``STATUS.clip``. ``MSE0`` and ``MSE1`` leave them out by
+themselves, but you clear ``clip`` yourself after them, as for rev C1.
 
 A symbol's error reaches the registers a fixed number of core cycles after
 it is accepted. Counted in ``core_clk`` edges from the edge on which
