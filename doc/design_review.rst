@@ -564,3 +564,81 @@ goal on instances touched written as rev B's, and the clock-tree exception
 as rev C1's; words 5 and 6 clash with no register, and the slave's decode
 must widen to them; the new ID value; read-only registers that ignore
 writes and answer OKAY, as ``SYMBOLS`` does.
+
+Seventh review: the low-power derivative
+----------------------------------------
+
+Release 1.5 adds the low-power derivative, ``seille_eq_lp``: rev A's
+function in rev B's footprint with rev B's pins and constraints, and with
+changes for power only, held to at most 106.6 mW at TT over the streaming
+part of the workload. One review of the amendment, by a reader with no part
+in it, found four faults, which are fixed in the plan and the
+specification. Run r13 is the sign-off run of release 1.5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - The first draft took each SRAM as a constant 2 mW, so fewer
+       accesses would save nothing. But the SRAM's Liberty charges
+       1.345 pJ on each edge of ``rclk`` and ``wclk``, and all 24 pins sat
+       on ungated ``core_clk``, so they drew about 64.6 mW of rev B's
+       118.4 mW beside the constant 24 mW, and the rest of the block about
+       28 mW. An 11.8 mW cut from layout and logic alone would be 43% of
+       what they draw, while the largest lever was ruled out.
+     - high
+     - SRAM clock gates come first, one on each clock pin, opened by that
+       port's enable. The flow's rule that only buffers drive an SRAM
+       clock allows exactly one gate for this level, the SRAM arrival is
+       planned with the gate in it, and the saving is an estimate on the
+       SRAM's abstract view.
+     - The derivative's sign-off in r13, with the SRAM rows of its
+       per-instance power and its hold-buffer count against rev B's in
+       the run record.
+   * - F2
+     - Over the whole run (about 13,000 ns, of which 26% is preload, drain
+       and readback), gating the SRAM clocks outside the streaming window
+       alone would cut about 17 mW and meet 106.6 mW with nothing saved at
+       line rate, where the modem runs.
+     - medium
+     - The limits set the power window to ``workload_start_ns`` to
+       ``workload_end_ns``, and the goal holds there. Rev B is measured
+       over the same window by a configuration of the project's own, and
+       the whole-run figure stands beside it for both.
+     - The derivative's power check, whose report names the window, and
+       rev B's window figure, in the run record of r13.
+   * - F3
+     - A narrowed enable makes a register skip loads that rev A's makes, so
+       a register-by-register proof against rev A's RTL cannot match it or
+       what it feeds, and a stated difference alone would let such a
+       change pass on the testbench alone.
+     - medium
+     - For each narrowed enable or SRAM port gate the specification
+       states the cycles that it drops and why nothing reads the register
+       or the SRAM output then, and an assertion in the patched RTL, run
+       in every testbench run, or a proof shows it, seen to fail once on a
+       patch that drops a needed cycle. A gate that only replaces an
+       existing enable is proved register by register. The derivative
+       has SRAM port gates only.
+     - The gate checks of the patched SRAM wrapper in every testbench run
+       of the derivative, on the RTL in the simulator and in the sign-off
+       command's runs, and ``make lp-gate-check-negative``, whose two
+       patches make the workload run stop on the check.
+   * - F4
+     - Rev A kills 27 of 30 mutants against a bar of 26. A mutant that
+       holds a power-only gate open changes no output, so no test at the
+       ports kills it, and the command removes it only if its own proof
+       decides.
+     - low
+     - The mutant check runs on the patched RTL at the first landing,
+       before layout work, and the power-only logic is kept to two
+       expressions.
+     - The sign-off command's mutant check of the derivative, at the first
+       landing (27 of 30 and 18 of 20 caught, no survivor in the gates)
+       and in r13.
