@@ -68,7 +68,7 @@ CELL_MODELS = $(wildcard tb/cells/*.v)
 LINEAR_TAPS =
 SYNTH_DIR = $(BUILD)/synth$(GRADE_DIR)
 
-.PHONY: power-breakdown revb-power-window lp-power-whole all ci revb-early revc-early revc1-early revd-early signoff signoff-revisions signoff-reva signoff-revb signoff-revc signoff-revc1 signoff-revc1-rest signoff-revd revc-and-patch signoff-level grades-lock levels-lock equiv-routed model bench bench-verilator unit synth flow-ci equiv early \
+.PHONY: power-breakdown record-power-parts revb-power-window lp-power-whole all ci revb-early revc-early revc1-early revd-early signoff signoff-revisions signoff-reva signoff-revb signoff-revc signoff-revc1 signoff-revc1-rest signoff-revd revc-and-patch signoff-level grades-lock levels-lock equiv-routed model bench bench-verilator unit synth flow-ci equiv early \
 	floorplan-check floorplan-check-negative signoff-bench versions clean FORCE
 all: flow-ci
 
@@ -469,6 +469,14 @@ power-breakdown:
 		"low-power, window=$(BUILD)/signoff/$(TOP)_lp,$(BUILD)/layout_lp/7_eco.def" > $(POWER_BREAKDOWN).tmp
 	@mv $(POWER_BREAKDOWN).tmp $(POWER_BREAKDOWN)
 	@echo "power breakdown: $(POWER_BREAKDOWN)"
+
+# Power parts of every level in the record
+# The sign-off command records each level's main figures, power_mw among
+# them. After a release run, this adds the parts of that power from each
+# level's report into runs/signoff.csv beside them.
+RECORD_LEVELS = $(TOP) $(TOP)_revb $(TOP)_revc $(TOP)_revc1 $(TOP)_revd $(GRADES:%=$(TOP)_%)
+record-power-parts:
+	python3 scripts/record_power_parts.py runs/signoff.csv $(BUILD)/signoff $(RECORD_LEVELS)
 
 # chain_steps STEPS, RECORD, SETTINGS: run each step, go on after a failure
 chain_steps = status=0; \
