@@ -362,7 +362,7 @@ def main(arguments):
             rows[row][1 + 2 * column] += total
             rows[row][2 + 2 * column] += total if logic else 0.0
     order = sorted(rows, key=lambda row: (row.startswith("top"), -rows[row][1]))
-    header = ["unit", "cells"] + [text for label in labels for text in (f"{label} mW", "logic by fan-out")]
+    header = ["unit", f"cells, {labels[0]}"] + [text for label in labels for text in (f"{label} mW", "logic by fan-out")]
     body = [[row, rows[row][0]] + [mw(value) for value in rows[row][1:]] for row in order]
     body.append(["total of instances.tsv", sum(row[0] for row in rows.values())] +
                 [mw(value) for run in runs for value in (run["tsv_total"], sum(rows[row][2 + 2 * runs.index(run)]
@@ -379,21 +379,22 @@ def main(arguments):
     for name in names:
         if all(name not in run["classes"] for run in runs):
             continue
-        body.append([name, runs[0]["classes"][name][0]] +
-                    [text for run in runs for text in (mw(run["classes"][name][1]),
+        body.append([name] +
+                    [text for run in runs for text in (run["classes"].get(name, (0, 0.0))[0],
+                                                       mw(run["classes"][name][1]),
                                                        share(run["classes"][name][1] / run["figures"]["power_mw"]))])
         if name.startswith("SRAM"):
-            body.append(["of which clock pins' internal energy", ""] +
-                        [text for run in runs for text in (mw(run["clock_pins"]),
+            body.append(["of which clock pins' internal energy"] +
+                        [text for run in runs for text in ("", mw(run["clock_pins"]),
                                                            share(run["clock_pins"] / run["figures"]["power_mw"]))])
-            body.append([f"SRAM figure of the limits, {len(runs[0]['srams'])} SRAMs", len(runs[0]["srams"])] +
-                        [text for run in runs for text in (mw(run["constant"]),
+            body.append([f"SRAM figure of the limits, {len(runs[0]['srams'])} SRAMs"] +
+                        [text for run in runs for text in (len(run["srams"]), mw(run["constant"]),
                                                            share(run["constant"] / run["figures"]["power_mw"]))])
-    body.append(["sum of the classes", ""] + [text for run in runs for text in (mw(run["class_sum"]), "")])
-    body.append(["power_mw", ""] + [text for run in runs for text in (mw(run["figures"]["power_mw"]), "100.0")])
-    body.append(["difference", ""] + [text for run in runs for text in (
-        f"{run['difference']:+.4f}", f"{100 * run['difference'] / run['figures']['power_mw']:+.4f}")])
-    header = ["class", "cells"] + [text for label in labels for text in (f"{label} mW", "%")]
+    body.append(["sum of the classes"] + [text for run in runs for text in ("", mw(run["class_sum"]), "")])
+    body.append(["power_mw"] + [text for run in runs for text in ("", mw(run["figures"]["power_mw"]), "100.0")])
+    body.append(["difference"] + [text for run in runs for text in (
+        "", f"{run['difference']:+.4f}", f"{100 * run['difference'] / run['figures']['power_mw']:+.4f}")])
+    header = ["class"] + [text for label in labels for text in (f"{label} cells", "mW", "%")]
     table("Power by cell class", header, body)
     for run in runs:
         print(f"In {run['label']} the SRAM figure of the limits is macro_power_mw less the SRAMs' rows of "
