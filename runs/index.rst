@@ -440,3 +440,113 @@ in um2. A record of each run is beside this table.
      - 0
      - 9,249 (sign-off's count, spares included)
      - signoff_r12
+   * - low-power trial 1
+     - patched RTL, stock gate handling
+     - sign-off, FAIL (record of a first run)
+     - +34.7
+     - 0
+     - +5.2
+     - 0
+     - 0
+     - 9,165 (sign-off's count)
+     - lowpower_r13
+   * - low-power trial 2
+     - gates at their sinks, SRAM gates one level up
+     - routed
+     - +30.0 (layout's)
+     - 0
+     - +6.0 (layout's)
+     - 0
+     - 0
+     - 12,034 (layout's count)
+     - lowpower_r13
+   * - low-power trial 3
+     - chains ordered by leaf
+     - sign-off, FAIL (record of a first run)
+     - +35.2
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - 8,991 (sign-off's count)
+     - lowpower_r13
+   * - r13, rev A
+     - commit aa1f173, r12's layout
+     - sign-off, PASS
+     - +41.5
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 9,148 (sign-off's count)
+     - signoff_r13
+   * - r13, rev B
+     - ECO on r13 rev A
+     - sign-off, PASS
+     - +41.5
+     - 0
+     - +5.0
+     - not run
+     - 0
+     - 9,148 (sign-off's count)
+     - signoff_r13
+   * - r13, rev C
+     - spares on r13 rev B
+     - sign-off, PASS
+     - +41.5
+     - 0
+     - +5.0
+     - not run
+     - 0
+     - 9,251 (spares included)
+     - signoff_r13
+   * - r13, rev C1
+     - ECO on r13 rev C, patched RTL
+     - sign-off, PASS
+     - +41.5
+     - 0
+     - +5.0
+     - not run
+     - 0
+     - 9,251 (spares included)
+     - signoff_r13
+   * - r13, rev D
+     - ECO on r13 rev C1, patched RTL
+     - sign-off, OPEN (equiv)
+     - +35.0
+     - 0
+     - +4.2
+     - not run
+     - 0
+     - 9,372 (spares included)
+     - signoff_r13
+   * - r13, grade
+     - commit aa1f173, r12's layout
+     - sign-off, PASS
+     - +28.3 at 909 ps
+     - 0
+     - +5.0
+     - 0
+     - 0
+     - 9,168 (sign-off's count)
+     - signoff_r13
+   * - r13, compact
+     - rev A's netlist, r12's layout
+     - sign-off, PASS
+     - +30.5
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 9,249 (sign-off's count, spares included)
+     - signoff_r13
+   * - r13, low-power
+     - patched RTL, trial 3's layout
+     - sign-off, PASS
+     - +35.2
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - 8,991 (sign-off's count)
+     - signoff_r13
