@@ -23,6 +23,12 @@ same netlist, at 1.0 GHz, for a modem line with a smaller slot: its die is
 the shorter edges, and it has spare cells designed in. Its section at the
 end gives what differs.
 
+The low-power derivative ``seille_eq_lp`` is a new layout of rev A's
+function at 1.0 GHz in rev B's footprint and with rev B's pins, with clock
+gates in front of the SRAMs' clock pins. It draws about a fifth less
+power at line rate and drops into rev B's place. Its section at the end
+gives what differs.
+
 Views
 -----
 
@@ -583,3 +589,76 @@ new flops              ``u_datapath.u_link_quality.*``, each listed with
 
 Everything else in the sections above on rev C1, rev C and rev B holds for
 rev D.
+
+Low-power derivative
+--------------------
+
+The low-power derivative ``seille_eq_lp`` has rev A's function and rev B's
+footprint, keep-out, pins, pin order, modes and port budgets, so it drops
+into rev B's place with no change at the top. It is built by ``make
+GRADE=lp`` from rev A's RTL with the power patches of ``eco/lp/``, signed
+off at its own level (``signoff/seille_eq_lp.toml``), and its views are
+written into ``build/handoff/lp/``. ``ID`` reads ``0x5E1E0105`` as on rev
+A, and every register and output behaves as on rev A.
+
+=====================  ===================================================
+item                   the low-power derivative
+=====================  ===================================================
+footprint              rev A's and rev B's: die 184.572 x 124.470 um, core
+                       inset 2.16 um, the same keep-out and the twelve
+                       SRAMs in the same places
+pins                   every pin where rev B has it, placed from rev B's
+                       pin table, so the position table of section Pins,
+                       Rev B holds for it too
+modes                  ``func_lp`` and ``shift_lp``, with rev B's
+                       constraints
+``core_clk``           1.0 ns, as rev B
+``hclk``               2.5 ns, as rev B
+port budgets           rev B's: sample inputs 550 ps, outputs 500 ps, AHB-
+                       Lite 1.0 ns in and out
+=====================  ===================================================
+
+Power
+~~~~~
+
+The derivative puts a clock gate in front of each of the 24 SRAM clock
+pins, opened only on the edges on which that port reads or writes. At line
+rate a kernel SRAM writes in one cycle of eight and a history SRAM reads in
+one of four, so those pins now idle most of the time. The figures below are
+the sign-off command's, at TT on the workload run, and are estimates, since
+the SRAM's clock-pin energy and the 2 mW per SRAM come from its abstract
+view:
+
+=======================================  ==========  ==========
+figure (mW)                              rev B       derivative
+=======================================  ==========  ==========
+streaming at line rate (1,712 to         127.4       100.0
+11,308 ns)
+whole workload run, preload, drain and   118.4       81.3
+readback included
+SRAMs, of that at line rate              90.8        63.9
+leakage                                  1.63        1.62
+=======================================  ==========  ==========
+
+The lower power also lowers the static IR drop at line rate, from 1.50% to
+1.04% of the supply.
+
+What changes for integration
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Nothing at the ports. The clock gates sit inside the block, take
+``scan_en`` as their test enable like the block's other gates, and are
+open during scan shift, so the tester sees the SRAM clocks as on rev B.
+
+Inside the block the SRAM clock pins now arrive through their gates. Each
+gate is clocked one level up the tree, so the SRAM pins still arrive early
+in the flops' spread: 204 to 250 ps at SS and 119 to 146 ps at FF, against
+flops at 248 to 280 ps and 144 to 165 ps. The clock tree check counts the
+SRAM pins among the sinks, which gives an insertion of 279.5 ps at SS and
+164.5 ps at FF and a skew of 75.1 ps and 45.0 ps, within the limits of
+350 ps and 80 ps. The skew is larger than rev B's 41 ps because the SRAM
+pins lead the flops, and it leaves 4.9 ps of the limit at SS. The mean
+``core_clk`` arrival at the flops, which the port budgets count from, is
+244 ps at SS and 149 ps at FF, against rev B's 224 ps and 133 ps, so a
+top that balanced its own clock to rev B's arrival must allow 20 ps more
+for this derivative. The timing models in the views carry the new arrival.

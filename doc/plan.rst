@@ -1079,5 +1079,12 @@ frozen core within two points of rev A's planned utilization.
   200 ps of setup margin at the slow corner, so the earlier clock costs
   nothing there, and it adds time to the kernel read paths, the tightest
   SRAM paths.
+- Once the tree is built, each scan chain is walked again and its flops
+  are taken leaf by leaf, in the order in which the chain first meets
+  each leaf, with the chain's flops and last flop kept. A scan link inside
+  one leaf has no skew to cover, so most scan inputs need no hold buffer.
+  The new order is written to a chain list of its own
+  (``scan_chains_cts.txt``), which the scan checks read, while the placed
+  layout keeps the stitching's list.
 - Insertion delay and skew are judged with the SRAM clock pins among the
   sinks, against the specification's 350 ps and 80 ps at every corner.
