@@ -183,6 +183,7 @@ include flow/revc1.mk
 include flow/revd.mk
 endif
 include eco/lp.mk
+include eco/reve.mk
 include flow/views.mk
 ifeq ($(GRADE),compact)
 include flow/compact.mk
@@ -318,6 +319,7 @@ CI_STEPS = signoff-bench \
 	compact-flow-ci:compact-early,compact-equiv,compact-floorplan-check,compact-floorplan-check-negative,compact-floorplan-density-check-negative,compact-floorplan-spares-check-negative,compact-netlist \
 	fast-flow-ci:fast-early \
 	lp-flow-ci:lp-early \
+	reve-flow-ci:reve-early,reve-equiv \
 	revc1-synth:revc1-early,unit,levels-lock,revc1-cases,revc1-model,revc1-bench \
 	revd-synth:revd-early \
 	model bench sram-model-check sram-model-check-negative grades-lock versions
@@ -325,7 +327,7 @@ CI_BUILT = $(foreach folder,synth $(GRADES:%=synth_%),$(BUILD)/$(folder)/$(TOP).
 	$(foreach folder,layout $(GRADES:%=layout_%),$(BUILD)/$(folder)/4_place.odb) \
 	$(REVC1_SRC)/patched $(REVC1_SYNTH_DIR)/$(TOP).v \
 	$(REVD_SRC)/patched $(REVD_SYNTH_DIR)/$(TOP).v \
-	$(LP_SRC)/patched
+	$(LP_SRC)/patched $(REVE_SRC)/patched
 
 comma = ,
 ci_first = $(firstword $(subst :, ,$(1)))
@@ -378,6 +380,14 @@ LP_CI = flow-ci early
 .PHONY: $(LP_CI:%=lp-%)
 $(LP_CI:%=lp-%): lp-%:
 	@$(MAKE) --no-print-directory GRADE=lp $(if $(CI_HOLD),$(addprefix -o ,$(CI_BUILT))) $*
+
+# Steps of rev E
+# As for the low-power derivative, from rev E's patched RTL, with the proof
+# of its placed netlist against that RTL.
+REVE_CI = flow-ci early equiv
+.PHONY: $(REVE_CI:%=reve-%)
+$(REVE_CI:%=reve-%): reve-%:
+	@$(MAKE) --no-print-directory GRADE=reve $(if $(CI_HOLD),$(addprefix -o ,$(CI_BUILT))) $*
 endif
 
 ci:
@@ -430,7 +440,7 @@ signoff-level:
 # compact chain adds the netlist comparison, the maps, the SRAM clock
 # report and the picture, and its cell counts stand beside rev B's once
 # every chain has ended.
-GRADES = fast compact lp
+GRADES = fast compact lp reve
 REVISION_STEPS = backend revb revc-and-patch
 REVA_STEPS = signoff-level own-checks views
 REVB_STEPS = revb-equiv revb-checks handoff-rev-b revb-signoff revb-power-window
@@ -440,9 +450,11 @@ REVD_STEPS = revd revd-equiv revd-checks handoff-rev-d picture-revd revd-signoff
 GRADE_STEPS = backend signoff-level own-checks equiv-routed views
 GRADE_STEPS.compact = backend compact-netlist-check signoff-level own-checks equiv-routed maps sram-clock-report picture views
 GRADE_STEPS.lp = backend signoff-level lp-power-whole own-checks equiv-routed sram-clock-report picture views
+GRADE_STEPS.reve = reve-cases backend signoff-level reve-power-whole own-checks equiv-routed sram-clock-report picture views
 GRADE_RECORD =
 COMPACT_RECORD =
 LP_RECORD =
+REVE_RECORD =
 ECO_RECORD =
 REVD_RECORD =
 signoff:
@@ -453,14 +465,18 @@ endif
 	$(MAKE) --no-print-directory -j $(words x $(GRADES)) signoff-revisions $(addprefix signoff-grade-,$(GRADES)) || status=1; \
 	{ echo "signoff: cell-counts"; $(MAKE) --no-print-directory GRADE=compact cell-counts || { echo "signoff: cell-counts FAILED"; exit 1; }; } 2>&1 \
 		| sed -u 's/^/grade compact: /' || status=1; \
+	{ echo "signoff: cell-counts"; $(MAKE) --no-print-directory GRADE=reve cell-counts || { echo "signoff: cell-counts FAILED"; exit 1; }; } 2>&1 \
+		| sed -u 's/^/grade reve: /' || status=1; \
 	{ echo "signoff: power-breakdown"; $(MAKE) --no-print-directory power-breakdown || { echo "signoff: power-breakdown FAILED"; exit 1; }; } 2>&1 \
 		| sed -u 's/^/grade lp: /' || status=1; \
 	exit $$status
 
-# Power breakdown of rev B and the low-power derivative
+# Power breakdown of rev B, the low-power derivative and rev E
 # The tables stand side by side, over the whole run and over the streaming
-# window, from the four power checks of make signoff.
+# window, from the power checks of make signoff: rev B's beside the
+# low-power derivative's, and the low-power derivative's beside rev E's.
 POWER_BREAKDOWN = $(BUILD)/signoff/power_breakdown.rst
+POWER_BREAKDOWN_REVE = $(BUILD)/signoff/power_breakdown_reve.rst
 power-breakdown:
 	python3 scripts/power_breakdown.py \
 		"rev B, whole run=$(BUILD)/signoff/$(TOP)_revb,$(BUILD)/layout_revb/8_revb.def" \
@@ -469,6 +485,13 @@ power-breakdown:
 		"low-power, window=$(BUILD)/signoff/$(TOP)_lp,$(BUILD)/layout_lp/7_eco.def" > $(POWER_BREAKDOWN).tmp
 	@mv $(POWER_BREAKDOWN).tmp $(POWER_BREAKDOWN)
 	@echo "power breakdown: $(POWER_BREAKDOWN)"
+	python3 scripts/power_breakdown.py \
+		"low-power, whole run=$(BUILD)/signoff/$(TOP)_lp_whole,$(BUILD)/layout_lp/7_eco.def" \
+		"low-power, window=$(BUILD)/signoff/$(TOP)_lp,$(BUILD)/layout_lp/7_eco.def" \
+		"rev E, whole run=$(BUILD)/signoff/$(TOP)_reve_whole,$(BUILD)/layout_reve/7_eco.def" \
+		"rev E, window=$(BUILD)/signoff/$(TOP)_reve,$(BUILD)/layout_reve/7_eco.def" > $(POWER_BREAKDOWN_REVE).tmp
+	@mv $(POWER_BREAKDOWN_REVE).tmp $(POWER_BREAKDOWN_REVE)
+	@echo "power breakdown: $(POWER_BREAKDOWN_REVE)"
 
 # Power parts of every level in the record
 # The sign-off command records each level's main figures, power_mw among
@@ -523,7 +546,7 @@ revc-and-patch:
 
 # The compact derivative has steps and a record setting of its own
 signoff-grade-%:
-	@{ $(call chain_steps,$(or $(GRADE_STEPS.$*),$(GRADE_STEPS)),$(if $(filter compact,$*),$(COMPACT_RECORD),$(if $(filter lp,$*),$(LP_RECORD),$(GRADE_RECORD))),GRADE=$*); } 2>&1 \
+	@{ $(call chain_steps,$(or $(GRADE_STEPS.$*),$(GRADE_STEPS)),$(if $(filter compact,$*),$(COMPACT_RECORD),$(if $(filter lp,$*),$(LP_RECORD),$(if $(filter reve,$*),$(REVE_RECORD),$(GRADE_RECORD)))),GRADE=$*); } 2>&1 \
 		| sed -u 's/^/grade $*: /'
 
 versions:
@@ -536,7 +559,7 @@ clean:
 		$(BUILD)/equiv $(BUILD)/equiv_revb $(BUILD)/equiv_revc $(BUILD)/equiv_revc1 $(BUILD)/equiv_routed \
 		$(BUILD)/revc1 $(BUILD)/synth_revc1 $(BUILD)/own_revc1 \
 		$(BUILD)/layout_revd $(BUILD)/equiv_revd $(BUILD)/revd $(BUILD)/synth_revd $(BUILD)/own_revd \
-		$(BUILD)/lp \
+		$(BUILD)/lp $(BUILD)/reve \
 		$(BUILD)/bench $(BUILD)/unit $(BUILD)/ci $(BUILD)/handoff $(BUILD)/signoff \
 		$(foreach grade,$(GRADES),$(BUILD)/synth_$(grade) $(BUILD)/layout_$(grade) $(BUILD)/equiv_$(grade) $(BUILD)/equiv_routed_$(grade) $(BUILD)/own_$(grade))
 

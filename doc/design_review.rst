@@ -642,3 +642,42 @@ specification. Run r13 is the sign-off run of release 1.5.
      - The sign-off command's mutant check of the derivative, at the first
        landing (27 of 30 and 18 of 20 caught, no survivor in the gates)
        and in r13.
+
+Eighth review: rev E
+--------------------
+
+Release 1.6 adds rev E, ``seille_eq_reve``: rev D's function with the
+low-power derivative's SRAM clock gates and spare cells, synthesized in
+full and laid out anew in rev B's footprint, as the netlist for the next
+tape-out. One review of the amendment found one serious fault, which is
+fixed in the plan and the specification. Run r14 is the sign-off run of
+release 1.6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - Rev D's testbench patch reads its link-quality expectations from a
+       fixed folder in rev D's build, which only rev D's make writes, late
+       in rev D's chain after rev A's layout and the ECOs of rev B, rev C
+       and rev C1. A rev E testbench made of rev D's patch and an ID
+       change starts beside the grades in ``make signoff`` and reaches its
+       bench and sign-off runs before that folder exists, so the bench,
+       netlist runs, coverage, mutants and power fail. With a folder left
+       from an earlier build, rev E would be judged against rev D's model
+       instead of its own, and rebuilding that folder from rev E's make
+       would race rev D's bench reading it.
+     - high
+     - Rev E's testbench patch also points the expectations at rev E's own
+       build folder, which rev E's make writes from rev E's patched model
+       (``reve-cases``) before its layout, bench, sign-off, power and CI
+       runs. Rev D's chain is unchanged.
+     - Rev E's bench, netlist runs and power check in the release run r14
+       on a clean checkout, and its early run in CI, which writes the
+       folder first.

@@ -63,6 +63,11 @@ file                       revision  contents, and how it is made
 ``seille_eq_FF.lib``       A, B, G   timing model at FF, 0.77 V, 0 C
 ``seille_eq.v``            A, B, G   the flat routed netlist with the scan
                                      chains, without taps and fillers
+``seille_eq_scan``         A, B, G   the chain list, traced from
+``_chains.txt``                      ``seille_eq.v``: for each chain its index,
+                                     clock, scan input, scan output and
+                                     length, then its flops in order from the
+                                     scan input
 ``seille_eq_SS.spef``      A, B, G   the routed wires, extracted for SS
 ``seille_eq_TT.spef``      A, B, G   the routed wires, extracted for TT
 ``seille_eq_FF.spef``      A, B, G   the routed wires, extracted for FF
@@ -93,8 +98,6 @@ file                       revision  contents, and how it is made
 ``seille_eq_changes.txt``  C1        written by the ECO: the two registers it
                                      makes of spare flops, each spare used with
                                      its cell and place, and each net rerouted
-``seille_eq_scan``         C1        rev C1's chain list, with the two new
-``_chains.txt``                      flops in their chains
 =========================  ========  ============================================
 
 The column revision names rev A, rev B, rev C, rev C1 and the grade (G).
@@ -338,6 +341,16 @@ runs from ``scan_in[i]`` to ``scan_out[i]``. ``scan_out`` is 0 while
 ``scan_en`` is 0. In shift, ``scan_en`` and ``test_mode`` are 1 and both
 clocks run at 10 ns. ``test_mode`` bypasses the two reset synchronizers, so
 the tester controls both resets directly.
+
+The chain list in the views of every level is traced from the netlist in
+the same folder, so it gives the order that the routed layout holds. The
+trace follows each chain from ``scan_in[i]`` through buffers, inverters and
+any lockup latch to the scan input of each flop, and from the flop's
+output to the next, until ``scan_out[i]``. It names each chain's clock from
+the clock port that its flops' clock pins trace back to. The views step
+fails when a chain forks, loops or ends short of a scan output, when a
+scan flop outside the chains has a scan input that is not tied, or when
+the trace differs from the list that the layout flow wrote.
 
 Rev C
 -----

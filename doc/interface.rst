@@ -322,3 +322,16 @@ core reset                                             ``MSE0`` and ``MSE1`` rea
 fabric reset alone                                     ``MSE0`` and ``MSE1`` keep their values and go on
                                                        averaging
 =====================================================  =================================================
+
+Rev E
+-----
+
+Rev E (``seille_eq_reve``) has rev D's ports, registers and rules,
+``STATUS.clip``, ``MSE0`` and ``MSE1`` included, and reads revision 4 in
+ID. The ID is the only difference that a host can see.
+
+=======  ======  ======  ===========================================  ============
+offset   name    access  fields                                       reset
+=======  ======  ======  ===========================================  ============
+0x0000   ID      R       [31:16] 0x5E1E, [15:8] 0x04, [3:0] T         0x5E1E0405
+=======  ======  ======  ===========================================  ============

@@ -1084,7 +1084,114 @@ frozen core within two points of rev A's planned utilization.
   each leaf, with the chain's flops and last flop kept. A scan link inside
   one leaf has no skew to cover, so most scan inputs need no hold buffer.
   The new order is written to a chain list of its own
-  (``scan_chains_cts.txt``), which the scan checks read, while the placed
-  layout keeps the stitching's list.
+  (``scan_chains_cts.txt``), which the scan checks read and which the
+  chain list of the views must equal, while the placed layout keeps the
+  stitching's list.
 - Insertion delay and skew are judged with the SRAM clock pins among the
   sinks, against the specification's 350 ps and 80 ps at every corner.
+
+Rev E
+-----
+
+Rev E ``seille_eq_reve`` is the netlist for the block's next tape-out. It
+has rev D's function at the ports and in every register, the low-power
+derivative's SRAM clock gates, and spare cells, in a new layout of rev B's
+footprint with rev B's pins, pin order, keep-out, layers, power grid and
+constraints under the modes ``func_e`` and ``shift_e``. Its goals are the
+low-power derivative's: at most 106.6 mW at TT over the streaming window,
+a die of at most 23,300 um2 and four cycles per symbol. The ID reads
+``0x5E1E0405`` at T = 5, and the outputs are bit-exact with rev D's model.
+
+Sources
+~~~~~~~
+
+The build copies ``rtl/``, ``model/`` and ``tb/`` into rev E's folder and
+applies the released patches in this order, each without fuzz or offset:
+
+#. rev C1's patches (``eco/revc1_*.patch``);
+#. rev D's patches (``eco/revd/``);
+#. the low-power derivative's RTL patch (``eco/lp/lp_rtl.patch``);
+#. rev E's own patches (``eco/reve/``).
+
+Rev E's RTL patch changes the ID revision to 0x04 and nothing else, and
+its model patch changes the model's ID to match. Its testbench patch
+changes the expected ID and points the link-quality expectations at rev
+E's own folder, ``build/reve/cases/``, which rev E's make writes from rev
+E's patched model before any bench, sign-off or CI run of rev E reads it.
+Rev E never reads rev D's folder, which rev D's chain writes late in
+``make signoff``. Rev D's unit is synthesized with the rest of the block.
+
+The low-power patch touches only the history, kernel store, SRAM wrapper
+and storage files, which rev C1's and rev D's patches leave alone, so the
+three stack as released. Rev E runs rev D's twelve bench runs, and the
+gate checks of the patched SRAM wrapper run in each of them.
+
+SRAM clock arrival
+~~~~~~~~~~~~~~~~~~
+
+Each SRAM clock pin hangs behind its port's clock gate, and the tree's
+insertion and skew are judged with the 24 SRAM pins among the sinks. Rev E
+keeps 15 ps of the 80 ps skew limit at every corner, so at each corner an
+SRAM pin must arrive no earlier than the latest flop less 65 ps and no
+later than the earliest flop plus 65 ps. Within that window the SRAM
+paths set the arrival:
+
+- Hold at the SRAM inputs needs 50 ps (the macro's Liberty view) and the
+  8 ps hold uncertainty after the SRAM's clock edge. Each ps by which the
+  SRAM pin arrives later adds a ps of delay to every short path into it,
+  at the fast corner, where those paths are shortest. The SRAM inputs are
+  the most numerous endpoints that need hold buffers, so the hold repair
+  favours an early SRAM clock.
+- Setup through the SRAM outputs starts 218 ps after the SRAM's clock edge
+  (the macro's clock-to-output delay) and ends at a flop with the 30 ps
+  setup uncertainty. The kernel reads are the tightest of these paths, so
+  setup also favours an early SRAM clock, and it bounds the latest
+  arrival: an SRAM pin may arrive at most by its read paths' setup slack
+  later than it does.
+- Setup into the SRAM inputs and hold through the SRAM outputs favour a
+  late SRAM clock. They have hundreds of picoseconds of margin at the slow
+  corner and 218 ps of clock-to-output respectively, so neither binds.
+
+The SRAM pins must therefore arrive as early as the window allows, but no
+earlier than the latest flop less 65 ps. The low-power derivative clocks
+its SRAM gates one level up the tree, which brought its SRAM pins to
+204 ps at the slow corner against flops at 248 to 280 ps, inside the 80 ps
+limit but outside this window. Rev E clocks each SRAM gate from a leaf of
+the tree, like every other clock gate, and the gate's delay then puts the
+SRAM pins at the early edge of the flops' spread. The price is a longer
+hold repair at the SRAM inputs than the low-power derivative's.
+
+Spare cells
+~~~~~~~~~~~
+
+Rev E carries rev C's spare group (two inverters, two NAND2, two NOR2, an
+AOI22, an OAI22, an XOR2, a buffer, two scan flip-flops and a tie-low
+cell) on a grid of 20 um, as the compact derivative does, so that every
+logic cell lies within 15 um of a group's centre. A grid point on an SRAM
+is replaced by points beside its long sides, and points in the keep-out
+are dropped. The groups are placed and fixed after the chains are
+stitched, every input of a group's cells is on that group's tie-low cell,
+and each cell is named ``spare_<group>_<cell>``. The scan plan leaves out
+``spare_*`` by name as well. Every cell, buffer and SLVT figure of rev E
+is taken over the logic alone, and the spares are counted apart.
+
+Scan
+~~~~
+
+Rev E has full scan: every flop except the eight reset synchronizer
+flops is on one of the 16 chains, rev D's link-quality flops included.
+Once the tree is built, each chain is ordered by leaf as in the low-power
+derivative. The chain list of the routed netlist is the one that the
+shift simulation reads and the one handed over with the views.
+
+Checks
+~~~~~~
+
+Rev E's own checks are the clock tree (insertion at most 350 ps and skew
+at most 65 ps at every corner, SRAM pins counted), the SLVT share, the
+keep-out, pins and pin order against rev B's table, the scan shift through
+every chain, the spares' reach and ties in the floorplan check, rev D's
+MSE reset check and the gate checks' negative patches, each with a
+negative case. The sign-off command's ``equiv`` and ``rtl`` prove the
+routed netlist against the synthesized patched RTL, and the project's own
+proof does the same.

@@ -4,6 +4,12 @@ BACKEND_COMMON = flow/backend.tcl
 ROUTED_STAGE = $(LAYOUT_DIR)/7_eco
 GDS_FILE = $(LAYOUT_DIR)/$(TOP).gds
 
+# Chain list of the routed stage
+# A grade that orders its chains by leaf has the list that the tree stage
+# wrote, and every other level the stitching's.
+SCAN_ORDER_BY_LEAF := $(if $(GRADE),$(shell FLOW_GRADE=$(GRADE) tclsh flow/grade_setting.tcl scan_order_by_leaf 2> /dev/null))
+ROUTED_CHAINS = $(LAYOUT_DIR)/$(if $(filter 1,$(SCAN_ORDER_BY_LEAF)),scan_chains_cts.txt,scan_chains.txt)
+
 .PHONY: cts route eco gds maps sram-clock-report backend clock-tree-check clock-tree-check-negative layout-summary unit-slack
 
 # Clock tree, routing and the routed-layout repair
@@ -59,9 +65,12 @@ gds: $(GDS_FILE)
 
 # Check the clock tree
 # The check times the routed layout in OpenROAD of its own accord, apart
-# from the router's timer.
-CLOCK_CHECK = CHECK_DEF=$(ROUTED_STAGE).def CHECK_SPEF=$(ROUTED_STAGE).spef CHECK_SDC=$(FUNC_SDC) \
+# from the router's timer. Rev E keeps 15 ps of the 80 ps skew limit with
+# the SRAM clock pins counted.
+CLOCK_CHECK_SKEW = $(if $(filter reve,$(GRADE)),65)
+clock_check = CHECK_DEF=$(ROUTED_STAGE).def CHECK_SPEF=$(ROUTED_STAGE).spef CHECK_SDC=$(FUNC_SDC) CLOCK_CHECK_SKEW_PS=$(1) \
 	openroad -exit -no_splash -threads $(THREADS) scripts/clock_tree_check.tcl
+CLOCK_CHECK = $(call clock_check,$(CLOCK_CHECK_SKEW))
 
 clock-tree-check: $(ROUTED_STAGE).odb scripts/clock_tree_check.tcl
 	@echo "clock tree check: $(ROUTED_STAGE)"
@@ -72,7 +81,7 @@ clock-tree-check: $(ROUTED_STAGE).odb scripts/clock_tree_check.tcl
 # The same check with a skew limit of 5 ps must fail on skew
 clock-tree-check-negative: $(ROUTED_STAGE).odb scripts/clock_tree_check.tcl
 	@echo "clock tree check: negative test with a skew limit of 5 ps"
-	@if CLOCK_CHECK_SKEW_PS=5 $(CLOCK_CHECK) > $(LAYOUT_DIR)/clock_tree_check_negative.log 2>&1; then \
+	@if $(call clock_check,5) > $(LAYOUT_DIR)/clock_tree_check_negative.log 2>&1; then \
 		echo "clock tree check: passed on a 5 ps skew limit"; exit 1; fi
 	@grep -q '^FAIL skew slow' $(LAYOUT_DIR)/clock_tree_check_negative.log \
 		|| { echo "clock tree check: failed, but not on skew"; tail -5 $(LAYOUT_DIR)/clock_tree_check_negative.log; exit 1; }

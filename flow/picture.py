@@ -31,7 +31,7 @@ cell_color = 0xB4B4B4
 kernel_color = 0x2F5D9E
 history_color = 0x2A8C8C
 keepout_color = 0xC0392B
-marker_color = 0xF2B705
+marker_colors = (0xF2B705, 0xE8178A)
 text_color = 0x202020
 
 # Sizes in um, chosen for a picture about 640 pixels wide
@@ -181,14 +181,16 @@ for group, found in pins.items():
     print(f"picture: {len(found)} {group} pins on {', '.join(edges) or 'no edge'}")
 
 # Read the spare groups
-# The optional marker file is a spare inventory, one cell a line (instance,
-# cell, x and y of its origin in um, orientation, group). Each group is
-# marked by a square on the centre of its cells.
-groups = {}
-marker_file = globals().get("marker_file")
-if marker_file:
+# The optional marker files, separated by commas, are spare inventories, one
+# cell a line (instance, cell, x and y of its origin in um, orientation,
+# group). Each group is marked by a square on the centre of its cells, in
+# the colour of its file.
+marker_sets = []
+marker_files = globals().get("marker_file")
+for marker_file in marker_files.split(",") if marker_files else []:
     if not os.path.isfile(marker_file):
         fail(f"{marker_file} is missing")
+    groups = {}
     with open(marker_file) as inventory:
         for line in inventory:
             words = line.split()
@@ -202,7 +204,10 @@ if marker_file:
             groups[words[5]] = groups.get(words[5], pya.Box()) + box
     if not groups:
         fail(f"{marker_file} lists no spare cells")
-    print(f"picture: {len(groups)} spare groups in {marker_file}")
+    if len(marker_sets) == len(marker_colors):
+        fail(f"more than {len(marker_colors)} marker files")
+    marker_sets.append((groups, marker_colors[len(marker_sets)]))
+    print(f"picture: {len(groups)} groups in {marker_file}")
 
 # Draw the picture as a layout of its own
 picture = pya.Layout()
@@ -242,12 +247,13 @@ for label, box, color in labels:
     canvas.shapes(macro_layers[color]).insert(box)
     canvas.shapes(macro_text_layer).insert(text(label, macro_text_height, box.center()))
 
-marker_layer = add_layer(marker_color, 0x101010)
 half_marker = round(marker_size / dbu / 2)
-for box in groups.values():
-    centre = box.center()
-    canvas.shapes(marker_layer).insert(pya.Box(centre.x - half_marker, centre.y - half_marker,
-                                               centre.x + half_marker, centre.y + half_marker))
+for groups, color in marker_sets:
+    marker_layer = add_layer(color, 0x101010)
+    for box in groups.values():
+        centre = box.center()
+        canvas.shapes(marker_layer).insert(pya.Box(centre.x - half_marker, centre.y - half_marker,
+                                                   centre.x + half_marker, centre.y + half_marker))
 
 die_layer = add_layer(0x000000, 0x000000, 1)
 canvas.shapes(die_layer).insert(die)

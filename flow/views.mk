@@ -13,15 +13,18 @@ MODE_SDC.$(word 2,$(MODES)) = $(SHIFT_SDC)
 
 # view_files DIR, MODES
 view_files = $(foreach corner,$(VIEW_CORNERS),$(1)/$(TOP)_$(corner).lib $(1)/$(TOP)_$(corner).spef) \
-	$(foreach mode,$(2),$(1)/$(TOP)_$(mode).sdc) $(addprefix $(1)/$(TOP).,gds lef v)
+	$(foreach mode,$(2),$(1)/$(TOP)_$(mode).sdc) $(addprefix $(1)/$(TOP).,gds lef v) $(1)/$(TOP)_scan_chains.txt
 
-# revision_views DIR, STAGE, GDS, TIMING SDC, MODES
+# revision_views DIR, STAGE, GDS, TIMING SDC, MODES, CHAIN LIST
 # Each corner and each mode is written in a session of its own. A corner's
 # session writes the SPEF, the slow one the abstract and the netlist too,
 # and a mode's session reads the slow SPEF back. The sessions of each level
 # keep their run-time SRAM views in a folder beside its views, since
-# make signoff writes the views of several levels at once.
+# make signoff writes the views of several levels at once. The chain list
+# of the views is traced from their netlist, and the list that the flow
+# wrote for the stage must equal it.
 define revision_views
+$(if $(6),,$(error revision_views: $(1) has no chain list))
 $(1)/inputs.sha: $(2).odb flow/views.tcl $(4) $(foreach mode,$(5),$(MODE_SDC.$(mode))) \
 		$(BACKEND_COMMON) $(LAYOUT_COMMON) FORCE
 	$$(call update_stamp,$(THREADS))
@@ -49,18 +52,32 @@ $(1)/$(TOP)_%.sdc: $(1)/inputs.sha $(1)/$(TOP)_SS.spef
 $(1)/$(TOP).gds: $(3)
 	@mkdir -p $$(@D)
 	cp $$< $$@
+
+$(1)/scan_chains.sha: $(1)/$(TOP).v scripts/trace_chains.py $(6) FORCE
+	$$(call update_stamp,)
+
+$(1)/$(TOP)_scan_chains.txt: $(1)/scan_chains.sha
+	@echo "views: $(1), chain list"
+	@rm -f $$@
+	python3 -B scripts/trace_chains.py --netlist $(1)/$(TOP).v --compare $(6) --output $$@ > $(1)/scan_chains.log 2>&1 \
+		|| { grep -E '^FAIL' $(1)/scan_chains.log | head -20; tail -1 $(1)/scan_chains.log; exit 1; }
+	@grep -E '^chain list: (equal|[0-9]+ chains)' $(1)/scan_chains.log
 endef
+
+# Chain lists come with the layout stages that write them
+$(ROUTED_CHAINS): $(ROUTED_STAGE).odb ;
 
 # Rev A, or the grade that GRADE names
 VIEW_DIR = $(HANDOFF_DIR)/$(or $(GRADE),rev_a)
 VIEW_MODES = $(MODES)
-$(eval $(call revision_views,$(VIEW_DIR),$(ROUTED_STAGE),$(GDS_FILE),$(FUNC_SDC),$(VIEW_MODES)))
+$(eval $(call revision_views,$(VIEW_DIR),$(ROUTED_STAGE),$(GDS_FILE),$(FUNC_SDC),$(VIEW_MODES),$(ROUTED_CHAINS)))
 
 views: $(call view_files,$(VIEW_DIR),$(VIEW_MODES))
 	@ls -l $(VIEW_DIR)
 
-# Hand the compact derivative's spare inventory over with its views
-ifeq ($(GRADE),compact)
+# Hand the spare inventory over with the views of the compact derivative
+# and rev E
+ifneq ($(filter compact reve,$(GRADE)),)
 $(VIEW_DIR)/$(TOP)_spares.txt: $(LAYOUT_DIR)/spares.txt
 	@mkdir -p $(@D)
 	cp $< $@
@@ -80,7 +97,8 @@ MODE_SDC.func_b = $(FUNC_B_SDC)
 MODE_SDC.shift_b = $(SHIFT_B_SDC)
 REVB_VIEW_DIR = $(HANDOFF_DIR)/rev_b
 REVB_VIEW_MODES = func_b shift_b
-$(eval $(call revision_views,$(REVB_VIEW_DIR),$(REVB_STAGE),$(REVB_GDS),$(FUNC_B_SDC),$(REVB_VIEW_MODES)))
+# Rev B and rev C keep rev A's chains.
+$(eval $(call revision_views,$(REVB_VIEW_DIR),$(REVB_STAGE),$(REVB_GDS),$(FUNC_B_SDC),$(REVB_VIEW_MODES),$(ROUTED_CHAINS)))
 
 # Hand the ECO script and the pin order over with the views
 REVB_SOURCES = flow/eco_revb.tcl $(REVB_ORDER)
@@ -100,7 +118,7 @@ $(error flow/revc.mk must be included ahead of flow/views.mk)
 endif
 REVC_VIEW_DIR = $(HANDOFF_DIR)/rev_c
 REVC_VIEW_MODES = func_b shift_b
-$(eval $(call revision_views,$(REVC_VIEW_DIR),$(REVC_STAGE),$(REVC_GDS),$(FUNC_B_SDC),$(REVC_VIEW_MODES)))
+$(eval $(call revision_views,$(REVC_VIEW_DIR),$(REVC_STAGE),$(REVC_GDS),$(FUNC_B_SDC),$(REVC_VIEW_MODES),$(ROUTED_CHAINS)))
 
 # Hand the ECO script and the spare inventory over with the views
 # The inventory is written by the ECO, and lists each spare with its cell,
@@ -125,14 +143,13 @@ $(error flow/revc1.mk must be included ahead of flow/views.mk)
 endif
 REVC1_VIEW_DIR = $(HANDOFF_DIR)/rev_c1
 REVC1_VIEW_MODES = func_b shift_b
-$(eval $(call revision_views,$(REVC1_VIEW_DIR),$(REVC1_STAGE),$(REVC1_GDS),$(FUNC_B_SDC),$(REVC1_VIEW_MODES)))
+$(REVC1_CHAINS): $(REVC1_STAGE).odb ;
+$(eval $(call revision_views,$(REVC1_VIEW_DIR),$(REVC1_STAGE),$(REVC1_GDS),$(FUNC_B_SDC),$(REVC1_VIEW_MODES),$(REVC1_CHAINS)))
 
-# Hand the ECO scripts, the patches and the ECO's records over with the views
-# The ECO writes the spares it used, the nets it rerouted and the chain
-# list with the two new flops.
+# Hand the ECO scripts, the patches and the ECO's record over with the views
+# The ECO writes the spares it used and the nets it rerouted.
 REVC1_SOURCES = flow/eco_revc1.tcl flow/eco_taps.py $(REVC1_PATCHES)
-REVC1_COPIES = $(addprefix $(REVC1_VIEW_DIR)/,$(notdir $(REVC1_SOURCES))) \
-	$(REVC1_VIEW_DIR)/$(TOP)_changes.txt $(REVC1_VIEW_DIR)/$(TOP)_scan_chains.txt
+REVC1_COPIES = $(addprefix $(REVC1_VIEW_DIR)/,$(notdir $(REVC1_SOURCES))) $(REVC1_VIEW_DIR)/$(TOP)_changes.txt
 $(REVC1_VIEW_DIR)/eco_revc1.tcl: flow/eco_revc1.tcl
 	@mkdir -p $(@D)
 	cp $< $@
@@ -149,10 +166,6 @@ $(REVC1_VIEW_DIR)/$(TOP)_changes.txt: $(REVC1_STAGE).odb
 	@mkdir -p $(@D)
 	cp $(REVC1_STAGE)_changes.txt $@
 
-$(REVC1_VIEW_DIR)/$(TOP)_scan_chains.txt: $(REVC1_STAGE).odb
-	@mkdir -p $(@D)
-	cp $(REVC1_CHAINS) $@
-
 handoff-rev-c1: revc1 revc1-gds $(call view_files,$(REVC1_VIEW_DIR),$(REVC1_VIEW_MODES)) $(REVC1_COPIES)
 	@ls -l $(REVC1_VIEW_DIR)
 
@@ -166,14 +179,14 @@ $(error flow/revd.mk must be included ahead of flow/views.mk)
 endif
 REVD_VIEW_DIR = $(HANDOFF_DIR)/rev_d
 REVD_VIEW_MODES = func_b shift_b
-$(eval $(call revision_views,$(REVD_VIEW_DIR),$(REVD_STAGE),$(REVD_GDS),$(FUNC_B_SDC),$(REVD_VIEW_MODES)))
+$(REVD_CHAINS): $(REVD_STAGE).odb ;
+$(eval $(call revision_views,$(REVD_VIEW_DIR),$(REVD_STAGE),$(REVD_GDS),$(FUNC_B_SDC),$(REVD_VIEW_MODES),$(REVD_CHAINS)))
 
-# Hand the ECO scripts, both sets of patches and the ECO's records over with the views
-# The ECO writes the cells that it added, removed, resized and moved, the
-# nets that it rerouted, and the chain list with the new flops.
+# Hand the ECO scripts, both sets of patches and the ECO's record over with the views
+# The ECO writes the cells that it added, removed, resized and moved, and
+# the nets that it rerouted.
 REVD_SOURCES = flow/eco_revd.tcl flow/eco_cones.py $(REVD_PATCHES)
-REVD_COPIES = $(addprefix $(REVD_VIEW_DIR)/,$(notdir $(REVD_SOURCES))) \
-	$(REVD_VIEW_DIR)/$(TOP)_changes.txt $(REVD_VIEW_DIR)/$(TOP)_scan_chains.txt
+REVD_COPIES = $(addprefix $(REVD_VIEW_DIR)/,$(notdir $(REVD_SOURCES))) $(REVD_VIEW_DIR)/$(TOP)_changes.txt
 
 # handoff_copy FOLDER, FILE
 define handoff_copy
@@ -186,10 +199,6 @@ $(foreach source,$(REVD_SOURCES),$(eval $(call handoff_copy,$(REVD_VIEW_DIR),$(s
 $(REVD_VIEW_DIR)/$(TOP)_changes.txt: $(REVD_STAGE).odb
 	@mkdir -p $(@D)
 	cp $(REVD_STAGE)_changes.txt $@
-
-$(REVD_VIEW_DIR)/$(TOP)_scan_chains.txt: $(REVD_STAGE).odb
-	@mkdir -p $(@D)
-	cp $(REVD_CHAINS) $@
 
 handoff-rev-d: $(REVD_GDS) $(call view_files,$(REVD_VIEW_DIR),$(REVD_VIEW_MODES)) $(REVD_COPIES)
 	@ls -l $(REVD_VIEW_DIR)
@@ -207,11 +216,15 @@ endif
 
 # Draw the layout for the README
 # doc/layout.png is a copy of the rev A picture from the run that the README
-# names. A third argument names a spare inventory, whose groups are marked.
+# names. A third argument names spare inventories, whose groups are marked,
+# each file in a colour of its own.
+empty :=
+space := $(empty) $(empty)
+comma := ,
 define layout_picture
 $(2): $(1).odb flow/picture.py $(3)
 	@echo "picture: drawing $(1).def"
-	klayout -zz -r flow/picture.py -rd def_file=$(1).def -rd png_file=$$@ $(if $(3),-rd marker_file=$(3)) \
+	klayout -zz -r flow/picture.py -rd def_file=$(1).def -rd png_file=$$@ $(if $(3),-rd marker_file=$(subst $(space),$(comma),$(strip $(3)))) \
 		> $$(basename $$@).log 2>&1 \
 		|| { tail -5 $$(basename $$@).log; exit 1; }
 	@tail -1 $$(basename $$@).log
@@ -236,7 +249,8 @@ $(LP_SRAM_GATES): $(ROUTED_STAGE).odb
 	@mv $@.next $@
 	@echo "picture: 24 SRAM clock gates"
 
-LAYOUT_MARKERS = $(if $(filter compact,$(GRADE)),$(LAYOUT_DIR)/spares.txt,$(if $(filter lp,$(GRADE)),$(LP_SRAM_GATES)))
+# Rev E's picture marks its spare groups and its SRAM clock gates.
+LAYOUT_MARKERS = $(if $(filter compact,$(GRADE)),$(LAYOUT_DIR)/spares.txt,$(if $(filter lp,$(GRADE)),$(LP_SRAM_GATES),$(if $(filter reve,$(GRADE)),$(LAYOUT_DIR)/spares.txt $(LP_SRAM_GATES))))
 $(eval $(call layout_picture,$(ROUTED_STAGE),$(LAYOUT_DIR)/layout.png,$(LAYOUT_MARKERS)))
 picture: $(LAYOUT_DIR)/layout.png
 

@@ -31,6 +31,15 @@ if {$compact} {
     set spare_tags {inv0 inv1 nand0 nand1 nor0 nor1 aoi oai xor buf dff0 dff1 tie}
 }
 
+# Targets of rev E
+# Rev E has rev A's floorplan, and the compact derivative's full scan and
+# spare groups.
+set reve [expr {$flow_grade eq "reve"}]
+if {$reve} {
+    set target_design_flops 7954
+    set spare_tags {inv0 inv1 nand0 nand1 nor0 nor1 aoi oai xor buf dff0 dff1 tie}
+}
+
 set layout_dir [expr {[info exists ::env(LAYOUT_DIR)] ? $::env(LAYOUT_DIR) : "build/layout"}]
 set tweak [expr {[info exists ::env(CHECK_FLOORPLAN_TWEAK)] ? $::env(CHECK_FLOORPLAN_TWEAK) : ""}]
 
@@ -714,7 +723,7 @@ item "scan chains" {
 # Flops of the design on the chains
 # Every flop of the logic is on a chain but the reset synchronizers, which
 # the scan plan leaves out by name.
-if {$compact} {
+if {$compact || $reve} {
     item "scan flop count" {
         set design_flops 0
         set excluded 0
@@ -747,7 +756,7 @@ if {$compact} {
 # Each group holds one cell of each tag, fixed in place. Every input of its
 # cells is on the group's own tie net, which its tie-low cell alone drives,
 # and no spare flop is on a chain.
-if {$compact} {
+if {$compact || $reve} {
     item spares {
         set groups [dict create]
         foreach inst [$placed getInsts] {

@@ -3,8 +3,7 @@
 # These checks judge the layout outputs that are there and never rebuild
 # them, so a missing file fails the check instead of starting the flow.
 CHECK_STAGE = $(or $(ROUTED_STAGE),$(LAYOUT_DIR)/7_eco)
-# The low-power derivative orders its chains again when the tree is built
-CHECK_CHAINS = $(LAYOUT_DIR)/$(if $(filter lp,$(GRADE)),scan_chains_cts.txt,scan_chains.txt)
+CHECK_CHAINS = $(ROUTED_CHAINS)
 CELL_LIBRARY = $(BUILD)/cells/asap7_cells.v
 # A grade keeps its check outputs apart from rev A's
 OWN_DIR = $(BUILD)$(if $(GRADE),/own$(GRADE_DIR))
@@ -13,7 +12,8 @@ run_check_simulation = env THREADS=$(THREADS) bash tools/simulate.sh $(1) $(2)
 # passed_log LOG: the run ended on its own summary with no failure
 passed_log = grep -qE '^[0-9]+ passed, 0 failed$$' $(1) && ! grep -qE '^FAIL ' $(1)
 
-.PHONY: own-checks pin-table-check pin-table-check-negative sram-model-check sram-model-check-negative sram-model-whole-unit scan-shift-check scan-shift-check-negative reset-x-check reset-x-check-negative \
+.PHONY: own-checks pin-table-check pin-table-check-negative sram-model-check sram-model-check-negative sram-model-whole-unit scan-shift-check scan-shift-check-negative \
+	chain-list-check chain-list-check-negative reset-x-check reset-x-check-negative \
 	reset-x-rtl reset-x-synth reset-x-routed slvt-check slvt-check-negative nonlinear-start-check \
 	floorplan-density-check-negative floorplan-spares-check-negative pin-order-check pin-order-check-negative \
 	spare-reach-check spare-reach-check-negative keepout-check keepout-check-negative cell-counts
@@ -53,12 +53,58 @@ scan-shift-check-negative: $(CELL_LIBRARY)
 		|| { echo "scan shift check: failed, but not on chain $(SCAN_BROKEN_CHAIN) alone"; tail -5 $(OWN_DIR)/scan_negative/scan_shift.log; exit 1; }
 	@echo "scan shift check: failed on chain $(SCAN_BROKEN_CHAIN) as it must"
 
+# Chain list of the routed netlist
+# The chains traced in the netlist must equal the flow's own list, as in
+# the views.
+TRACE_CHAINS = python3 -B scripts/trace_chains.py --netlist
+chain-list-check:
+	@echo "chain list check: $(CHECK_STAGE).v against $(CHECK_CHAINS)"
+	@mkdir -p $(OWN_DIR)/chain_list
+	$(TRACE_CHAINS) $(CHECK_STAGE).v --compare $(CHECK_CHAINS) --output $(OWN_DIR)/chain_list/scan_chains.txt \
+		| tee $(OWN_DIR)/chain_list/trace.log
+
+# The netlist with one SI pin re-tied must fail on that chain alone, and so
+# must the list with two flops of that chain swapped
+CHAIN_LIST_NEGATIVE = $(OWN_DIR)/chain_list_negative
+chain-list-check-negative:
+	@echo "chain list check: negative test with chain $(SCAN_BROKEN_CHAIN) broken"
+	@mkdir -p $(CHAIN_LIST_NEGATIVE)
+	python3 -B tests/scan/break_chain.py --chain $(SCAN_BROKEN_CHAIN) $(CHECK_STAGE).v $(CHECK_CHAINS) \
+		$(CHAIN_LIST_NEGATIVE)/broken.v
+	@if $(TRACE_CHAINS) $(CHAIN_LIST_NEGATIVE)/broken.v --compare $(CHECK_CHAINS) > $(CHAIN_LIST_NEGATIVE)/broken.log 2>&1; then \
+		echo "chain list check: passed on a broken chain"; exit 1; fi
+	@grep -E '^FAIL' $(CHAIN_LIST_NEGATIVE)/broken.log
+	@test $$(grep -c '^FAIL' $(CHAIN_LIST_NEGATIVE)/broken.log) -eq 1 \
+		&& grep -qE '^FAIL chain $(SCAN_BROKEN_CHAIN): forks after ' $(CHAIN_LIST_NEGATIVE)/broken.log \
+		|| { echo "chain list check: failed, but not on chain $(SCAN_BROKEN_CHAIN) alone"; tail -3 $(CHAIN_LIST_NEGATIVE)/broken.log; exit 1; }
+	@echo "chain list check: failed on chain $(SCAN_BROKEN_CHAIN) as it must"
+	@echo "chain list check: negative test with positions 10 and 11 of chain $(SCAN_BROKEN_CHAIN) swapped in the list"
+	awk -v chain=$(SCAN_BROKEN_CHAIN) '$$1 == "flop" && $$2 == chain && $$3 == 10 { first = $$4; next } \
+		$$1 == "flop" && $$2 == chain && $$3 == 11 { print "flop", chain, 10, $$4; print "flop", chain, 11, first; next } \
+		{ print }' $(CHECK_CHAINS) > $(CHAIN_LIST_NEGATIVE)/swapped.txt
+	@if $(TRACE_CHAINS) $(CHECK_STAGE).v --compare $(CHAIN_LIST_NEGATIVE)/swapped.txt > $(CHAIN_LIST_NEGATIVE)/swapped.log 2>&1; then \
+		echo "chain list check: passed on a list with two flops swapped"; exit 1; fi
+	@grep -E '^FAIL' $(CHAIN_LIST_NEGATIVE)/swapped.log
+	@test $$(grep -c '^FAIL' $(CHAIN_LIST_NEGATIVE)/swapped.log) -eq 1 \
+		&& grep -qE '^FAIL chain $(SCAN_BROKEN_CHAIN): position 10 is ' $(CHAIN_LIST_NEGATIVE)/swapped.log \
+		|| { echo "chain list check: failed, but not on position 10 of chain $(SCAN_BROKEN_CHAIN) alone"; tail -3 $(CHAIN_LIST_NEGATIVE)/swapped.log; exit 1; }
+	@echo "chain list check: failed on position 10 of chain $(SCAN_BROKEN_CHAIN) as it must"
+
 # Four-state reset runs
 # reset_x NAME, FILES: one run of the reset bench on a design view, with
 # RESET_X_PLUSARGS added to the command line
 RESET_X_BENCH = tb/seille_eq_tb_pkg.sv tb/seille_eq_ahb_master.sv tests/reset_x/reset_x_tb.sv
 RESET_X_PLUSARGS =
 RESET_X_RUNS = rtl synth routed
+RESET_X_REQUIRED =
+
+# Rev E runs with its patched testbench files, is asked for revision 4 in ID,
+# reads MSE0 and MSE1 as rev D does, and passes only where it judged them.
+ifeq ($(GRADE),reve)
+RESET_X_BENCH = $(REVE_SRC)/tb/seille_eq_tb_pkg.sv $(REVE_SRC)/tb/seille_eq_ahb_master.sv tests/reset_x/reset_x_tb.sv
+RESET_X_PLUSARGS = +id_revision=4 +link_quality +clip
+RESET_X_REQUIRED = ^PASS link quality: 
+endif
 define reset_x
 @mkdir -p $(OWN_DIR)/reset_x
 @echo "reset x check: $(1)"
@@ -67,6 +113,8 @@ define reset_x
 	status=$$?; grep -E '^(reset x:|PASS |FAIL |[0-9]+ passed)' $(OWN_DIR)/reset_x/$(1).log; \
 	test $$status -eq 0 && $(call passed_log,$(OWN_DIR)/reset_x/$(1).log) \
 	|| { echo "reset x check: $(1) failed (status $$status, see $(OWN_DIR)/reset_x/$(1).log)"; exit 1; }
+$(if $(RESET_X_REQUIRED),@grep -qE '$(RESET_X_REQUIRED)' $(OWN_DIR)/reset_x/$(1).log \
+	|| { echo "reset x check: $(1) passed without the item '$(RESET_X_REQUIRED)'"; exit 1; })
 endef
 
 reset-x-rtl:
@@ -311,10 +359,13 @@ keepout-check-negative:
 	@echo "keep-out check: failed on the wire as it must"
 
 # Cell counts over the logic
-# The figures leave out spares, taps and fillers, and the compact
-# derivative's stand beside rev B's.
+# The figures leave out spares, taps and fillers. The compact derivative's
+# stand beside rev B's, and rev E's beside the low-power and compact
+# derivatives'.
 CELL_COUNT_REVB = $(BUILD)/layout_revb/8_revb.def
-CELL_COUNT_LAYOUTS = $(if $(filter compact,$(GRADE)),"rev B=$(CELL_COUNT_REVB)") "$(or $(GRADE),rev A)=$(CHECK_STAGE).def"
+CELL_COUNT_LAYOUTS = $(if $(filter compact,$(GRADE)),"rev B=$(CELL_COUNT_REVB)") \
+	$(if $(filter reve,$(GRADE)),"low-power=$(BUILD)/layout_lp/7_eco.def" "compact=$(BUILD)/layout_compact/7_eco.def") \
+	"$(or $(GRADE),rev A)=$(CHECK_STAGE).def"
 cell-counts:
 	python3 scripts/cell_counts.py $(CELL_COUNT_LAYOUTS)
 
@@ -329,21 +380,37 @@ cell-counts:
 # derivative adds the keep-out, and the negative case of the gate checks
 # in its patched SRAM wrapper, whose positive case is every testbench run.
 ifeq ($(GRADE),compact)
-OWN_CHECKS = scan-shift-check reset-x-check slvt-check clock-tree-check floorplan-check pin-order-check \
+OWN_CHECKS = scan-shift-check chain-list-check reset-x-check slvt-check clock-tree-check floorplan-check pin-order-check \
 	spare-reach-check keepout-check \
-	scan-shift-check-negative reset-x-check-negative slvt-check-negative clock-tree-check-negative floorplan-check-negative \
+	scan-shift-check-negative chain-list-check-negative reset-x-check-negative slvt-check-negative clock-tree-check-negative \
+	floorplan-check-negative \
 	floorplan-density-check-negative floorplan-spares-check-negative pin-order-check-negative spare-reach-check-negative \
 	keepout-check-negative
 else ifeq ($(GRADE),lp)
-OWN_CHECKS = scan-shift-check reset-x-check slvt-check clock-tree-check floorplan-check pin-table-check keepout-check \
-	scan-shift-check-negative reset-x-check-negative slvt-check-negative clock-tree-check-negative floorplan-check-negative \
-	pin-table-check-negative keepout-check-negative lp-gate-check-negative
+OWN_CHECKS = scan-shift-check chain-list-check reset-x-check slvt-check clock-tree-check floorplan-check pin-table-check \
+	keepout-check \
+	scan-shift-check-negative chain-list-check-negative reset-x-check-negative slvt-check-negative clock-tree-check-negative \
+	floorplan-check-negative pin-table-check-negative keepout-check-negative lp-gate-check-negative
+else ifeq ($(GRADE),reve)
+OWN_CHECKS = scan-shift-check chain-list-check reve-reset-x-check slvt-check clock-tree-check floorplan-check pin-table-check \
+	pin-order-check keepout-check spare-reach-check reve-mse-reset-check \
+	scan-shift-check-negative chain-list-check-negative reset-x-check-negative slvt-check-negative clock-tree-check-negative \
+	floorplan-check-negative \
+	pin-table-check-negative pin-order-check-negative keepout-check-negative spare-reach-check-negative \
+	floorplan-spares-check-negative reve-mse-reset-check-negative reve-gate-check-negative
 else
-OWN_CHECKS = scan-shift-check reset-x-check slvt-check clock-tree-check floorplan-check \
+OWN_CHECKS = scan-shift-check chain-list-check reset-x-check slvt-check clock-tree-check floorplan-check \
 	$(if $(GRADE),pin-table-check,nonlinear-start-check sram-model-check) \
-	scan-shift-check-negative reset-x-check-negative slvt-check-negative clock-tree-check-negative floorplan-check-negative \
+	scan-shift-check-negative chain-list-check-negative reset-x-check-negative slvt-check-negative clock-tree-check-negative \
+	floorplan-check-negative \
 	$(if $(GRADE),pin-table-check-negative,sram-model-check-negative)
 endif
+# Rev E's four-state reset runs have a key of their own in the pending
+# list, which holds the miss of its netlists.
+.PHONY: reve-reset-x-check
+reve-reset-x-check:
+	@$(MAKE) --no-print-directory reset-x-check
+
 PENDING = signoff/pending
 own-checks:
 	@passed=0; failed=0; open=0; \

@@ -24,6 +24,7 @@ port_buffer = re.compile(r"^(input\d+|output\d+|scan_out_\w+)$")
 repair_buffer = re.compile(r"^(rebuffer|load_slew|split|wire|max_length|revb_repeater_)\d+$")
 top_logic = re.compile(r"^(_\d+_|remap\d+)$")
 flop_cell = re.compile(r"^(S?DFF|SDFH|DFFASR|DHL|DLL)")
+spare_cell = re.compile(r"^spare_\d+_\w+$")
 
 
 def fail(message):
@@ -295,6 +296,8 @@ def main(arguments):
             leaf = layout["leaves"].get(name)
             if cell == sram_cell:
                 kind = "SRAM macros, Liberty view"
+            elif spare_cell.match(name):
+                kind = "spare cells"
             elif name in layout["buffers"]:
                 kind = "clock buffers and inverters"
             elif name in layout["gates"]:
@@ -352,6 +355,8 @@ def main(arguments):
                 row = "top level: port buffers"
             elif hold_buffer.match(name):
                 row = "top level: hold buffers"
+            elif spare_cell.match(name):
+                row = "top level: spare cells"
             elif repair_buffer.match(name):
                 row = "top level: repair buffers"
             elif unit and (logic or "." in name):
@@ -374,7 +379,7 @@ def main(arguments):
 
     # Print the classes
     names = ["SRAM macros, Liberty view", "clock buffers and inverters", "clock gates", "flops on gated leaves",
-             "flops on ungated leaves", "flops on no clock tree", "hold buffers", "the rest"]
+             "flops on ungated leaves", "flops on no clock tree", "hold buffers", "spare cells", "the rest"]
     body = []
     for name in names:
         if all(name not in run["classes"] for run in runs):
