@@ -882,7 +882,7 @@ The patched testbench follows both averages from the model's energies of
 each delivered line, and checks every read of ``MSE0`` and ``MSE1`` against
 them in every run that reads the registers. Two tests are aimed at the
 unit, and run one after the other in one run of the bench
-(``+test=registers+rounding+link_quality+mse_reset``). The test
+(``+test=registers+rounding+link_quality+mse_reset+clip_reset``). The test
 ``link_quality`` streams the model's link-quality case: constant
 errors from zero, exact decisions and saturated parts, every shift on a
 profile of its own, and a core reset in mid-traffic, with reads under
@@ -894,6 +894,31 @@ symbols each time, against the averaging above started from 0. An average
 that left the reset at another value reads differently only at a few
 counts (from 1/256 with ``w = 1``, only at the 255th counted symbol), so
 reads at intervals would miss it.
+
+The last test of that run, ``clip_reset``, checks the interface's rule for
+``STATUS.clip`` after a core reset, in 20 rounds. Each output takes tap 0
+of its own stream at a gain of 0.25 and tap ``T - 1`` at 1.75, so
+full-scale samples saturate it, and so does every output of the first
+``max(T, 4) - 1`` symbols after a reset that cuts them off, while samples
+within 1000 of 0 never do. A core reset comes in mid-traffic of full-scale
+samples, small samples follow, and the host polls ``SYMBOLS`` and writes
+the clear in the ``hclk`` cycle after the read that shows
+``max(T, 4) + 4`` or more. ``clip`` must then read 0 under the rest of the
+traffic and after it. The rounds start their polls one core cycle apart,
+so that some of them clear at the count itself.
+
+A read takes its data at edge ``C + 4`` and shows the symbols accepted up
+to edge ``C + 1``, since ``SYMBOLS`` counts a symbol two edges after it is
+accepted. When it shows ``max(T, 4) + 3``, the last of those
+``max(T, 4) - 1`` symbols was accepted at least 16 cycles before the last
+symbol that the read counts, so by edge ``C - 15``, and its clip (output 1,
+18 edges after acceptance) is set by edge ``C + 3``, the last that the read
+sees. The interface's count therefore holds one symbol
+of margin at the read, and the clearing write adds its own passage through
+the bridge. In simulation of the patched RTL the earliest clear at the
+count came 22 core cycles after ``out_valid`` of the last saturated output.
+With the count lowered in a copy of the testbench, clears at ``SYMBOLS``
+of 3 or more still left ``clip`` at 0, and clears at 2 did not.
 
 Rev D ECO
 ~~~~~~~~~

@@ -91,7 +91,7 @@ REVD_NEW_FLOPS = u_datapath.u_link_quality.
 	revd-clock-tree-check-negative revd-slvt-check revd-slvt-check-negative revd-keepout-check \
 	revd-keepout-check-negative revd-reset-x-check revd-reset-x-rtl revd-reset-x-synth revd-reset-x-routed \
 	revd-reset-x-check-negative revd-floorplan-check revd-floorplan-check-negative revd-mse-reset-check \
-	revd-mse-reset-check-negative
+	revd-mse-reset-check-negative revd-clip-reset-check revd-clip-reset-check-negative
 
 # Scan shift through every chain of rev D
 # The new flops join chains of rev C1, so rev D has a chain list of its own.
@@ -246,6 +246,61 @@ revd-mse-reset-check-negative: $(REVD_SRC)/patched $(REVD_CASES)/written $(REVD_
 		|| { echo "mse reset check: failed, but not on the MSE reads alone"; tail -5 $(REVD_MSE_MUTANT_LOG); exit 1; }
 	@echo "mse reset check: failed on the MSE reads as it must"
 
+# STATUS.clip after a core reset
+# The bench's test clip_reset, run alone, resets the core in mid-traffic of
+# saturated outputs in every round, has the host clear STATUS.clip once
+# SYMBOLS reads the interface's count, and reads the bit under the traffic
+# that follows. A run passes only where every round cleared and some round
+# cleared at the count itself.
+REVD_CLIP_RESET_DIR = $(REVD_OWN_DIR)/clip_reset
+REVD_CLIP_RESET_RUN = +test=clip_reset
+REVD_CLIP_ROUND = ^\[[0-9]+\] clip reset, round [0-9]+: [0-9]+ SYMBOLS reads, cleared at SYMBOLS
+REVD_CLIP_SUMMARY = ^\[[0-9]+\] clip reset: [1-9][0-9]* of [0-9]+ rounds cleared at SYMBOLS
+
+# revd_clip_reset NAME,RTL: the run on one set of RTL files, logged as NAME
+revd_clip_reset = $(call run_simulation,$(BENCH_TOP),$(REVD_CELL_MODELS) $(2) $(REVD_BENCH_FILES)) $(REVD_CLIP_RESET_RUN) \
+	> $(REVD_CLIP_RESET_DIR)/$(1).log 2>&1
+
+revd-clip-reset-check: $(REVD_SRC)/patched
+	@echo "clip reset check: clears after core resets on the patched RTL"
+	@mkdir -p $(REVD_CLIP_RESET_DIR)
+	@$(call revd_clip_reset,rtl,$(REVD_RTL)) || { tail -20 $(REVD_CLIP_RESET_DIR)/rtl.log; exit 1; }
+	@$(call bench_passed,$(REVD_CLIP_RESET_DIR)/rtl.log)
+	@grep -E '$(REVD_CLIP_SUMMARY)' $(REVD_CLIP_RESET_DIR)/rtl.log \
+		|| { echo "clip reset check: no round cleared at the count itself"; exit 1; }
+	@rounds=$$(grep -cE '$(REVD_CLIP_ROUND)' $(REVD_CLIP_RESET_DIR)/rtl.log); \
+	total=$$(grep -E '$(REVD_CLIP_SUMMARY)' $(REVD_CLIP_RESET_DIR)/rtl.log | sed -E 's/.* of ([0-9]+) rounds .*/\1/'); \
+	test "$$rounds" -eq "$$total" || { echo "clip reset check: $$rounds of $$total rounds cleared"; exit 1; }; \
+	echo "clip reset check: passed, $$rounds rounds"
+
+# SYMBOLS that leaves the core reset at 8 must make the host clear too early,
+# and the run must fail on STATUS reads after the clear, on nothing but the
+# test's own checks
+REVD_CLIP_MUTANT = eco/revd/negative/symbols_reset.patch
+REVD_CLIP_MUTANT_SRC = $(REVD_CLIP_RESET_DIR)/mutant
+REVD_CLIP_MUTANT_LOG = $(REVD_CLIP_RESET_DIR)/mutant.log
+REVD_CLIP_MUTANT_RTL = $(patsubst %/rtl/seille_eq_control.sv,$(REVD_CLIP_MUTANT_SRC)/rtl/seille_eq_control.sv,$(REVD_RTL))
+REVD_CLIP_FAILURE = ^\[[0-9]+\] ERROR: cycle [0-9]+: clip reset, round [0-9]+, (under|after the) traffic: STATUS.clip reads 1 after the clear at SYMBOLS [0-9]+$$
+
+revd-clip-reset-check-negative: $(REVD_SRC)/patched $(REVD_CLIP_MUTANT)
+	@echo "clip reset check: negative test with SYMBOLS reset to 8"
+	@rm -rf $(REVD_CLIP_MUTANT_SRC)
+	@mkdir -p $(REVD_CLIP_MUTANT_SRC)/rtl
+	cp $(REVD_SRC)/rtl/seille_eq_control.sv $(REVD_CLIP_MUTANT_SRC)/rtl/
+	@patch -p1 --fuzz=0 --batch --forward --no-backup-if-mismatch -d $(REVD_CLIP_MUTANT_SRC) < $(REVD_CLIP_MUTANT) \
+		> $(REVD_CLIP_RESET_DIR)/patch.log 2>&1 && ! grep -qE 'offset|fuzz' $(REVD_CLIP_RESET_DIR)/patch.log \
+		|| { cat $(REVD_CLIP_RESET_DIR)/patch.log; echo "clip reset check: $(REVD_CLIP_MUTANT) does not apply as written"; exit 1; }
+	@test -n "$(filter $(REVD_CLIP_MUTANT_SRC)/%,$(REVD_CLIP_MUTANT_RTL))" \
+		|| { echo "clip reset check: the control block is not in $(REVD_DESIGN)"; exit 1; }
+	@if $(call revd_clip_reset,mutant,$(REVD_CLIP_MUTANT_RTL)); then \
+		echo "clip reset check: passed with SYMBOLS reset to 8"; exit 1; fi
+	@echo "clip reset check: $$(grep -cE '$(REVD_CLIP_FAILURE)' $(REVD_CLIP_MUTANT_LOG)) STATUS reads with clip set after the clear"
+	@grep -E '^BENCH' $(REVD_CLIP_MUTANT_LOG)
+	@grep -qE '$(REVD_CLIP_FAILURE)' $(REVD_CLIP_MUTANT_LOG) \
+		&& test $$(grep -E '^\[[0-9]+\] ERROR: ' $(REVD_CLIP_MUTANT_LOG) | grep -cvE 'ERROR: cycle [0-9]+: clip reset[,:] ') -eq 0 \
+		|| { echo "clip reset check: failed, but not on the clip reset test alone"; tail -5 $(REVD_CLIP_MUTANT_LOG); exit 1; }
+	@echo "clip reset check: failed on STATUS.clip after the clear as it must"
+
 # Floorplan and scan targets of rev D
 # Rev D keeps rev A's floorplan, so its utilization is read from rev A's
 # floorplan stage, and its die and core are held to that stage's. It has no
@@ -271,10 +326,10 @@ revd-floorplan-check-negative:
 
 # All rev D checks
 REVD_OWN_CHECKS = revd-scan-shift-check revd-clock-tree-check revd-slvt-check revd-keepout-check \
-	revd-reset-x-check revd-floorplan-check revd-mse-reset-check \
+	revd-reset-x-check revd-floorplan-check revd-mse-reset-check revd-clip-reset-check \
 	revd-scan-shift-check-negative revd-clock-tree-check-negative revd-slvt-check-negative \
 	revd-keepout-check-negative revd-reset-x-check-negative revd-floorplan-check-negative \
-	revd-mse-reset-check-negative
+	revd-mse-reset-check-negative revd-clip-reset-check-negative
 revd-checks:
 	@passed=0; failed=0; \
 	for check in $(REVD_OWN_CHECKS); do \

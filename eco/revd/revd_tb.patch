@@ -573,7 +573,7 @@
                        second_rdata, second_response);
      if (first_response != ERROR || second_response != OKAY
          || second_rdata !== ID_VALUE) begin
-@@ -2339,6 +2662,238 @@
+@@ -2339,6 +2662,454 @@
      note($sformatf("clip: %0d lines, %0d clipped outputs", line, clipped_outputs));
    endtask
  
@@ -809,10 +809,226 @@
 +    read_every_symbol("after a core reset");
 +  endtask
 +
++  // STATUS.clip after a core reset, cleared when SYMBOLS reads the count
++  // Each output takes tap 0 of its own stream at 0.25 and tap T - 1 at 1.75,
++  // so it reads x[n] + 7 x[n - T + 1]. Full-scale samples before the reset
++  // clamp every output that still rests on them, and samples within 1000 of 0
++  // after it clamp none. The rounds start their SYMBOLS polls one core cycle
++  // apart against the stream, so that some of them clear at the count itself.
++  localparam int CLIP_CLEAR_SYMBOLS = (LINEAR_TAPS > 4 ? LINEAR_TAPS : 4) + 4;
++  localparam int CLIP_RESET_ROUNDS = 20;
++  localparam int CLIP_RESET_STEP = 1;
++  localparam int CLIP_RESET_BEFORE = 20;
++  localparam int CLIP_RESET_AFTER = 64;
++  localparam int CLIP_RESET_LEVEL = 1000;
++  localparam int CLIP_NEAR_GAIN = 4096;
++  localparam int CLIP_FAR_GAIN = 28672;
++  localparam int CLIP_RESET_POLLS = 40;
++
++  int clip_reset_exact = 0;
++  int clip_reset_margin = 0;
++
++  // Output of the two taps for one part, with its clamp in bit 14
++  function automatic logic [14:0] two_tap_output(input logic [11:0] near, input logic [11:0] far);
++    longint partial;
++    longint rounded;
++    partial = ((longint'($signed(near)) * CLIP_NEAR_GAIN) >>> 9)
++              + ((longint'($signed(far)) * CLIP_FAR_GAIN) >>> 9);
++    rounded = (partial + 4) >>> 3;
++    if (rounded > 8191) return {1'b1, 14'h1FFF};
++    if (rounded < -8192) return {1'b1, 14'h2000};
++    return {1'b0, 14'(rounded)};
++  endfunction
++
++  // Expected line from the samples of the line and of the line T - 1 earlier,
++  // or an undefined line that may set STATUS.clip
++  task automatic build_two_tap(input int line, input bit defined);
++    logic [14:0] result;
++    logic [13:0] outputs [4];
++    bit clamped;
++    clip_built[line] = 1'b1;
++    if (!defined) begin
++      expected[line] = {1'b0, 63'd0};
++      clip_made[line] = CLIP_MAYBE;
++      return;
++    end
++    clamped = 1'b0;
++    for (int lane = 0; lane < 4; lane++) begin
++      result = two_tap_output(samples[line][47 - 12 * lane -: 12],
++                              samples[line - LINEAR_TAPS + 1][47 - 12 * lane -: 12]);
++      outputs[lane] = result[13:0];
++      clamped |= result[14];
++    end
++    expected[line] = {1'b1, 7'd0, outputs[0], outputs[1], outputs[2], outputs[3]};
++    clip_made[line] = clamped ? CLIP_YES : CLIP_NO;
++  endtask
++
++  // Read STATUS, whose clip bit must be 0 after the host's clear
++  task automatic expect_clip_cleared(input string what, input int symbols);
++    logic [31:0] data;
++    read_register(REG_STATUS, data);
++    if (data[2] !== 1'b0) begin
++      fail($sformatf("%s: STATUS.clip reads %b after the clear at SYMBOLS %0d", what, data[2],
++                     symbols));
++      clip_expected = CLIP_YES;
++    end
++  endtask
++
++  task automatic clip_reset_round(input int round, input int line);
++    string what;
++    int first_after;
++    int last_before;
++    int polls;
++    int response;
++    int missing;
++    int reads;
++    int margin;
++    int events;
++    logic [31:0] symbols;
++    logic [31:0] rdata;
++    longint clear_edge;
++    longint last_edge;
++    what = $sformatf("clip reset, round %0d", round);
++
++    // Full-scale samples, then small ones from the reset on
++    for (int k = 0; k < CLIP_RESET_BEFORE; k++) begin
++      samples[line + k] = '0;
++      for (int lane = 0; lane < 4; lane++) begin
++        samples[line + k][47 - 12 * lane -: 12] = (k + lane) % 2 ? 12'h7FF : 12'h800;
++      end
++      build_two_tap(line + k, 1'b1);
++    end
++    first_after = line + CLIP_RESET_BEFORE;
++    for (int k = 0; k < CLIP_RESET_AFTER; k++) begin
++      for (int lane = 0; lane < 4; lane++) begin
++        samples[first_after + k][47 - 12 * lane -: 12] =
++          12'(random_below(2 * CLIP_RESET_LEVEL + 1) - CLIP_RESET_LEVEL);
++      end
++      build_two_tap(first_after + k, k >= SKIPPED_SYMBOLS);
++    end
++    last_before = first_after + SKIPPED_SYMBOLS - 1;
++
++    hold_line = CLIP_RESET_BEFORE;
++    fork
++      stream(line, CLIP_RESET_BEFORE + CLIP_RESET_AFTER, line, CHECK_EXACT, LINE_RATE);
++      begin
++        wait_for_symbols(10);
++        expect_clip_as(CLIP_YES, {what, ": saturated outputs"});
++
++        // Reset the core in mid-traffic, with the stream held until the bridge is back
++        while (sent_in_stream < CLIP_RESET_BEFORE) @(negedge core_clk);
++        core_reset(5.0, 1'b0, 1'b0);
++        wait_bridge();
++        expect_clip_as(CLIP_NO, {what, ": after the core reset"});
++        hold_line = -1;
++        repeat (CLIP_RESET_STEP * round) @(negedge core_clk);
++
++        // Poll SYMBOLS until it reads the count
++        symbols = 0;
++        polls = 0;
++        while (symbols < CLIP_CLEAR_SYMBOLS && polls < CLIP_RESET_POLLS) begin
++          access(1'b0, REG_SYMBOLS, '0, SIZE_WORD, symbols, response, 1'b1);
++          polls++;
++          if (response != OKAY || $isunknown(symbols)) begin
++            fail($sformatf("%s: SYMBOLS read answered %s with %h", what, response_name(response),
++                           symbols));
++            break;
++          end
++        end
++        if (symbols < CLIP_CLEAR_SYMBOLS) begin
++          fail($sformatf("%s: SYMBOLS still reads %0d after %0d reads", what, symbols, polls));
++        end
++
++        // Check that every output resting on samples from before the reset has come out
++        missing = 0;
++        for (int index = first_after; index <= last_before; index++) begin
++          if (!seen_line[index]) missing++;
++        end
++        if (missing > 0) begin
++          fail($sformatf("%s: SYMBOLS reads %0d with %0d of the %0d outputs that rest on samples from before the reset still to come",
++                         what, symbols, missing, SKIPPED_SYMBOLS));
++        end
++
++        // Clear STATUS.clip in the next hclk cycle
++        events = clip_events;
++        access(1'b1, REG_STATUS, 32'h0000_0004, SIZE_WORD, rdata, response, 1'b1);
++        clear_edge = first_edge_after(ahb.address_time + 2.0 * HCLK_PERIOD);
++        if (response != OKAY) begin
++          fail($sformatf("%s: the clear of STATUS.clip answered %s", what, response_name(response)));
++        end
++        clip_expected = clip_events == events ? CLIP_NO : CLIP_MAYBE;
++        if (seen_line[last_before] && !on_rail(got_line[last_before])) begin
++          fail($sformatf("%s: line %0d, the last output that rests on samples from before the reset, gave %s, unsaturated",
++                         what, last_before, output_text(got_line[last_before])));
++        end
++        last_edge = accept_line[last_before] + latency;
++        margin = int'(clear_edge - last_edge);
++        if (symbols == CLIP_CLEAR_SYMBOLS) begin
++          if (clip_reset_exact == 0 || margin < clip_reset_margin) clip_reset_margin = margin;
++          clip_reset_exact++;
++        end
++        note($sformatf("%s: %0d SYMBOLS reads, cleared at SYMBOLS %0d, request edge %0d edges after out_valid of line %0d",
++                       what, polls, symbols, margin, last_before));
++
++        // Read STATUS while the small samples go on
++        reads = 0;
++        while (sent_in_stream < CLIP_RESET_BEFORE + CLIP_RESET_AFTER) begin
++          expect_clip_cleared($sformatf("%s, under traffic", what), symbols);
++          reads++;
++        end
++        if (reads < 2) begin
++          fail($sformatf("%s: %0d STATUS reads under traffic after the clear", what, reads));
++        end
++      end
++    join
++    drain();
++    expect_clip_cleared($sformatf("%s, after the traffic", what), symbols);
++  endtask
++
++  task automatic run_clip_reset();
++    int line;
++    watchdog_ns = 100000.0;
++    note($sformatf("clip reset: %0d rounds, STATUS.clip cleared when SYMBOLS reads %0d",
++                   CLIP_RESET_ROUNDS, CLIP_CLEAR_SYMBOLS));
++
++    // Clear profile 0 and fill the delay line with zeros
++    for (int slot = 0; slot < SLOTS; slot++) begin
++      write_kernel(0, slot, 32'h0);
++    end
++    write_register(REG_CTRL, CTRL_RESET);
++    for (line = 0; line < CLIP_FILL; line++) begin
++      build_zero(line);
++      expected[line][63] = 1'b0;
++      if (line < SKIPPED_SYMBOLS) clip_made[line] = CLIP_MAYBE;
++    end
++    stream(0, CLIP_FILL, 0, CHECK_NONE, LINE_RATE);
++    drain();
++
++    // Clear what the outputs from the contents at power-up may have set
++    write_register(REG_STATUS, 32'h0000_0004);
++    expect_clip_as(CLIP_NO, "clip reset: after zero samples");
++
++    // Taps 0 and T - 1 of both outputs
++    write_kernel(0, 0, 32'(CLIP_NEAR_GAIN));
++    write_kernel(0, 3, 32'(CLIP_NEAR_GAIN));
++    write_kernel(0, 4 * (LINEAR_TAPS - 1), 32'(CLIP_FAR_GAIN));
++    write_kernel(0, 4 * (LINEAR_TAPS - 1) + 3, 32'(CLIP_FAR_GAIN));
++
++    for (int round = 0; round < CLIP_RESET_ROUNDS; round++) begin
++      clip_reset_round(round, line);
++      line += CLIP_RESET_BEFORE + CLIP_RESET_AFTER;
++    end
++    note($sformatf("clip reset: %0d of %0d rounds cleared at SYMBOLS %0d, the earliest %0d edges after out_valid of the last output that rests on samples from before the reset",
++                   clip_reset_exact, CLIP_RESET_ROUNDS, CLIP_CLEAR_SYMBOLS, clip_reset_margin));
++    if (clip_reset_exact == 0) begin
++      fail($sformatf("clip reset: no round cleared at SYMBOLS %0d exactly", CLIP_CLEAR_SYMBOLS));
++    end
++  endtask
++
    // Watchdog and verdict
  
    initial begin
-@@ -2356,6 +2911,7 @@
+@@ -2356,6 +3127,7 @@
      total = failures + ahb.violations;
      note($sformatf("%0d outputs checked, %0d lost to resets, %0d transfers, %0d AHB violations",
                     outputs_checked, outputs_lost, ahb.transfers, ahb.violations));
@@ -820,12 +1036,13 @@
      finished = 1'b1;
      if (total == 0) begin
        $display("BENCH PASS");
-@@ -2413,10 +2969,20 @@
+@@ -2413,10 +3185,21 @@
          "rounding": run_rounding();
          "kernel_map": run_kernel_map();
          "nonlinear_start": run_nonlinear_start();
 +        "link_quality": run_link_quality();
 +        "mse_reset": run_mse_reset();
++        "clip_reset": run_clip_reset();
          default: fail($sformatf("no run named %s", part));
        endcase
        note($sformatf("%s: %0d clipped outputs", part, clipped_outputs));
