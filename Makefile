@@ -62,6 +62,9 @@ BENCH_TOP := $(call design,[d["bench"]["top"]])
 BENCH_FILES := $(call design,d["bench"]["files"])
 BENCH_RUNS := $(call design,[a.replace(" ", ",") for a in d["bench"]["plusargs"]])
 MACRO_MODEL = tb/fakeregfile_64x64.v
+# Testbench runs take the SRAM's collision monitor beside the model, as the
+# sign-off configurations do
+MACRO_MONITOR = tb/seille_eq_sram_monitor.sv
 CELL_MODELS = $(wildcard tb/cells/*.v)
 
 # Trial synthesis only: make synth LINEAR_TAPS=6 SYNTH_DIR=build/synth_6
@@ -96,21 +99,21 @@ model:
 # A run passes when it prints BENCH PASS and nothing that fails.
 bench_passed = { grep -qx 'BENCH PASS' $(1) && ! grep -qE 'BENCH FAIL|%Error|^Error' $(1); } \
 	|| { tail -20 $(1); echo "bench: $(1) failed"; exit 1; }
-bench: $(RTL) $(MACRO_MODEL) $(BENCH_FILES)
+bench: $(RTL) $(MACRO_MODEL) $(MACRO_MONITOR) $(BENCH_FILES)
 	@mkdir -p $(BUILD)/bench
 	@for run in $(BENCH_RUNS); do \
 		echo "bench: $$run in the simulator"; \
-		$(call run_simulation,$(BENCH_TOP),$(CELL_MODELS) $(MACRO_MODEL) $(RTL) $(BENCH_FILES)) \
+		$(call run_simulation,$(BENCH_TOP),$(CELL_MODELS) $(MACRO_MODEL) $(MACRO_MONITOR) $(RTL) $(BENCH_FILES)) \
 			$${run//,/ } > $(BUILD)/bench/$$run.log 2>&1 || { tail -20 $(BUILD)/bench/$$run.log; exit 1; }; \
 		$(call bench_passed,$(BUILD)/bench/$$run.log); \
 	done
 
 # Testbench in Verilator
-$(BUILD)/bench/verilator/$(BENCH_TOP): $(RTL) $(MACRO_MODEL) $(BENCH_FILES) $(CELL_MODELS)
+$(BUILD)/bench/verilator/$(BENCH_TOP): $(RTL) $(MACRO_MODEL) $(MACRO_MONITOR) $(BENCH_FILES) $(CELL_MODELS)
 	@echo "bench: building with Verilator"
 	@mkdir -p $(@D)
 	verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style \
-		--top-module $(BENCH_TOP) -Mdir $(@D) -o $(BENCH_TOP) $(CELL_MODELS) $(MACRO_MODEL) $(RTL) $(BENCH_FILES) \
+		--top-module $(BENCH_TOP) -Mdir $(@D) -o $(BENCH_TOP) $(CELL_MODELS) $(MACRO_MODEL) $(MACRO_MONITOR) $(RTL) $(BENCH_FILES) \
 		> $(@D)/build.log 2>&1 || { tail -20 $(@D)/build.log; exit 1; }
 
 bench-verilator: $(BUILD)/bench/verilator/$(BENCH_TOP)
@@ -264,8 +267,9 @@ signoff-bench:
 
 # Lock and design description of each grade
 # An edit of a locked file fails here too. The grade's flow runs in make
-# signoff.
-grades-lock: lp-sources
+# signoff. Rev E's description names its expectations, so CI runs this
+# step once rev E's first step has written them.
+grades-lock: lp-sources reve-cases
 	@for grade in $(GRADES); do \
 		echo "grade $$grade: lock and design description"; \
 		signoff run -j $(SIGNOFF_JOBS) signoff/seille_eq_$$grade.toml --out $(BUILD)/signoff/lock_$$grade --only lock,design \
@@ -318,16 +322,16 @@ CI_STEPS = signoff-bench \
 	flow-ci:early,revb-early,revc-early,equiv,floorplan-check,floorplan-check-negative \
 	compact-flow-ci:compact-early,compact-equiv,compact-floorplan-check,compact-floorplan-check-negative,compact-floorplan-density-check-negative,compact-floorplan-spares-check-negative,compact-netlist \
 	fast-flow-ci:fast-early \
-	lp-flow-ci:lp-early \
-	reve-flow-ci:reve-early,reve-equiv \
+	lp-flow-ci:lp-early,sram-collision-check,sram-collision-check-negative \
+	reve-flow-ci:reve-early,reve-equiv,grades-lock \
 	revc1-synth:revc1-early,unit,levels-lock,revc1-cases,revc1-model,revc1-bench \
 	revd-synth:revd-early \
-	model bench sram-model-check sram-model-check-negative grades-lock versions
+	model bench sram-model-check sram-model-check-negative versions
 CI_BUILT = $(foreach folder,synth $(GRADES:%=synth_%),$(BUILD)/$(folder)/$(TOP).v) \
 	$(foreach folder,layout $(GRADES:%=layout_%),$(BUILD)/$(folder)/4_place.odb) \
 	$(REVC1_SRC)/patched $(REVC1_SYNTH_DIR)/$(TOP).v \
 	$(REVD_SRC)/patched $(REVD_SYNTH_DIR)/$(TOP).v \
-	$(LP_SRC)/patched $(REVE_SRC)/patched
+	$(LP_SRC)/patched $(REVE_SRC)/patched $(REVE_CASES)/written
 
 comma = ,
 ci_first = $(firstword $(subst :, ,$(1)))

@@ -1081,6 +1081,22 @@ proof against rev A's RTL. The sign-off command proves the routed netlist
 equal to the synthesized patched RTL, and the project's own proof does the
 same.
 
+The SRAM model arms its collision error on a write-clock edge with the
+write enable low. Behind the gates that edge never comes, so a read and a
+write of one word in one cycle would return unknown data with no error. A
+collision monitor is therefore bound to every instance of the model in
+every testbench run, on the RTL and the netlists of every level. It
+reports a read edge with the read enable at 1 and a write edge with the
+write enable at 1 at one time on one word, in the model's words. It arms
+once both enables have stayed at 0 for 10 ns, which before the first
+access happens only in the core reset, so the random or unknown state
+before the reset reaches the control flops is never judged. The sign-off
+configurations list the monitor beside the model, since the sign-off
+command takes no bind among the bench files. ``make
+sram-collision-check`` runs the wrapper with and without its gates, and
+its negative case shows that a read in the cycle of its write fails on
+the monitor while the model alone stays silent behind the gates.
+
 The flow's rule that only tree buffers may drive an SRAM clock pin allows
 exactly one clock gate on that path in this derivative, and the clock-tree
 stage stops on any other cell.

@@ -55,18 +55,18 @@ lp-bench: $(LP_SRC)/patched
 		log=$(LP_DIR)/bench/$${run#+}.log; \
 		echo "lp bench: $$run in the simulator"; \
 		start=$$SECONDS; \
-		$(call run_simulation,$(BENCH_TOP),$(CELL_MODELS) $(MACRO_MODEL) $(LP_RTL) $(LP_BENCH_FILES)) \
+		$(call run_simulation,$(BENCH_TOP),$(CELL_MODELS) $(MACRO_MODEL) $(MACRO_MONITOR) $(LP_RTL) $(LP_BENCH_FILES)) \
 			$${run//,/ } > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
 		$(call bench_passed,$$log); \
 		echo "lp bench: $$run passed in $$((SECONDS - start)) s"; \
 	done
 
 # Testbench runs in Verilator, as the sign-off command builds them
-$(LP_DIR)/verilator/$(BENCH_TOP): $(LP_SRC)/patched $(MACRO_MODEL) $(LP_BENCH_FILES) $(CELL_MODELS)
+$(LP_DIR)/verilator/$(BENCH_TOP): $(LP_SRC)/patched $(MACRO_MODEL) $(MACRO_MONITOR) $(LP_BENCH_FILES) $(CELL_MODELS)
 	@echo "lp bench: building with Verilator"
 	@mkdir -p $(@D)
 	verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style \
-		--top-module $(BENCH_TOP) -Mdir $(@D) -o $(BENCH_TOP) $(CELL_MODELS) $(MACRO_MODEL) $(LP_RTL) $(LP_BENCH_FILES) \
+		--top-module $(BENCH_TOP) -Mdir $(@D) -o $(BENCH_TOP) $(CELL_MODELS) $(MACRO_MODEL) $(MACRO_MONITOR) $(LP_RTL) $(LP_BENCH_FILES) \
 		> $(@D)/build.log 2>&1 || { tail -20 $(@D)/build.log; exit 1; }
 
 lp-bench-verilator: $(LP_DIR)/verilator/$(BENCH_TOP)
@@ -95,7 +95,7 @@ lp-gate-check-negative: $(LP_SRC)/patched
 		patch -p1 --fuzz=0 --batch --forward -d $$work < $$negative > $$work/patch.log 2>&1 \
 			|| { cat $$work/patch.log; echo "lp gate check: $$negative does not apply"; exit 1; }; \
 		files="$(subst $(LP_SRC),$$work,$(LP_RTL))"; \
-		if $(call run_simulation,$(BENCH_TOP),$(CELL_MODELS) $(MACRO_MODEL) $$files $(LP_BENCH_FILES)) \
+		if $(call run_simulation,$(BENCH_TOP),$(CELL_MODELS) $(MACRO_MODEL) $(MACRO_MONITOR) $$files $(LP_BENCH_FILES)) \
 			+test=workload > $$work/workload.log 2>&1 && grep -qx 'BENCH PASS' $$work/workload.log; then \
 			echo "lp gate check: the workload passed with $$name"; exit 1; fi; \
 		grep -F "$$expected" $$work/workload.log | head -1; \

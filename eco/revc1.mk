@@ -15,6 +15,7 @@ REVC1_RTL := $(call revc1_design,d["files"])
 REVC1_BENCH_FILES := $(call revc1_design,d["bench"]["files"])
 REVC1_MODEL := $(call revc1_design,[d["model"]])
 REVC1_CELL_MODELS = $(CELL_MODELS:%=$(REVC1_SRC)/%) $(REVC1_SRC)/$(MACRO_MODEL)
+REVC1_BENCH_MODELS = $(REVC1_CELL_MODELS) $(REVC1_SRC)/$(MACRO_MONITOR)
 
 # Every run ends on a check of STATUS.clip against the outputs it saw. The
 # clip cases that build their own outputs are in registers+rounding, and
@@ -71,7 +72,7 @@ revc1-bench: $(REVC1_SRC)/patched
 		log=$(REVC1_DIR)/bench/$${run#+}.log; \
 		echo "rev C1 bench: $$run in the simulator"; \
 		start=$$SECONDS; \
-		$(call run_simulation,$(BENCH_TOP),$(REVC1_CELL_MODELS) $(REVC1_RTL) $(REVC1_BENCH_FILES)) \
+		$(call run_simulation,$(BENCH_TOP),$(REVC1_BENCH_MODELS) $(REVC1_RTL) $(REVC1_BENCH_FILES)) \
 			$${run//,/ } > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
 		$(call bench_passed,$$log); \
 		echo "rev C1 bench: $$run passed in $$((SECONDS - start)) s, $$(grep -c 'clipped outputs' $$log) clip reports"; \

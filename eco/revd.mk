@@ -14,6 +14,7 @@ REVD_RTL := $(call revd_design,d["files"])
 REVD_BENCH_FILES := $(call revd_design,d["bench"]["files"])
 REVD_MODEL := $(call revd_design,[d["model"]])
 REVD_CELL_MODELS = $(CELL_MODELS:%=$(REVD_SRC)/%) $(REVD_SRC)/$(MACRO_MODEL)
+REVD_BENCH_MODELS = $(REVD_CELL_MODELS) $(REVD_SRC)/$(MACRO_MONITOR)
 REVD_RUNS := $(call revd_design,[a.replace(" ", ",") for a in d["bench"]["plusargs"]])
 
 .PHONY: revd-sources revd-model revd-bench revd-synth
@@ -75,7 +76,7 @@ revd-bench: $(REVD_SRC)/patched $(REVD_CASES)/written
 		log=$(REVD_DIR)/bench/$${run#+}.log; \
 		echo "rev D bench: $$run in the simulator"; \
 		start=$$SECONDS; \
-		$(call run_simulation,$(BENCH_TOP),$(REVD_CELL_MODELS) $(REVD_RTL) $(REVD_BENCH_FILES)) \
+		$(call run_simulation,$(BENCH_TOP),$(REVD_BENCH_MODELS) $(REVD_RTL) $(REVD_BENCH_FILES)) \
 			$${run//,/ } > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
 		$(call bench_passed,$$log); \
 		echo "rev D bench: $$run passed in $$((SECONDS - start)) s"; \
@@ -86,7 +87,7 @@ $(REVD_DIR)/verilator/$(BENCH_TOP): $(REVD_SRC)/patched
 	@echo "rev D bench: building with Verilator"
 	@mkdir -p $(@D)
 	verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style \
-		--top-module $(BENCH_TOP) -Mdir $(@D) -o $(BENCH_TOP) $(REVD_CELL_MODELS) $(REVD_RTL) $(REVD_BENCH_FILES) \
+		--top-module $(BENCH_TOP) -Mdir $(@D) -o $(BENCH_TOP) $(REVD_BENCH_MODELS) $(REVD_RTL) $(REVD_BENCH_FILES) \
 		> $(@D)/build.log 2>&1 || { tail -20 $(@D)/build.log; exit 1; }
 
 revd-bench-verilator: $(REVD_DIR)/verilator/$(BENCH_TOP) $(REVD_CASES)/written

@@ -17,6 +17,7 @@ REVE_RTL := $(call reve_design,d["files"])
 REVE_BENCH_FILES := $(call reve_design,d["bench"]["files"])
 REVE_MODEL := $(call reve_design,[d["model"]])
 REVE_CELL_MODELS = $(CELL_MODELS:%=$(REVE_SRC)/%) $(REVE_SRC)/$(MACRO_MODEL)
+REVE_BENCH_MODELS = $(REVE_CELL_MODELS) $(REVE_SRC)/$(MACRO_MONITOR)
 REVE_RUNS := $(call reve_design,[a.replace(" ", ",") for a in d["bench"]["plusargs"]])
 REVE_CASES = $(REVE_DIR)/cases
 
@@ -53,7 +54,7 @@ reve-sources: $(REVE_SRC)/patched
 # Rev E's build reads the patched copies and its own expectations
 ifeq ($(GRADE),reve)
 $(RTL): $(REVE_SRC)/patched ;
-early signoff-level: $(REVE_CASES)/written
+flow-ci early signoff-level: $(REVE_CASES)/written
 endif
 
 # Model self-test on the patched copy
@@ -81,7 +82,7 @@ reve-bench: $(REVE_SRC)/patched $(REVE_CASES)/written
 		log=$(REVE_DIR)/bench/$${run#+}.log; \
 		echo "rev E bench: $$run in the simulator"; \
 		start=$$SECONDS; \
-		$(call run_simulation,$(BENCH_TOP),$(REVE_CELL_MODELS) $(REVE_RTL) $(REVE_BENCH_FILES)) \
+		$(call run_simulation,$(BENCH_TOP),$(REVE_BENCH_MODELS) $(REVE_RTL) $(REVE_BENCH_FILES)) \
 			$${run//,/ } > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
 		$(call bench_passed,$$log); \
 		echo "rev E bench: $$run passed in $$((SECONDS - start)) s"; \
@@ -92,7 +93,7 @@ $(REVE_DIR)/verilator/$(BENCH_TOP): $(REVE_SRC)/patched
 	@echo "rev E bench: building with Verilator"
 	@mkdir -p $(@D)
 	verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style \
-		--top-module $(BENCH_TOP) -Mdir $(@D) -o $(BENCH_TOP) $(REVE_CELL_MODELS) $(REVE_RTL) $(REVE_BENCH_FILES) \
+		--top-module $(BENCH_TOP) -Mdir $(@D) -o $(BENCH_TOP) $(REVE_BENCH_MODELS) $(REVE_RTL) $(REVE_BENCH_FILES) \
 		> $(@D)/build.log 2>&1 || { tail -20 $(@D)/build.log; exit 1; }
 
 reve-bench-verilator: $(REVE_DIR)/verilator/$(BENCH_TOP) $(REVE_CASES)/written
@@ -122,7 +123,7 @@ reve-gate-check-negative: $(REVE_SRC)/patched $(REVE_CASES)/written
 			|| { cat $$work/patch.log; echo "rev E gate check: $$negative does not apply"; exit 1; }; \
 		grep -qE 'offset|fuzz' $$work/patch.log && { cat $$work/patch.log; echo "rev E gate check: $$negative applies only with an offset"; exit 1; }; \
 		files="$(subst $(REVE_SRC)/rtl,$$work/rtl,$(REVE_RTL))"; \
-		if $(call run_simulation,$(BENCH_TOP),$(REVE_CELL_MODELS) $$files $(REVE_BENCH_FILES)) \
+		if $(call run_simulation,$(BENCH_TOP),$(REVE_BENCH_MODELS) $$files $(REVE_BENCH_FILES)) \
 			+test=workload > $$work/workload.log 2>&1 && grep -qx 'BENCH PASS' $$work/workload.log; then \
 			echo "rev E gate check: the workload passed with $$name"; exit 1; fi; \
 		grep -F "$$expected" $$work/workload.log | head -1; \
@@ -142,7 +143,7 @@ REVE_MSE_MUTANT_RTL = $(patsubst %/rtl/seille_eq_link_quality.sv,$(REVE_MSE_MUTA
 REVE_MSE_FAILURE = ^\[[0-9]+\] ERROR: cycle [0-9]+: mse reset after a core reset, symbol [0-9]+: MSE$(1) reads [0-9]+, the averaging from 0 gives [0-9]+$$
 
 # reve_mse_reset NAME,RTL: the run on one set of RTL files, logged as NAME
-reve_mse_reset = $(call run_simulation,$(BENCH_TOP),$(REVE_CELL_MODELS) $(2) $(REVE_BENCH_FILES)) +test=mse_reset \
+reve_mse_reset = $(call run_simulation,$(BENCH_TOP),$(REVE_BENCH_MODELS) $(2) $(REVE_BENCH_FILES)) +test=mse_reset \
 	> $(REVE_MSE_RESET_DIR)/$(1).log 2>&1
 
 reve-mse-reset-check: $(REVE_SRC)/patched $(REVE_CASES)/written

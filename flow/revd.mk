@@ -207,7 +207,7 @@ REVD_MSE_RESET_DIR = $(REVD_OWN_DIR)/mse_reset
 REVD_MSE_RESET_RUN = +test=mse_reset
 
 # revd_mse_reset NAME,RTL: the run on one set of RTL files, logged as NAME
-revd_mse_reset = $(call run_simulation,$(BENCH_TOP),$(REVD_CELL_MODELS) $(2) $(REVD_BENCH_FILES)) $(REVD_MSE_RESET_RUN) \
+revd_mse_reset = $(call run_simulation,$(BENCH_TOP),$(REVD_BENCH_MODELS) $(2) $(REVD_BENCH_FILES)) $(REVD_MSE_RESET_RUN) \
 	> $(REVD_MSE_RESET_DIR)/$(1).log 2>&1
 
 revd-mse-reset-check: $(REVD_SRC)/patched $(REVD_CASES)/written

@@ -12,7 +12,8 @@ run_check_simulation = env THREADS=$(THREADS) bash tools/simulate.sh $(1) $(2)
 # passed_log LOG: the run ended on its own summary with no failure
 passed_log = grep -qE '^[0-9]+ passed, 0 failed$$' $(1) && ! grep -qE '^FAIL ' $(1)
 
-.PHONY: own-checks pin-table-check pin-table-check-negative sram-model-check sram-model-check-negative sram-model-whole-unit scan-shift-check scan-shift-check-negative \
+.PHONY: own-checks pin-table-check pin-table-check-negative sram-model-check sram-model-check-negative sram-model-whole-unit \
+	sram-collision-check sram-collision-check-negative scan-shift-check scan-shift-check-negative \
 	chain-list-check chain-list-check-negative reset-x-check reset-x-check-negative \
 	reset-x-rtl reset-x-synth reset-x-routed slvt-check slvt-check-negative nonlinear-start-check \
 	floorplan-density-check-negative floorplan-spares-check-negative pin-order-check pin-order-check-negative \
@@ -232,6 +233,98 @@ sram-model-check-negative:
 sram-model-whole-unit:
 	$(call sram_model,$(SRAM_MODEL_WHOLE_UNIT),$(BUILD)/sram_model_negative)
 
+# SRAM collision monitor
+# The monitor's bench drives the SRAM wrapper with the model and the
+# monitor, on rev A's free-running clock and behind the low-power
+# derivative's clock gates, in the simulator and in Verilator, at the
+# grade's period and at rev A's. The case 'apart' must pass with no error:
+# an unknown start, two edges that collide before the monitor is armed,
+# then reads and writes of two words on one edge and of one word one cycle
+# apart. The case 'same' reads and writes word 21 on one edge and must stop
+# on the monitor's error.
+SRAM_COLLISION_DIR = $(BUILD)/sram_collision
+SRAM_COLLISION_BENCH = tests/sram/sram_collision_tb.sv
+SRAM_COLLISION_MONITOR = $(MACRO_MONITOR)
+SRAM_COLLISION_PERIODS = 909 1000
+SRAM_COLLISION_WRAPPER.free = rtl/seille_eq_sram.sv
+SRAM_COLLISION_WRAPPER.gated = tb/cells/ICGx1_ASAP7_75t_L.v $(LP_SRC)/rtl/seille_eq_clock_gate.sv $(LP_SRC)/rtl/seille_eq_sram.sv
+SRAM_COLLISION_CLOCKS.free = free-running clock
+SRAM_COLLISION_CLOCKS.gated = gated clocks
+SRAM_COLLISION_SIMULATOR.simulator = in the simulator
+SRAM_COLLISION_SIMULATOR.verilator = in Verilator
+# Each check builds its own Verilator benches, so that CI can run both at once
+sram_collision_binaries = $(foreach wrapper,free gated,$(SRAM_COLLISION_DIR)/$(1)_$(wrapper)/sram_collision_tb)
+
+# sram_collision_run CASE, WRAPPER, SIMULATOR, LOG: one run of the bench at $$period
+# Verilator stops at the first error, which on the free-running clock is
+# the model's, so it is let run to the second.
+sram_collision_run = $(if $(filter verilator,$(3)),$(SRAM_COLLISION_DIR)/$(1)_$(2)/sram_collision_tb +verilator+error+limit+2, \
+	$(call run_check_simulation,sram_collision_tb,$(SRAM_COLLISION_WRAPPER.$(2)) $(MACRO_MODEL) $(SRAM_COLLISION_MONITOR) \
+	$(SRAM_COLLISION_BENCH))) +case=$(1) +period_ps=$$period $(if $(filter gated,$(2)),+gated) > $(4) 2>&1
+sram_collision_name = $(SRAM_COLLISION_CLOCKS.$(1)), $(SRAM_COLLISION_SIMULATOR.$(2)), at $$period ps
+
+$(SRAM_COLLISION_DIR)/%/sram_collision_tb: $(LP_SRC)/patched $(MACRO_MODEL) $(SRAM_COLLISION_MONITOR) $(SRAM_COLLISION_BENCH)
+	@echo "sram collision check: building the bench on the $(SRAM_COLLISION_CLOCKS.$(lastword $(subst _, ,$*))) with Verilator"
+	@mkdir -p $(@D)
+	verilator --binary --timing --timescale 1ns/1ps -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style \
+		--top-module sram_collision_tb -Mdir $(@D) -o sram_collision_tb \
+		$(SRAM_COLLISION_WRAPPER.$(lastword $(subst _, ,$*))) $(MACRO_MODEL) $(SRAM_COLLISION_MONITOR) $(SRAM_COLLISION_BENCH) \
+		> $(@D)/build.log 2>&1 || { tail -20 $(@D)/build.log; exit 1; }
+
+sram-collision-check: $(call sram_collision_binaries,apart)
+	@echo "sram collision check: $(SRAM_COLLISION_MONITOR)"
+	@passed=0; failed=0; \
+	for period in $(SRAM_COLLISION_PERIODS); do \
+	$(foreach wrapper,free gated,$(foreach simulator,simulator verilator, \
+		log=$(SRAM_COLLISION_DIR)/apart_$(wrapper)_$(simulator)_$$period.log; \
+		name="$(call sram_collision_name,$(wrapper),$(simulator))"; \
+		$(call sram_collision_run,apart,$(wrapper),$(simulator),$$log); status=$$?; \
+		if test $$status -eq 0 && grep -qE '^MONITOR PASS: [1-9][0-9]* reads' $$log \
+			&& ! grep -qE 'MONITOR FAIL|ERROR|%Error|read and written' $$log; then \
+			passed=$$((passed + 1)); echo "PASS apart, $$name: $$(grep -m1 '^MONITOR PASS' $$log)"; \
+		else \
+			reason=$$(grep -m1 -E 'MONITOR FAIL|ERROR|%Error' $$log || tail -1 $$log); \
+			failed=$$((failed + 1)); echo "FAIL apart, $$name: status $$status, $$reason"; \
+		fi;)) \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# Every run of the case 'same' must fail on the monitor's error for word
+# 21. The model alone then runs the same case on each clock, and its
+# messages, exit status and read are printed: on gated clocks it stays
+# silent and reads unknown, which is why the monitor exists.
+SRAM_COLLISION_MESSAGE = u_collision_monitor: word 21 read and written in one cycle
+sram-collision-check-negative: $(call sram_collision_binaries,same)
+	@echo "sram collision check: negative test with word 21 read and written on one edge"
+	@passed=0; failed=0; \
+	for period in $(SRAM_COLLISION_PERIODS); do \
+	$(foreach wrapper,free gated,$(foreach simulator,simulator verilator, \
+		log=$(SRAM_COLLISION_DIR)/same_$(wrapper)_$(simulator)_$$period.log; \
+		name="$(call sram_collision_name,$(wrapper),$(simulator))"; \
+		$(call sram_collision_run,same,$(wrapper),$(simulator),$$log); status=$$?; \
+		if test $$status -eq 0 && ! grep -qE '%Error|^ERROR' $$log; then \
+			failed=$$((failed + 1)); echo "FAIL same edge, $$name: the run passed"; \
+		elif grep -qE '(ERROR|%Error): .*$(SRAM_COLLISION_MESSAGE)' $$log && ! grep -q 'MONITOR FAIL' $$log; then \
+			passed=$$((passed + 1)); echo "PASS same edge, $$name: failed on the monitor"; \
+		else \
+			reason=$$(grep -m1 -E 'MONITOR|ERROR|%Error' $$log || tail -1 $$log); \
+			failed=$$((failed + 1)); echo "FAIL same edge, $$name: status $$status, not on the monitor: $$reason"; \
+		fi;)) \
+	done; \
+	period=1000; \
+	$(foreach wrapper,free gated, \
+		log=$(SRAM_COLLISION_DIR)/model_alone_$(wrapper).log; \
+		$(call run_check_simulation,sram_collision_tb,$(SRAM_COLLISION_WRAPPER.$(wrapper)) $(MACRO_MODEL) \
+			$(SRAM_COLLISION_BENCH)) +case=same +period_ps=$$period $(if $(filter gated,$(wrapper)),+gated) > $$log 2>&1; status=$$?; \
+		messages=$$(grep -c 'read and written in one cycle' $$log); \
+		read=$$(grep -m1 -o 'MONITOR COLLISION.*' $$log) \
+			|| { failed=$$((failed + 1)); read="FAIL: the run did not reach the collision, $$(tail -1 $$log)"; }; \
+		echo "model alone, $(SRAM_COLLISION_CLOCKS.$(wrapper)): status $$status, $$messages collision messages, $$read";) \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+	@echo "sram collision check: failed on the monitor as it must"
+
 # Pins of a grade against rev B's pin table
 PIN_TABLE = flow/revb_pins.txt
 pin-table-check:
@@ -377,8 +470,9 @@ cell-counts:
 # for every level, and adds the comparison of its pins with rev B's. The
 # compact derivative, whose pins stand elsewhere along rev B's edges,
 # compares their order, and adds its spares and keep-out. The low-power
-# derivative adds the keep-out, and the negative case of the gate checks
-# in its patched SRAM wrapper, whose positive case is every testbench run.
+# derivative adds the keep-out, the negative case of the gate checks in
+# its patched SRAM wrapper, whose positive case is every testbench run, and
+# the collision monitor's bench behind those gates.
 ifeq ($(GRADE),compact)
 OWN_CHECKS = scan-shift-check chain-list-check reset-x-check slvt-check clock-tree-check floorplan-check pin-order-check \
 	spare-reach-check keepout-check \
@@ -388,16 +482,16 @@ OWN_CHECKS = scan-shift-check chain-list-check reset-x-check slvt-check clock-tr
 	keepout-check-negative
 else ifeq ($(GRADE),lp)
 OWN_CHECKS = scan-shift-check chain-list-check reset-x-check slvt-check clock-tree-check floorplan-check pin-table-check \
-	keepout-check \
+	keepout-check sram-collision-check \
 	scan-shift-check-negative chain-list-check-negative reset-x-check-negative slvt-check-negative clock-tree-check-negative \
-	floorplan-check-negative pin-table-check-negative keepout-check-negative lp-gate-check-negative
+	floorplan-check-negative pin-table-check-negative keepout-check-negative lp-gate-check-negative sram-collision-check-negative
 else ifeq ($(GRADE),reve)
 OWN_CHECKS = scan-shift-check chain-list-check reve-reset-x-check slvt-check clock-tree-check floorplan-check pin-table-check \
-	pin-order-check keepout-check spare-reach-check reve-mse-reset-check \
+	pin-order-check keepout-check spare-reach-check reve-mse-reset-check sram-collision-check \
 	scan-shift-check-negative chain-list-check-negative reset-x-check-negative slvt-check-negative clock-tree-check-negative \
 	floorplan-check-negative \
 	pin-table-check-negative pin-order-check-negative keepout-check-negative spare-reach-check-negative \
-	floorplan-spares-check-negative reve-mse-reset-check-negative reve-gate-check-negative
+	floorplan-spares-check-negative reve-mse-reset-check-negative reve-gate-check-negative sram-collision-check-negative
 else
 OWN_CHECKS = scan-shift-check chain-list-check reset-x-check slvt-check clock-tree-check floorplan-check \
 	$(if $(GRADE),pin-table-check,nonlinear-start-check sram-model-check) \

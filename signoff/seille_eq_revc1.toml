@@ -78,7 +78,9 @@ figure = "nets_rerouted"
 name = "fakeregfile_64x64"
 lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
 lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib" }
-model = ["tb/fakeregfile_64x64.v"]
+# The collision monitor binds itself to every instance of the model. It
+# stands here, since the sign-off command takes no bind in the bench.
+model = ["tb/fakeregfile_64x64.v", "tb/seille_eq_sram_monitor.sv"]
 
 # Scan
 [[inserted]]
