@@ -20,7 +20,7 @@ import json, pathlib, sys
 build = pathlib.Path(sys.argv[1])
 design = json.load(open("design.json"))
 bench = design["bench"]
-files = design["files"] + ["tb/fakeregfile_64x64.v"] + sorted(str(p) for p in pathlib.Path("tb/cells").glob("*.v")) + bench["files"]
+files = design["files"] + ["tb/fakeregfile_64x64.v", "tb/seille_eq_sram_monitor.sv"] + sorted(str(p) for p in pathlib.Path("tb/cells").glob("*.v")) + bench["files"]
 (build / "files.f").write_text("\n".join(files) + "\n")
 runs = sys.argv[2:] or bench["plusargs"]
 (build / "runs.txt").write_text("\n".join(runs) + "\n")
