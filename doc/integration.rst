@@ -675,3 +675,82 @@ pins lead the flops, and it leaves 4.9 ps of the limit at SS. The mean
 244 ps at SS and 149 ps at FF, against rev B's 224 ps and 133 ps, so a
 top that balanced its own clock to rev B's arrival must allow 20 ps more
 for this derivative. The timing models in the views carry the new arrival.
+
+Rev E
+-----
+
+Rev E ``seille_eq_reve`` is the netlist for the next tape-out. It has rev
+D's function, the low-power derivative's SRAM clock gates and 59 groups of
+spare cells, in a new layout of rev B's footprint with rev B's pins, pin
+order, keep-out, modes and port budgets, so it drops into rev B's place
+with no change at the top. It is built by ``make GRADE=reve``, signed off
+at its own level (``signoff/seille_eq_reve.toml``), and its views are
+written into ``build/handoff/reve/``: those of the table above, with the
+modes ``func_e`` and ``shift_e``, the chain list and the spare inventory
+(``seille_eq_spares.txt``, one line a cell with its group, master, place
+and orientation).
+
+=====================  ===================================================
+item                   rev E
+=====================  ===================================================
+footprint              rev B's: die 184.572 x 124.470 um, core inset
+                       2.16 um, the same keep-out and the twelve SRAMs in
+                       the same places
+pins                   every pin where rev B has it, placed from rev B's
+                       pin table and checked against it
+modes                  ``func_e`` and ``shift_e``, with rev B's constraints
+``core_clk``           1.0 ns, as rev B
+``hclk``               2.5 ns, as rev B
+port budgets           rev B's: sample inputs 550 ps, outputs 500 ps, AHB-
+                       Lite 1.0 ns in and out
+``ID``                 ``0x5E1E0405`` at T = 5
+scan                   16 chains, every flop but the eight reset
+                       synchronizer flops, rev D's link-quality flops
+                       included, ordered by clock leaf
+=====================  ===================================================
+
+What differs from rev D at the ports
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Only the ID, which reads revision 4. Every register, ``STATUS.clip``,
+``MSE0`` and ``MSE1`` included, and every output behave as on rev D, and
+the outputs are bit-exact with rev D's model. Rev D's and rev E's pins
+stand in the same places. Rev E is not an ECO of rev D, so its netlist,
+chain order and spare places are its own.
+
+Power
+~~~~~
+
+The figures are the sign-off command's, at TT on the workload run, and
+are estimates, since the SRAM's clock-pin energy and the 2 mW per SRAM
+come from its abstract view:
+
+=======================================  ==========  ==========
+figure (mW)                              low-power   rev E
+=======================================  ==========  ==========
+streaming at line rate (1,712 to         99.98       100.82
+11,308 ns)
+whole workload run, preload, drain and   81.29       81.67
+readback included
+leakage                                  1.62        1.63
+=======================================  ==========  ==========
+
+Rev E draws 0.84 mW more than the low-power derivative at line rate, for
+rev D's link-quality unit, the spares' leakage and its longer hold repair
+at the SRAM inputs. The static IR drop at line rate is 1.04% of the
+supply.
+
+SRAM clock arrival
+~~~~~~~~~~~~~~~~~~
+
+Each SRAM clock pin arrives through its port's clock gate, and each gate
+is clocked from a leaf of the tree, as every other clock gate is. On the
+routed layout the SRAM pins arrive at 222 to 242 ps at SS and 124 to
+137 ps at FF, against flops at 232 to 261 ps and 130 to 147 ps. The clock
+tree check counts the SRAM pins among the sinks: insertion is 260.7 ps at
+SS and 147.0 ps at FF, and skew 38.6 ps and 23.1 ps, which keeps more
+than the 15 ps margin that rev E holds of the 80 ps limit. The mean
+``core_clk`` arrival at the port registers, which the port budgets count
+from, is 226.5 ps at SS and 133.7 ps at FF, within a few picoseconds of
+rev B's, so a top balanced to rev B's arrival needs no change. The timing
+models in the views carry these arrivals.
