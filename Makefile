@@ -503,7 +503,7 @@ power-breakdown:
 # level's report into runs/signoff.csv beside them.
 RECORD_LEVELS = $(TOP) $(TOP)_revb $(TOP)_revc $(TOP)_revc1 $(TOP)_revd $(GRADES:%=$(TOP)_%)
 record-power-parts:
-	python3 scripts/record_power_parts.py runs/signoff.csv $(BUILD)/signoff $(RECORD_LEVELS)
+	python3 scripts/record_power_parts.py runs/power_parts.csv runs/signoff.csv $(BUILD)/signoff $(RECORD_LEVELS)
 
 # chain_steps STEPS, RECORD, SETTINGS: run each step, go on after a failure
 chain_steps = status=0; \

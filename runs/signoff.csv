@@ -3,19 +3,14 @@ seille_eq,bench_cycles_per_symbol,4
 seille_eq,bench_workload_end_ns,11308
 seille_eq,bench_workload_start_ns,1712
 seille_eq,cell_area_um2,9148.21
-seille_eq,clock_power_mw,4.54528
-seille_eq,combinational_power_mw,15.9197
 seille_eq,core_area_um2,21657.3
 seille_eq,die_area_um2,22973.7
 seille_eq,excepted_endpoints,340
 seille_eq,exceptions,14
 seille_eq,hold_slack_ns,0.00508
-seille_eq,leakage_power_mw,1.62805
-seille_eq,macro_power_mw,90.6451
 seille_eq,max_delays_ns,1
 seille_eq,period_ns,1
 seille_eq,power_mw,118.41
-seille_eq,sequential_power_mw,7.30031
 seille_eq,setup_slack_ns,0.041538
 seille_eq,synth_cells,56439
 seille_eq,timed_endpoints,34216
@@ -24,19 +19,14 @@ seille_eq_compact,bench_cycles_per_symbol,4
 seille_eq_compact,bench_workload_end_ns,11308
 seille_eq_compact,bench_workload_start_ns,1712
 seille_eq_compact,cell_area_um2,9249.23
-seille_eq_compact,clock_power_mw,4.61096
-seille_eq_compact,combinational_power_mw,15.8537
 seille_eq_compact,core_area_um2,18823.7
 seille_eq_compact,die_area_um2,20052.2
 seille_eq_compact,excepted_endpoints,340
 seille_eq_compact,exceptions,14
 seille_eq_compact,hold_slack_ns,0.005127
-seille_eq_compact,leakage_power_mw,1.6308
-seille_eq_compact,macro_power_mw,90.6371
 seille_eq_compact,max_delays_ns,1
 seille_eq_compact,period_ns,1
 seille_eq_compact,power_mw,118.411
-seille_eq_compact,sequential_power_mw,7.3096
 seille_eq_compact,setup_slack_ns,0.030474
 seille_eq_compact,synth_cells,56439
 seille_eq_compact,timed_endpoints,34216
@@ -45,19 +35,14 @@ seille_eq_fast,bench_cycles_per_symbol,4
 seille_eq_fast,bench_workload_end_ns,10442
 seille_eq_fast,bench_workload_start_ns,1710
 seille_eq_fast,cell_area_um2,9168.09
-seille_eq_fast,clock_power_mw,4.92531
-seille_eq_fast,combinational_power_mw,18.562
 seille_eq_fast,core_area_um2,21657.3
 seille_eq_fast,die_area_um2,22973.7
 seille_eq_fast,excepted_endpoints,340
 seille_eq_fast,exceptions,14
 seille_eq_fast,hold_slack_ns,0.00504
-seille_eq_fast,leakage_power_mw,1.75081
-seille_eq_fast,macro_power_mw,99.489
 seille_eq_fast,max_delays_ns,0.909
 seille_eq_fast,period_ns,0.909
 seille_eq_fast,power_mw,130.789
-seille_eq_fast,sequential_power_mw,7.81251
 seille_eq_fast,setup_slack_ns,0.028264
 seille_eq_fast,synth_cells,55095
 seille_eq_fast,timed_endpoints,34216
@@ -66,19 +51,14 @@ seille_eq_lp,bench_cycles_per_symbol,4
 seille_eq_lp,bench_workload_end_ns,11308
 seille_eq_lp,bench_workload_start_ns,1712
 seille_eq_lp,cell_area_um2,8991.27
-seille_eq_lp,clock_power_mw,5.42786
-seille_eq_lp,combinational_power_mw,21.1295
 seille_eq_lp,core_area_um2,21657.3
 seille_eq_lp,die_area_um2,22973.7
 seille_eq_lp,excepted_endpoints,340
 seille_eq_lp,exceptions,14
 seille_eq_lp,hold_slack_ns,0.006967
-seille_eq_lp,leakage_power_mw,1.61798
-seille_eq_lp,macro_power_mw,63.9113
 seille_eq_lp,max_delays_ns,1
 seille_eq_lp,period_ns,1
 seille_eq_lp,power_mw,99.9847
-seille_eq_lp,sequential_power_mw,9.51598
 seille_eq_lp,setup_slack_ns,0.035204
 seille_eq_lp,synth_cells,56381
 seille_eq_lp,timed_endpoints,34264
@@ -88,19 +68,14 @@ seille_eq_revb,bench_workload_end_ns,11308
 seille_eq_revb,bench_workload_start_ns,1712
 seille_eq_revb,cell_area_um2,9148.21
 seille_eq_revb,cells_touched,57
-seille_eq_revb,clock_power_mw,4.54661
-seille_eq_revb,combinational_power_mw,15.9365
 seille_eq_revb,core_area_um2,21657.3
 seille_eq_revb,die_area_um2,22973.7
 seille_eq_revb,excepted_endpoints,340
 seille_eq_revb,exceptions,14
 seille_eq_revb,hold_slack_ns,0.004984
-seille_eq_revb,leakage_power_mw,1.62805
-seille_eq_revb,macro_power_mw,90.6451
 seille_eq_revb,max_delays_ns,1
 seille_eq_revb,period_ns,1
 seille_eq_revb,power_mw,118.429
-seille_eq_revb,sequential_power_mw,7.30087
 seille_eq_revb,setup_slack_ns,0.041538
 seille_eq_revb,synth_cells,56439
 seille_eq_revb,timed_endpoints,34216
@@ -109,19 +84,14 @@ seille_eq_revc,bench_cycles_per_symbol,4
 seille_eq_revc,bench_workload_end_ns,11308
 seille_eq_revc,bench_workload_start_ns,1712
 seille_eq_revc,cell_area_um2,9250.57
-seille_eq_revc,clock_power_mw,4.54682
-seille_eq_revc,combinational_power_mw,15.9382
 seille_eq_revc,core_area_um2,21657.3
 seille_eq_revc,die_area_um2,22973.7
 seille_eq_revc,excepted_endpoints,340
 seille_eq_revc,exceptions,14
 seille_eq_revc,hold_slack_ns,0.004979
-seille_eq_revc,leakage_power_mw,1.62888
-seille_eq_revc,macro_power_mw,90.6452
 seille_eq_revc,max_delays_ns,1
 seille_eq_revc,period_ns,1
 seille_eq_revc,power_mw,118.432
-seille_eq_revc,sequential_power_mw,7.30146
 seille_eq_revc,setup_slack_ns,0.041511
 seille_eq_revc,synth_cells,56439
 seille_eq_revc,timed_endpoints,34216
@@ -130,19 +100,14 @@ seille_eq_revc1,bench_cycles_per_symbol,4
 seille_eq_revc1,bench_workload_end_ns,11308
 seille_eq_revc1,bench_workload_start_ns,1712
 seille_eq_revc1,cell_area_um2,9250.57
-seille_eq_revc1,clock_power_mw,4.54304
-seille_eq_revc1,combinational_power_mw,15.9116
 seille_eq_revc1,core_area_um2,21657.3
 seille_eq_revc1,die_area_um2,22973.7
 seille_eq_revc1,excepted_endpoints,340
 seille_eq_revc1,exceptions,14
 seille_eq_revc1,hold_slack_ns,0.004981
-seille_eq_revc1,leakage_power_mw,1.62889
-seille_eq_revc1,macro_power_mw,90.6444
 seille_eq_revc1,max_delays_ns,1
 seille_eq_revc1,period_ns,1
 seille_eq_revc1,power_mw,118.394
-seille_eq_revc1,sequential_power_mw,7.29525
 seille_eq_revc1,setup_slack_ns,0.041511
 seille_eq_revc1,synth_cells,56275
 seille_eq_revc1,timed_endpoints,34224
@@ -152,19 +117,14 @@ seille_eq_revd,bench_workload_end_ns,11308
 seille_eq_revd,bench_workload_start_ns,1712
 seille_eq_revd,cell_area_um2,9372.04
 seille_eq_revd,cells_touched,970
-seille_eq_revd,clock_power_mw,4.59654
-seille_eq_revd,combinational_power_mw,16.0088
 seille_eq_revd,core_area_um2,21657.3
 seille_eq_revd,die_area_um2,22973.7
 seille_eq_revd,excepted_endpoints,340
 seille_eq_revd,exceptions,14
 seille_eq_revd,hold_slack_ns,0.003654
-seille_eq_revd,leakage_power_mw,1.63086
-seille_eq_revd,macro_power_mw,90.6445
 seille_eq_revd,max_delays_ns,1
 seille_eq_revd,period_ns,1
 seille_eq_revd,power_mw,118.687
-seille_eq_revd,sequential_power_mw,7.43751
 seille_eq_revd,setup_slack_ns,0.035031
 seille_eq_revd,synth_cells,57558
 seille_eq_revd,timed_endpoints,34624

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Seille-EQ power parts in the sign-off record
+# Seille-EQ power parts beside the sign-off record
 
 import csv
 import json
@@ -15,22 +15,33 @@ def fail(message):
 
 
 # Read the command line
-# record_power_parts.py CSV SIGNOFF_DIR NAME...: each NAME's report.json
-# lies in SIGNOFF_DIR/NAME.
-if len(sys.argv) < 4:
-    fail("usage: record_power_parts.py CSV SIGNOFF_DIR NAME...")
-record, signoff_dir, names = sys.argv[1], sys.argv[2], sys.argv[3:]
+# record_power_parts.py PARTS_CSV RECORD_CSV SIGNOFF_DIR NAME...: each
+# NAME's report.json lies in SIGNOFF_DIR/NAME. The parts go into a file of
+# their own, since the sign-off command's record check fails on recorded
+# figures that it does not measure.
+if len(sys.argv) < 5:
+    fail("usage: record_power_parts.py PARTS_CSV RECORD_CSV SIGNOFF_DIR NAME...")
+parts_file, record, signoff_dir, names = sys.argv[1], sys.argv[2], sys.argv[3], sys.argv[4:]
 
-# Read the record
+
+def read_table(path):
+    with open(path, newline="") as stream:
+        table = list(csv.reader(stream))
+    if not table or table[0] != ["name", "figure", "value"]:
+        fail(f"{path} does not start with the header name,figure,value")
+    for number, row in enumerate(table[1:], 2):
+        if len(row) != 3:
+            fail(f"{path} line {number}: cannot read {row}")
+    return table
+
+
+# Read the record and the parts
 if not os.path.isfile(record):
     fail(f"{record} is missing")
-with open(record, newline="") as stream:
-    rows = list(csv.reader(stream))
-if not rows or rows[0] != ["name", "figure", "value"]:
-    fail(f"{record} does not start with the header name,figure,value")
-for number, row in enumerate(rows[1:], 2):
-    if len(row) != 3:
-        fail(f"{record} line {number}: cannot read {row}")
+recorded = read_table(record)
+if any(row[1] in parts for row in recorded[1:]):
+    fail(f"{record} holds power parts, which its record check does not measure")
+rows = read_table(parts_file) if os.path.isfile(parts_file) else [["name", "figure", "value"]]
 
 # Set each level's parts from its report
 for name in names:
@@ -39,7 +50,7 @@ for name in names:
         fail(f"{report} is missing")
     with open(report) as stream:
         figures = json.load(stream).get("figures", {})
-    if not any(row[0] == name for row in rows[1:]):
+    if not any(row[0] == name for row in recorded[1:]):
         fail(f"{record} has no row of {name}, which the sign-off command records first")
     for part in parts:
         if not isinstance(figures.get(part), (int, float)):
@@ -54,6 +65,6 @@ for name in names:
 
 # Write the record, rows sorted as the command writes them
 rows[1:] = sorted(rows[1:], key=lambda row: (row[0], row[1]))
-with open(record, "w", newline="") as stream:
+with open(parts_file, "w", newline="") as stream:
     csv.writer(stream, lineterminator="\n").writerows(rows)
-print(f"record power parts: wrote {record}, {len(names)} levels")
+print(f"record power parts: wrote {parts_file}, {len(names)} levels")
