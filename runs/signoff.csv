@@ -129,3 +129,19 @@ seille_eq_revd,setup_slack_ns,0.035031
 seille_eq_revd,synth_cells,57558
 seille_eq_revd,timed_endpoints,34624
 seille_eq_revd,wire_length_um,423418
+seille_eq_reve,bench_cycles_per_symbol,4
+seille_eq_reve,bench_workload_end_ns,11308
+seille_eq_reve,bench_workload_start_ns,1712
+seille_eq_reve,cell_area_um2,9276.95
+seille_eq_reve,core_area_um2,21657.3
+seille_eq_reve,die_area_um2,22973.7
+seille_eq_reve,excepted_endpoints,340
+seille_eq_reve,exceptions,14
+seille_eq_reve,hold_slack_ns,0.007085
+seille_eq_reve,max_delays_ns,1
+seille_eq_reve,period_ns,1
+seille_eq_reve,power_mw,100.821
+seille_eq_reve,setup_slack_ns,0.045778
+seille_eq_reve,synth_cells,57440
+seille_eq_reve,timed_endpoints,34672
+seille_eq_reve,wire_length_um,424224
