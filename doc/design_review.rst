@@ -681,3 +681,60 @@ release 1.6.
      - Rev E's bench, netlist runs and power check in the release run r14
        on a clean checkout, and its early run in CI, which writes the
        folder first.
+
+A review of release 1.5 raised three more items, which release 1.6 closes
+as far as the locked files allow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - V1
+     - The low-power derivative orders its chains by leaf after the tree,
+       but its views carried no chain list, and neither did those of rev
+       A, rev B, the grade and the compact derivative. A tester would
+       shift those levels with the stitching's order or none.
+     - medium
+     - Every level's views carry the chain list traced from the routed
+       netlist that they hold (``scripts/trace_chains.py``), and the view
+       step fails unless it equals the flow's own list. The routed DEF
+       files are unchanged.
+     - The views of all nine levels in r14, and the own check
+       ``chain-list-check`` with its negative case (one chain broken, and
+       two flops swapped in the list) on rev A, the grades and rev E.
+   * - V2
+     - The interface told the host to clear ``STATUS.clip`` once
+       ``SYMBOLS`` reads max(T, 4) + 4 after a core reset, a count worked
+       out from the latency tables and never simulated.
+     - medium
+     - The test ``clip_reset`` in the testbench patch that rev D and rev E
+       share saturates both outputs, resets the core in mid-traffic,
+       clears at the stated count and checks that the flag stays 0 over
+       the traffic that follows. The count holds, so the interface is
+       unchanged. It holds with margin: clears from ``SYMBOLS`` of 3 on
+       also leave the flag at 0, so the test catches only a clear made
+       about six symbols early.
+     - The bench and netlist runs of rev D and rev E in r14, and ``make
+       revd-clip-reset-check`` with its negative patch (``SYMBOLS``
+       reset to 8).
+   * - V3
+     - The SRAM model arms its collision error on a write-clock edge with
+       the write enable low, which never comes behind the SRAM port
+       gates, so a read of a word in the cycle of its write returned
+       unknown data with no error in the low-power derivative and would
+       in rev E.
+     - medium
+     - The model is a file of the specification and stays as it is. A
+       collision monitor, listed with the model in every sign-off
+       configuration, judges a collision from the enables and addresses
+       on the edges that each port takes and arms once both enables have
+       rested at 0 for 10 ns.
+     - Every bench and netlist run of every level in r14, and ``make
+       sram-collision-check`` with its negative case, a read in the cycle
+       of its write on gated clocks, in CI and in the own checks of the
+       low-power derivative and rev E.

@@ -3,8 +3,8 @@ Seille-EQ runs
 
 Each row is a run that reached a stage and decided something. Slacks are at
 the slow corner (setup) and at the fast corner (hold) in mode ``func``, or
-``func_fast`` for the 1.1 GHz grade and ``func_compact`` for the compact
-derivative, in ps; area is the standard-cell area
+``func_fast`` for the 1.1 GHz grade, ``func_compact`` for the compact
+derivative, ``func_lp`` for the low-power derivative and ``func_e`` for rev E, in ps; area is the standard-cell area
 in um2. A record of each run is beside this table.
 
 .. list-table::
@@ -550,3 +550,93 @@ in um2. A record of each run is beside this table.
      - 0
      - 8,991 (sign-off's count)
      - signoff_r13
+   * - r14, rev A
+     - commit 1b73d64, r13's layout
+     - sign-off, PASS
+     - +41.5
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 9,148 (sign-off's count)
+     - signoff_r14
+   * - r14, rev B
+     - ECO on r14 rev A
+     - sign-off, PASS
+     - +41.5
+     - 0
+     - +5.0
+     - not run
+     - 0
+     - 9,148 (sign-off's count)
+     - signoff_r14
+   * - r14, rev C
+     - spares on r14 rev B
+     - sign-off, PASS
+     - +41.5
+     - 0
+     - +5.0
+     - not run
+     - 0
+     - 9,251 (spares included)
+     - signoff_r14
+   * - r14, rev C1
+     - ECO on r14 rev C, patched RTL
+     - sign-off, PASS
+     - +41.5
+     - 0
+     - +5.0
+     - not run
+     - 0
+     - 9,251 (spares included)
+     - signoff_r14
+   * - r14, rev D
+     - ECO on r14 rev C1, patched RTL
+     - sign-off, OPEN (equiv)
+     - +35.0
+     - 0
+     - +4.2
+     - not run
+     - 0
+     - 9,372 (spares included)
+     - signoff_r14
+   * - r14, grade
+     - commit 1b73d64, r13's layout
+     - sign-off, PASS
+     - +28.3 at 909 ps
+     - 0
+     - +5.0
+     - 0
+     - 0
+     - 9,168 (sign-off's count)
+     - signoff_r14
+   * - r14, compact
+     - rev A's netlist, r13's layout
+     - sign-off, PASS
+     - +30.5
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 9,249 (sign-off's count, spares included)
+     - signoff_r14
+   * - r14, low-power
+     - patched RTL, r13's layout
+     - sign-off, PASS
+     - +35.2
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - 8,991 (sign-off's count)
+     - signoff_r14
+   * - r14, rev E
+     - patched RTL, its first layout
+     - sign-off, PASS
+     - +45.8
+     - 0
+     - +7.1
+     - 0
+     - 0
+     - 9,277 (sign-off's count, spares included)
+     - reve_r14
