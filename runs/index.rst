@@ -640,3 +640,13 @@ in um2. A record of each run is beside this table.
      - 0
      - 9,277 (sign-off's count, spares included)
      - reve_r14
+   * - r15, all nine levels
+     - commit 3dd6e38, r14's sources
+     - sign-off, r14's verdicts; rev E's record compared
+     - as r14
+     - 0
+     - as r14
+     - as r14
+     - 0
+     - as r14
+     - signoff_r15
