@@ -78,8 +78,10 @@ set_output_delay {*}$host_ports -max 1000 [get_ports {scan_out[15]}]
 set_output_delay {*}$host_ports -min 0 [get_ports {scan_out[15]}]
 
 # Resets
-# Both resets are asserted asynchronously and reach only their two-flop
-# synchronizers, so they get a bound of one core period and no hold check.
+# Both resets are asserted asynchronously and reach only the first stages of
+# their synchronizers, so they get a bound of one core period and no hold
+# check. The bound also covers the AHB slave, which reads the fabric
+# synchronizer's second stage to stop within the cycle in which hresetn falls.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {core_rst_n hresetn}]
 set_false_path -hold -from [get_ports {core_rst_n hresetn}]
 

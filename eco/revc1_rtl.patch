@@ -1,6 +1,6 @@
 --- a/rtl/seille_eq.sv
 +++ b/rtl/seille_eq.sv
-@@ -49,6 +49,7 @@
+@@ -50,6 +50,7 @@
    logic [111:0] profile_table;
    logic         drop_pulse;
    logic         accept_pulse;
@@ -8,7 +8,7 @@
    logic         ph_valid;
    logic [1:0]   ph_phase;
    logic [3:0]   ph_sym;
-@@ -104,6 +105,7 @@
+@@ -107,6 +108,7 @@
      .out_s0_q      (out_s0_q),
      .out_s1_i      (out_s1_i),
      .out_s1_q      (out_s1_q),
@@ -16,7 +16,7 @@
      .drop_pulse    (drop_pulse),
      .accept_pulse  (accept_pulse),
      .ph_valid      (ph_valid),
-@@ -167,6 +169,7 @@
+@@ -171,6 +173,7 @@
      .hresp           (hresp),
      .drop_pulse      (drop_pulse),
      .accept_pulse    (accept_pulse),
@@ -102,7 +102,7 @@
    seille_eq_slicer u_slicer (
 --- a/rtl/seille_eq_host.sv
 +++ b/rtl/seille_eq_host.sv
-@@ -24,6 +24,7 @@
+@@ -25,6 +25,7 @@
    // Datapath
    input  logic         drop_pulse,
    input  logic         accept_pulse,
@@ -110,7 +110,7 @@
    output logic [3:0]   ctrl_profile,
    output logic         ctrl_freeze,
    output logic [111:0] profile_table,
-@@ -146,6 +147,7 @@
+@@ -148,6 +149,7 @@
      .done_rdata      (done_rdata),
      .drop_pulse      (drop_pulse),
      .accept_pulse    (accept_pulse),

@@ -44,6 +44,7 @@ module seille_eq #(
 
   logic         core_rst;
   logic         fabric_rst;
+  logic         fabric_rst_early;
   logic [3:0]   ctrl_profile;
   logic         ctrl_freeze;
   logic [111:0] profile_table;
@@ -75,14 +76,16 @@ module seille_eq #(
     .clk       (core_clk),
     .rst_n     (core_rst_n),
     .test_mode (test_mode),
-    .rst       (core_rst)
+    .rst       (core_rst),
+    .rst_early ()
   );
 
   seille_eq_reset_sync u_fabric_reset (
     .clk       (hclk),
     .rst_n     (hresetn),
     .test_mode (test_mode),
-    .rst       (fabric_rst)
+    .rst       (fabric_rst),
+    .rst_early (fabric_rst_early)
   );
 
   seille_eq_datapath #(
@@ -154,6 +157,7 @@ module seille_eq #(
     .core_rst        (core_rst),
     .hclk            (hclk),
     .fabric_rst      (fabric_rst),
+    .fabric_rst_early (fabric_rst_early),
     .scan_en         (scan_en),
     .hsel            (hsel),
     .haddr           (haddr),

@@ -3,6 +3,7 @@
 module seille_eq_ahb_slave (
   input  logic        clk,
   input  logic        rst,
+  input  logic        rst_early,
 
   // AHB-Lite
   input  logic        hsel,
@@ -31,6 +32,7 @@ module seille_eq_ahb_slave (
   logic       register_hit;
   logic       kernel_hit;
   logic       legal;
+  logic       taken;
   logic       transfer;
   logic       error_first;
   logic       waiting;
@@ -42,17 +44,20 @@ module seille_eq_ahb_slave (
   assign register_hit = (haddr[15:8] == 8'h00) && ((word <= 6'd4) || (word[5:4] == 2'b01));
   assign kernel_hit = haddr[15:12] == 4'h1;
   assign legal = (hsize == 3'b010) && (haddr[1:0] == 2'b00) && (register_hit || kernel_hit);
-  assign transfer = hsel && (htrans == 2'b10 || htrans == 2'b11) && hready && hreadyout;
+  assign taken = hsel && (htrans == 2'b10 || htrans == 2'b11) && hready;
+  assign transfer = taken && hreadyout;
   assign error_first = !hreadyout && hresp;
 
   // Forward only while the whole bridge is out of reset
-  assign accept = transfer && legal && !bridge_rst;
+  assign accept = transfer && legal && !bridge_rst && !rst_early;
   assign accept_write = hwrite;
   assign accept_address = {kernel_hit, haddr[11:2]};
 
-  // These flops have no reset, so that a transfer in the first cycles after
-  // hresetn rises is still answered. The master's IDLE during reset clears
-  // them, and every transfer before the bridge is ready ends in ERROR.
+  // These flops take the fabric reset from its fall on (rst_early), so that a
+  // reset of any length ends the data phase, and they answer an address phase
+  // in it, since a bus whose interconnect was reset takes one with hready
+  // high in the first cycle after hresetn rises. Every transfer before the
+  // bridge is ready ends in ERROR.
   always_ff @(posedge clk) begin
     // Finish an ERROR
     if (error_first) begin
@@ -60,7 +65,13 @@ module seille_eq_ahb_slave (
       hresp <= 1'b1;
       waiting <= 1'b0;
 
-    // Wait for the core, or give up when the bridge is reset
+    // In reset: end the data phase, and refuse an address phase
+    end else if (rst_early) begin
+      hreadyout <= !taken;
+      hresp <= taken;
+      waiting <= 1'b0;
+
+    // Wait for the core, or give up when the core half is reset
     end else if (waiting) begin
       if (bridge_rst) begin
         hreadyout <= 1'b0;
@@ -93,16 +104,15 @@ module seille_eq_ahb_slave (
   end
 
   // Launch one cycle into the data phase
-  // The master holds the write data through the wait states. The extra cycle
-  // lets a hresetn pulse that ended before the address phase reach bridge_rst
-  // first, since the reset synchronizer asserts two edges late; launched a
-  // cycle earlier, such a write reached the core although it answered ERROR.
+  // The master holds the write data through the wait states. A fabric reset
+  // that falls before the launch edge cancels it, so hwdata is never taken
+  // from a master in reset.
   always_ff @(posedge clk) begin
     accepted <= accept;
-    launching <= accepted && !bridge_rst;
+    launching <= accepted && !bridge_rst && !rst_early;
   end
 
-  assign launch = launching && !bridge_rst;
+  assign launch = launching && !bridge_rst && !rst_early;
   assign launch_wdata = hwdata;
 
   // Return the read data

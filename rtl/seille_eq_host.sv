@@ -7,6 +7,7 @@ module seille_eq_host #(
   input  logic         core_rst,
   input  logic         hclk,
   input  logic         fabric_rst,
+  input  logic         fabric_rst_early,
   input  logic         scan_en,
 
   // AHB-Lite
@@ -68,6 +69,7 @@ module seille_eq_host #(
   seille_eq_ahb_slave u_slave (
     .clk            (hclk),
     .rst            (fabric_rst),
+    .rst_early      (fabric_rst_early),
     .hsel           (hsel),
     .haddr          (haddr),
     .htrans         (htrans),

@@ -158,9 +158,11 @@ module seille_eq_merge_tree
     held <= rounded;
   end
 
+  // A core reset keeps the outputs: the gate stays shut on the edge at which
+  // the reset acts, as out_valid is cleared there
   seille_eq_clock_gate u_out_gate (
     .clk     (clk),
-    .enable  (group_valid && group_output),
+    .enable  (group_valid && group_output && !rst),
     .scan_en (scan_en),
     .gclk    (out_clk)
   );

@@ -4,7 +4,8 @@ module seille_eq_reset_sync (
   input  logic clk,
   input  logic rst_n,
   input  logic test_mode,
-  output logic rst
+  output logic rst,
+  output logic rst_early
 );
 
   logic [1:0] release_n;
@@ -43,5 +44,10 @@ module seille_eq_reset_sync (
   );
 
   assign rst = !rst_select_n;
+
+  // The reset from its fall on: the first stages clear at once, however short
+  // the reset, and hold it until the synchronized reset has taken over. Logic
+  // that must stop within the cycle of the fall reads it as data.
+  assign rst_early = !release_n[1] || rst;
 
 endmodule

@@ -1,6 +1,6 @@
 --- a/rtl/seille_eq.sv
 +++ b/rtl/seille_eq.sv
-@@ -50,6 +50,8 @@
+@@ -51,6 +51,8 @@
    logic         drop_pulse;
    logic         accept_pulse;
    logic         clip_set;
@@ -9,7 +9,7 @@
    logic         ph_valid;
    logic [1:0]   ph_phase;
    logic [3:0]   ph_sym;
-@@ -106,6 +108,8 @@
+@@ -109,6 +111,8 @@
      .out_s1_i      (out_s1_i),
      .out_s1_q      (out_s1_q),
      .clip_set      (clip_set),
@@ -18,7 +18,7 @@
      .drop_pulse    (drop_pulse),
      .accept_pulse  (accept_pulse),
      .ph_valid      (ph_valid),
-@@ -170,6 +174,8 @@
+@@ -174,6 +178,8 @@
      .drop_pulse      (drop_pulse),
      .accept_pulse    (accept_pulse),
      .clip_set        (clip_set),
@@ -29,7 +29,7 @@
      .profile_table   (profile_table),
 --- a/rtl/seille_eq_ahb_slave.sv
 +++ b/rtl/seille_eq_ahb_slave.sv
-@@ -39,7 +39,7 @@
+@@ -41,7 +41,7 @@
  
    // Decode the address phase
    assign word = haddr[7:2];
@@ -37,7 +37,7 @@
 +  assign register_hit = (haddr[15:8] == 8'h00) && ((word <= 6'd6) || (word[5:4] == 2'b01));
    assign kernel_hit = haddr[15:12] == 4'h1;
    assign legal = (hsize == 3'b010) && (haddr[1:0] == 2'b00) && (register_hit || kernel_hit);
-   assign transfer = hsel && (htrans == 2'b10 || htrans == 2'b11) && hready && hreadyout;
+   assign taken = hsel && (htrans == 2'b10 || htrans == 2'b11) && hready;
 --- a/rtl/seille_eq_control.sv
 +++ b/rtl/seille_eq_control.sv
 @@ -20,6 +20,8 @@
@@ -116,7 +116,7 @@
  endmodule
 --- a/rtl/seille_eq_host.sv
 +++ b/rtl/seille_eq_host.sv
-@@ -25,6 +25,8 @@
+@@ -26,6 +26,8 @@
    input  logic         drop_pulse,
    input  logic         accept_pulse,
    input  logic         clip_set,
@@ -125,7 +125,7 @@
    output logic [3:0]   ctrl_profile,
    output logic         ctrl_freeze,
    output logic [111:0] profile_table,
-@@ -148,6 +150,8 @@
+@@ -150,6 +152,8 @@
      .drop_pulse      (drop_pulse),
      .accept_pulse    (accept_pulse),
      .clip_set        (clip_set),

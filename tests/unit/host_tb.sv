@@ -25,19 +25,22 @@ module host_tb;
   logic hresetn = 1'b0;
   logic core_rst;
   logic fabric_rst;
+  logic fabric_rst_early;
 
   seille_eq_reset_sync u_core_reset (
     .clk       (core_clk),
     .rst_n     (core_rst_n),
     .test_mode (1'b0),
-    .rst       (core_rst)
+    .rst       (core_rst),
+    .rst_early ()
   );
 
   seille_eq_reset_sync u_fabric_reset (
     .clk       (hclk),
     .rst_n     (hresetn),
     .test_mode (1'b0),
-    .rst       (fabric_rst)
+    .rst       (fabric_rst),
+    .rst_early (fabric_rst_early)
   );
 
   // AHB bus
@@ -79,6 +82,7 @@ module host_tb;
     .core_rst        (core_rst),
     .hclk            (hclk),
     .fabric_rst      (fabric_rst),
+    .fabric_rst_early (fabric_rst_early),
     .scan_en         (1'b0),
     .hsel            (hsel),
     .haddr           (haddr),
@@ -947,9 +951,9 @@ module host_tb;
   // Hold the slave idle through its reset, as the failing design did
   always @(fabric_rst) begin
     if (fault == "early" && fabric_rst) begin
-      force dut.u_slave.transfer = 1'b0;
+      force dut.u_slave.taken = 1'b0;
     end else if (fault == "early") begin
-      release dut.u_slave.transfer;
+      release dut.u_slave.taken;
     end
   end
 

@@ -73,5 +73,17 @@ for taps in 5 7 8; do
     tests/unit/tb_datapath.sv
 done
 
+# Open the output gate in reset, which the hold check must report
+echo "datapath benches: running datapath_taps7 with the output gate open in reset"
+fault_log="$build/gate_fault_taps7.log"
+if timeout 600 "$build/datapath_taps7/tb_datapath" +out_gate_without_reset > "$fault_log" 2>&1 \
+    && grep -q "^tb_datapath: output gate forced open in reset" "$fault_log" \
+    && grep -q "^tb_datapath: FAIL at cycle [0-9]*: outputs changed without out_valid" "$fault_log" \
+    && ! grep -q "^tb_datapath: PASS" "$fault_log"; then
+  record pass gate_fault_taps7
+else
+  record fail gate_fault_taps7 "$fault_log"
+fi
+
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]

@@ -131,6 +131,9 @@ module tb_datapath;
   int          corner_moves;
   int          entry_symbol;
   int          saturated_outputs;
+  int          delivery_resets;
+  int          beside_delivery_resets;
+  logic [55:0] last_outputs;
   int          expected_accept [int];
   int          expected_drop [int];
   int          expected_phase [int];
@@ -313,6 +316,10 @@ module tb_datapath;
     if (failures <= 20) $display("tb_datapath: FAIL at cycle %0d: %s", cycle, what);
   endtask
 
+  function automatic string output_text(logic [55:0] outputs);
+    return $sformatf("%0d %0d %0d %0d", signed'(outputs[13:0]), signed'(outputs[27:14]), signed'(outputs[41:28]), signed'(outputs[55:42]));
+  endfunction
+
   // Check the outputs of the cycle that the last edge started
   task automatic check_cycle();
     int n;
@@ -322,6 +329,7 @@ module tb_datapath;
     longint e_re [2];
     longint e_im [2];
     logic [15:0] regressor;
+    logic [55:0] outputs;
     if (accept_pulse !== expected_accept.exists(cycle)) fail($sformatf("accept_pulse %b", accept_pulse));
     if (drop_pulse !== expected_drop.exists(cycle)) fail($sformatf("drop_pulse %b", drop_pulse));
     if (ph_valid !== expected_phase.exists(cycle)) fail($sformatf("ph_valid %b", ph_valid));
@@ -368,6 +376,13 @@ module tb_datapath;
         checked_errors++;
       end
     end
+
+    // Hold the output buses between out_valid pulses, in reset too
+    outputs = {out_s1_q, out_s1_i, out_s0_q, out_s0_i};
+    if (cycle > 1 && out_valid !== 1'b1 && outputs !== last_outputs) begin
+      fail($sformatf("outputs changed without out_valid, rst %b: %s to %s", rst, output_text(last_outputs), output_text(outputs)));
+    end
+    last_outputs = outputs;
   endtask
 
   // Forget everything scheduled from a reset edge on
@@ -395,6 +410,8 @@ module tb_datapath;
     if (entry_symbol >= 0) symbols[entry_symbol].entry = profile_table[7 * symbols[entry_symbol].profile +: 7];
     entry_symbol = -1;
     if (rst) begin
+      if (expected_out.exists(cycle)) delivery_resets++;
+      else if (expected_out.exists(cycle - 1) || expected_out.exists(cycle + 1)) beside_delivery_resets++;
       if (history_count > 0 && symbols[history_count - 1].accepted + HISTORY_DONE > cycle) begin
         valid_from = history_count;
         resets_in_flight++;
@@ -435,6 +452,15 @@ module tb_datapath;
     accepted_total++;
   endtask
 
+  // Clock one edge, then record and check it
+  task automatic advance();
+    @(posedge clk);
+    cycle++;
+    sample_edge();
+    @(negedge clk);
+    check_cycle();
+  endtask
+
   // Pick a sample, now and then at full scale
   function automatic logic [11:0] random_sample();
     int choice;
@@ -458,10 +484,33 @@ module tb_datapath;
 
   always #0.5 clk = !clk;
 
+  // Open the output gate in reset, a fault that the hold check must report
+  // Force the enable at the falling edge, while the gate latch is open. A
+  // continuous force of the expression takes effect one edge late here.
+  bit gate_fault;
+  logic gate_enable;
+
+  initial begin
+    gate_fault = $test$plusargs("out_gate_without_reset");
+    if (gate_fault) $display("tb_datapath: output gate forced open in reset");
+  end
+
+  always @(negedge clk) begin
+    if (gate_fault) begin
+      gate_enable = dut.u_merge_tree.group_valid && dut.u_merge_tree.group_output;
+      force dut.u_merge_tree.u_out_gate.enable = gate_enable;
+    end
+  end
+
   initial begin
     int gap;
     int quiet;
     int profile_entry;
+    int offset;
+    int length;
+    int target;
+    int fed;
+    bit feeding;
     void'($urandom(SEED));
     clk = 1'b0;
     rst = 1'b1;
@@ -492,11 +541,7 @@ module tb_datapath;
     gap = 0;
     quiet = 0;
     while (accepted_total < SYMBOLS) begin
-      @(posedge clk);
-      cycle++;
-      sample_edge();
-      @(negedge clk);
-      check_cycle();
+      advance();
       if (cycle % 20000 == 0) $display("tb_datapath: cycle %0d, %0d symbols accepted, %0d outputs checked", cycle, accepted_total, checked_outputs);
 
       // Drive the next edge
@@ -530,18 +575,35 @@ module tb_datapath;
       end
     end
 
+    // Reset on the delivery edge of a symbol and on the edges beside it
+    // Every other trial feeds symbols up to the reset, which then also breaks the symbols behind.
+    for (int trial = 0; trial < 12; trial++) begin
+      offset = trial % 3 - 1;
+      length = 1 + trial / 6;
+      target = 0;
+      fed = 0;
+      while (target == 0 || cycle < target + length - 1) begin
+        rst = target > 0 && cycle + 1 >= target;
+        feeding = target == 0 || trial % 2 == 0;
+        in_valid = feeding && !rst;
+        in_s0_i = random_sample();
+        in_s0_q = random_sample();
+        in_s1_i = random_sample();
+        in_s1_q = random_sample();
+        advance();
+        if (history_count > 0 && symbols[history_count - 1].accepted == cycle) fed++;
+        if (target == 0 && fed == 6) target = cycle + OUT_LATENCY - 1 + offset;
+      end
+    end
+    rst = 1'b0;
+
     // Drain the pipeline
     in_valid = 1'b0;
-    repeat (40) begin
-      @(posedge clk);
-      cycle++;
-      sample_edge();
-      @(negedge clk);
-      check_cycle();
-    end
+    repeat (40) advance();
     $display("tb_datapath: %0d symbols, %0d outputs, %0d errors and %0d phases checked, %0d corner moves, %0d saturated outputs", accepted_total, checked_outputs, checked_errors, checked_phases, corner_moves, saturated_outputs);
     $display("tb_datapath: %0d resets between symbols, %0d resets that broke a symbol, %0d symbols accepted on the first edge after a reset", resets_between, resets_in_flight, first_after_reset);
-    if (failures == 0 && checked_outputs > SYMBOLS / 2) $display("tb_datapath: PASS");
+    $display("tb_datapath: %0d reset edges on a delivery edge, %0d beside one", delivery_resets, beside_delivery_resets);
+    if (failures == 0 && checked_outputs > SYMBOLS / 2 && delivery_resets > 0 && beside_delivery_resets > 0) $display("tb_datapath: PASS");
     else $display("tb_datapath: FAIL, %0d mismatches", failures);
     $finish;
   end
