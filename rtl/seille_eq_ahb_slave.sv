@@ -59,16 +59,22 @@ module seille_eq_ahb_slave (
   // high in the first cycle after hresetn rises. Every transfer before the
   // bridge is ready ends in ERROR.
   always_ff @(posedge clk) begin
+    // Refuse an address phase taken in reset, even in an ERROR's first cycle
+    if (rst_early && taken) begin
+      hreadyout <= 1'b0;
+      hresp <= 1'b1;
+      waiting <= 1'b0;
+
     // Finish an ERROR
-    if (error_first) begin
+    end else if (error_first) begin
       hreadyout <= 1'b1;
       hresp <= 1'b1;
       waiting <= 1'b0;
 
-    // In reset: end the data phase, and refuse an address phase
+    // End the data phase in reset
     end else if (rst_early) begin
-      hreadyout <= !taken;
-      hresp <= taken;
+      hreadyout <= 1'b1;
+      hresp <= 1'b0;
       waiting <= 1'b0;
 
     // Wait for the core, or give up when the core half is reset

@@ -71,6 +71,17 @@ faults=(
   "symbols:SYMBOLS read"
   "drop:drop pulses"
   "coverage:reset cases were not all reached"
+  # With rst_early held low a short fabric reset leaves the slave in its old
+  # data phase, which a shared bus shows in four ways
+  "rst_early:first access after a fabric reset answered OKAY"
+  "rst_early:first access after a fabric reset answered a one-cycle ERROR"
+  "rst_early:write cut by a fabric reset"
+  "rst_early:after the fall of hresetn"
+  "late_stop:after the fall of hresetn"
+  "launch:write cut by a fabric reset"
+  "error_priority:first access after a fabric reset answered a one-cycle ERROR"
+  "first_write:first access after a fabric reset took effect"
+  "shared_coverage:shared-bus cases were not all reached"
   "watchdog:watchdog"
 )
 for entry in "${faults[@]}"; do

@@ -53,9 +53,16 @@ module host_tb;
   logic [31:0] dut_hrdata;
   logic        dut_hreadyout;
   logic        dut_hresp;
+  logic [31:0] slave_hrdata;
+  logic        slave_hreadyout;
+  logic        slave_hresp;
   logic [31:0] bus_hrdata;
   logic        bus_hreadyout;
   logic        bus_hresp;
+
+  // Bus with other slaves, whose data-phase select hresetn clears
+  bit          shared_bus = 1'b0;
+  logic        slave_data = 1'b0;
 
   // Core side
   logic         drop_pulse = 1'b0;
@@ -113,15 +120,29 @@ module host_tb;
   // Raise a drop exactly in the cycle of a STATUS write when asked
   assign drop_input = drop_pulse || (drop_on_write && dut.u_control.register_write && dut.u_control.select_status);
 
-  // Bus as the master sees it, spoiled on purpose by some faults
-  assign bus_hrdata = dut_hrdata ^ ((fault == "rdata") ? 32'h0000_0100 : 32'h0);
-  assign bus_hresp = (fault == "error_tail" && dut_hreadyout) ? 1'b0
-                   : (fault == "reset_quiet" && !hresetn) ? 1'b1
-                   : (fault == "unknown" && !hresetn) ? 1'bx
-                   : dut_hresp;
-  assign bus_hreadyout = (fault == "error_shape" && dut_hresp) ? 1'b1
-                       : (fault == "reset_ready" && !hresetn) ? 1'b0
-                       : dut_hreadyout;
+  // Slave as the master sees it, spoiled on purpose by some faults
+  assign slave_hrdata = dut_hrdata ^ ((fault == "rdata") ? 32'h0000_0100 : 32'h0);
+  assign slave_hresp = (fault == "error_tail" && dut_hreadyout) ? 1'b0
+                     : (fault == "reset_quiet" && !hresetn) ? 1'b1
+                     : (fault == "unknown" && !hresetn) ? 1'bx
+                     : dut_hresp;
+  assign slave_hreadyout = (fault == "error_shape" && dut_hresp) ? 1'b1
+                         : (fault == "reset_ready" && !hresetn) ? 1'b0
+                         : dut_hreadyout;
+
+  // Select the data phase, or the default slave on a shared bus
+  // The default slave is ready and OKAY, as it only ever sees IDLE.
+  always @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) begin
+      slave_data <= 1'b0;
+    end else if (bus_hreadyout) begin
+      slave_data <= hsel;
+    end
+  end
+
+  assign bus_hrdata = (shared_bus && !slave_data) ? 32'd0 : slave_hrdata;
+  assign bus_hresp = (shared_bus && !slave_data) ? 1'b0 : slave_hresp;
+  assign bus_hreadyout = (shared_bus && !slave_data) ? 1'b1 : slave_hreadyout;
 
   // Failure reporting
   int failures = 0;
@@ -133,6 +154,9 @@ module host_tb;
   int count_reset_error = 0;
   int count_lost = 0;
   int count_first = 0;
+  int count_shared_first = 0;
+  int count_cut_kept = 0;
+  int count_cut_written = 0;
   int register_waits_min = 1000;
   int register_waits_max = 0;
 
@@ -428,6 +452,8 @@ module host_tb;
   bit        data_active = 1'b0;
   int        data_waits = 0;
   bit        fabric_released = 1'b0;
+  bit        drive_at_release = 1'b0;
+  logic [31:0] reset_wdata = 32'h8000_0000;
 
   function automatic transfer_t idle_transfer();
     transfer_t t;
@@ -470,6 +496,9 @@ module host_tb;
       address_phase = idle_transfer();
       hsel <= 1'b0;
       htrans <= 2'b00;
+      if (shared_bus) begin
+        hwdata <= reset_wdata;
+      end
       fabric_released = 1'b0;
     end else begin
       if (bus_hreadyout) begin
@@ -496,10 +525,25 @@ module host_tb;
         htrans <= address_phase.trans;
         hwrite <= address_phase.write;
         hsize <= address_phase.size;
-        hwdata <= data_phase.wdata;
+        hwdata <= (shared_bus && !(data_active && data_phase.write)) ? reset_wdata : data_phase.wdata;
       end else begin
         data_waits++;
       end
+      fabric_released = 1'b1;
+    end
+  end
+
+  // Put the first address phase on the bus as hresetn rises, when asked
+  always @(posedge hresetn) begin
+    if (shared_bus && drive_at_release && request_queue.size() > 0) begin
+      address_phase = request_queue.pop_front();
+      address_phase.issued = $realtime;
+      address_phase.first_after_reset = is_active(address_phase) && is_legal(address_phase);
+      hsel <= address_phase.selected;
+      haddr <= address_phase.address;
+      htrans <= address_phase.trans;
+      hwrite <= address_phase.write;
+      hsize <= address_phase.size;
       fabric_released = 1'b1;
     end
   end
@@ -509,6 +553,11 @@ module host_tb;
   logic    last_hreadyout = 1'b1;
   int      reset_edges = 0;
   bit      reset_seen = 1'b0;
+  bit      reset_fell = 1'b0;
+
+  always @(negedge hresetn) begin
+    reset_fell = 1'b1;
+  end
 
   always @(posedge hclk) begin
     if (!hresetn) begin
@@ -531,8 +580,8 @@ module host_tb;
       fail("hreadyout or hresp unknown");
     end
 
-    // Two-cycle ERROR
-    if (hresetn) begin
+    // Two-cycle ERROR, unless the master's reset dropped the first cycle
+    if (hresetn && !reset_fell) begin
       if (last_hresp && !last_hreadyout && !(bus_hresp && bus_hreadyout)) begin
         fail("ERROR not completed in its second cycle");
       end
@@ -542,6 +591,61 @@ module host_tb;
     end
     last_hresp = bus_hresp;
     last_hreadyout = bus_hreadyout;
+    reset_fell = 1'b0;
+  end
+
+  // Slave response from the fall of hresetn
+  // From the first edge after the fall the slave must be ready and OKAY, but
+  // for the refusal of an address phase and the second cycle of an ERROR, up
+  // to the first address phase after the rise or until the bridge is ready.
+  // An address phase taken in the first cycle of an ERROR is refused too,
+  // because the reset of the interconnect has dropped that ERROR.
+  bit   rule_window = 1'b0;
+  bit   rule_closing = 1'b0;
+  int   rule_edges = 0;
+  bit   rule_check = 1'b0;
+  logic rule_ready;
+  logic rule_resp;
+
+  always @(negedge hresetn) begin
+    rule_window = 1'b1;
+    rule_closing = 1'b0;
+    rule_edges = 0;
+  end
+
+  always @(posedge hclk) begin
+    bit error_first;
+    bit taken;
+    error_first = !dut_hreadyout && dut_hresp;
+    taken = hsel && htrans[1] && bus_hreadyout;
+    rule_check = 1'b0;
+    if (rule_window && hresetn) begin
+      rule_edges++;
+    end
+    if (rule_window && ((rule_closing && !error_first) || (hresetn && rule_edges > 4 && !dut.u_slave.bridge_rst))) begin
+      rule_window = 1'b0;
+    end
+    if (rule_window) begin
+      rule_check = 1'b1;
+      if (taken) begin
+        rule_ready = 1'b0;
+        rule_resp = 1'b1;
+        rule_closing = rule_closing || hresetn;
+      end else if (error_first) begin
+        rule_ready = 1'b1;
+        rule_resp = 1'b1;
+      end else begin
+        rule_ready = 1'b1;
+        rule_resp = 1'b0;
+      end
+    end
+  end
+
+  always @(negedge hclk) begin
+    if (rule_check && (dut_hreadyout !== rule_ready || dut_hresp !== rule_resp)) begin
+      fail($sformatf("slave hreadyout %b hresp %b after the fall of hresetn, expected %b %b", dut_hreadyout, dut_hresp, rule_ready, rule_resp));
+    end
+    rule_check = 1'b0;
   end
 
   // Storage model with a random answer time
@@ -642,6 +746,9 @@ module host_tb;
     t.address = address;
     t.wdata = wdata;
     if (write && is_kernel(address)) begin
+      while (tag_issued[next_tag]) begin
+        next_tag++;
+      end
       t.wdata[31:16] = 16'(next_tag);
       tag_issued[next_tag] = !(fault == "tag" && next_tag == 7);
       tag_address[next_tag] = address[11:2];
@@ -912,6 +1019,181 @@ module host_tb;
     read_all_registers();
   endtask
 
+  // Wait for the edge at which the bus takes an address phase
+  task automatic wait_taken(int id);
+    do begin
+      @(posedge hclk);
+      #0.05;
+    end while (!(data_active && data_phase.id == id) && !result_by_id.exists(id));
+  endtask
+
+  // Make a kernel write with the given data, its tag included
+  function automatic transfer_t exact_kernel_write(logic [15:0] address, logic [31:0] data);
+    transfer_t t = make_transfer(1'b0, address, data);
+    t.write = 1'b1;
+    tag_issued[int'(data[31:16])] = 1'b1;
+    tag_address[int'(data[31:16])] = address[11:2];
+    return t;
+  endfunction
+
+  // Test: a fabric reset over one access on a shared bus
+  // The reset falls fall_offset after the edge that ends data cycle
+  // fall_cycle - 1 (or the address phase), stays low across edges_low edges
+  // and rises rise_offset after the last of them, or after the fall for a
+  // pulse within one cycle. The first access after it reads ID or writes CTRL.
+  task automatic reset_over_access(transfer_t cut, int fall_cycle, realtime fall_offset, int edges_low,
+                                   realtime rise_offset, bit first_write, logic [31:0] junk, string label);
+    result_t     r;
+    result_t     first_result;
+    transfer_t   first;
+    logic [31:0] old_value;
+    logic [31:0] ctrl_old;
+    logic [31:0] new_value;
+    int          word = int'(cut.address[7:2]);
+
+    // Read what the cut access and the first access may change
+    if (cut.write) begin
+      access(1'b0, cut.address, 32'd0, r);
+      old_value = r.rdata;
+    end
+    access(1'b0, 16'h0004, 32'd0, r);
+    ctrl_old = r.rdata;
+    reset_wdata = junk;
+
+    // Pulse hresetn over the access
+    issue(cut);
+    wait_taken(cut.id);
+    if (fall_cycle == 0) begin
+      #(fall_offset - 0.05);
+    end else begin
+      repeat (fall_cycle) @(posedge hclk);
+      #(fall_offset);
+    end
+    hresetn = 1'b0;
+    first = make_transfer(first_write, first_write ? 16'h0004 : 16'h0000, (ctrl_old == 32'h0000_0031) ? 32'h0000_0030 : 32'h0000_0031);
+    issue(first);
+    if (edges_low > 0) begin
+      repeat (edges_low) @(posedge hclk);
+    end
+    #(rise_offset);
+    hresetn = 1'b1;
+
+    // Judge the first access after the reset
+    wait_for(cut.id, r);
+    wait_for(first.id, first_result);
+    count_shared_first++;
+    if (!first_result.error) begin
+      fail($sformatf("%s: first access after a fabric reset answered OKAY%s", label,
+                     first_write ? "" : $sformatf(", data %h", first_result.rdata)));
+    end else if (first_result.waits == 0) begin
+      fail($sformatf("%s: first access after a fabric reset answered a one-cycle ERROR", label));
+    end
+
+    // Act on a refused write, as a slave that forwards it would
+    if (fault == "first_write" && first_write && first_result.error) begin
+      wait_ready();
+      access(1'b1, 16'h0004, first.wdata, r);
+    end
+
+    // Judge what the accesses left behind
+    wait_ready();
+    if (first_write) begin
+      access(1'b0, 16'h0004, 32'd0, r);
+      if (r.rdata !== ctrl_old) begin
+        fail($sformatf("%s: first access after a fabric reset took effect, CTRL %h, before %h", label, r.rdata, ctrl_old));
+      end
+    end
+    if (cut.write) begin
+      new_value = is_kernel(cut.address) ? cut.wdata : written_value(word, cut.wdata);
+      access(1'b0, cut.address, 32'd0, r);
+      if (r.rdata === old_value) begin
+        count_cut_kept++;
+      end else if (r.rdata === new_value) begin
+        count_cut_written++;
+      end else begin
+        fail($sformatf("%s: write cut by a fabric reset left %h at %h, neither the old %h nor the written %h",
+                       label, r.rdata, cut.address, old_value, new_value));
+      end
+    end
+  endtask
+
+  // Test: the cases that failed before, on a shared bus
+  task automatic test_shared_cases();
+    result_t   r;
+    realtime   pulse_widths [4] = '{1.0, 0.4, 1.5, 2.0};
+    $display("%0.1f ns: shared bus, fabric reset over a STEP read, low across one edge", $realtime);
+    shared_bus = 1'b1;
+    drive_at_release = 1'b1;
+    wait_ready();
+    reset_over_access(make_transfer(1'b0, 16'h0008, 32'd0), 5, 0.3, 1, 0.3, 1'b0, 32'h8001_0000, "STEP read, ID read after");
+    reset_over_access(make_transfer(1'b0, 16'h0008, 32'd0), 5, 0.3, 1, 0.3, 1'b1, 32'h8001_0000, "STEP read, CTRL write after");
+
+    $display("%0.1f ns: shared bus, fabric reset in the first cycle of a STEP read, low across three edges", $realtime);
+    reset_over_access(make_transfer(1'b0, 16'h0008, 32'd0), 0, 0.3, 3, 0.3, 1'b0, 32'h8002_0000, "STEP read cut at once");
+
+    $display("%0.1f ns: shared bus, kernel and PROFILE0 writes cut by a fabric reset", $realtime);
+    kernel_memory[40] = 32'h03A9_F9EF;
+    reset_over_access(exact_kernel_write(16'h10A0, 32'h081E_045D), 0, 0.3, 8, 0.3, 1'b0, 32'h7754_0A94, "kernel write cut in its first cycle");
+    access(1'b1, 16'h0040, 32'h0000_0C00, r);
+    reset_over_access(make_transfer(1'b1, 16'h0040, 32'h0000_0B05), 1, 0.3, 8, 0.3, 1'b0, 32'h7754_0A94, "PROFILE0 write cut in its second cycle");
+    foreach (pulse_widths[i]) begin
+      kernel_memory[40] = 32'h03A9_F9EF;
+      reset_over_access(make_transfer(1'b1, 16'h10A0, 32'h0000_5A5A), 0, 0.3, 0, pulse_widths[i], 1'b0, 32'h7754_0A94,
+                        $sformatf("kernel write cut by a pulse of %0.1f ns within one cycle", pulse_widths[i]));
+    end
+  endtask
+
+  // Test: the fall of hresetn swept over waited accesses on a shared bus
+  task automatic test_shared_sweep();
+    string      kinds [4] = '{"STEP read", "PROFILE1 write", "kernel read", "kernel write"};
+    realtime    fall_offsets [5] = '{0.3, 1.6, 2.2, 0.9, 0.3};
+    int         edges [5] = '{0, 0, 1, 3, 8};
+    realtime    rise_offsets [5] = '{0.8, 0.7, 0.4, 1.9, 0.3};
+    transfer_t  cut;
+    for (int kind = 0; kind < (fault == "shared_coverage" ? 1 : 4); kind++) begin
+      $display("%0.1f ns: shared bus, fabric reset swept over a %s", $realtime, kinds[kind]);
+      for (int cycle = 0; cycle < 12; cycle++) begin
+        for (int w = 0; w < 5; w++) begin
+          case (kind)
+            0: cut = make_transfer(1'b0, 16'h0008, 32'd0);
+            1: cut = make_transfer(1'b1, 16'h0044, $urandom());
+            2: cut = make_transfer(1'b0, random_kernel(), 32'd0);
+            default: cut = make_transfer(1'b1, random_kernel(), $urandom());
+          endcase
+          drive_at_release = ((cycle / 2 + w) % 2) == 0;
+          reset_over_access(cut, cycle, fall_offsets[w], edges[w], rise_offsets[w], cycle[0], {1'b1, 31'($urandom())},
+                            $sformatf("%s, fall in cycle %0d at %0.1f ns, low across %0d edges, address %s", kinds[kind],
+                                      cycle, fall_offsets[w], edges[w], drive_at_release ? "at the rise" : "registered"));
+        end
+      end
+    end
+    shared_bus = 1'b0;
+    drive_at_release = 1'b0;
+  endtask
+
+  // Test: the fall of hresetn swept over accesses answered ERROR
+  task automatic test_shared_errors();
+    realtime    fall_offsets [5] = '{0.3, 1.6, 2.2, 0.9, 0.3};
+    int         edges [5] = '{0, 0, 1, 3, 8};
+    realtime    rise_offsets [5] = '{0.8, 0.7, 0.4, 1.9, 0.3};
+    transfer_t  cut;
+    $display("%0.1f ns: shared bus, fabric reset swept over accesses answered ERROR", $realtime);
+    shared_bus = 1'b1;
+    for (int cycle = 0; cycle < 3; cycle++) begin
+      for (int w = 0; w < 5; w++) begin
+        for (int release_edge = 0; release_edge < 2; release_edge++) begin
+          cut = make_transfer(1'b0, cycle == 1 ? 16'h2000 : 16'h0014, 32'd0);
+          drive_at_release = release_edge[0];
+          reset_over_access(cut, cycle, fall_offsets[w], edges[w], rise_offsets[w], w[0], {1'b1, 31'($urandom())},
+                            $sformatf("read of %h answered ERROR, fall in cycle %0d at %0.1f ns, low across %0d edges, address %s",
+                                      cut.address, cycle, fall_offsets[w], edges[w], drive_at_release ? "at the rise" : "registered"));
+        end
+      end
+    end
+    shared_bus = 1'b0;
+    drive_at_release = 1'b0;
+  endtask
+
   // Checks that must fail when a fault is injected
   initial begin
     void'($value$plusargs("fault=%s", fault));
@@ -933,6 +1215,26 @@ module host_tb;
       #2000;
       force dut.u_slave.legal = 1'b0;
     end
+
+    // Bring back the slave without the early fabric reset
+    if (fault == "rst_early") begin
+      force dut.u_slave.rst_early = 1'b0;
+    end
+
+    // Launch a write whatever the fabric reset does
+    if (fault == "launch") begin
+      force dut.u_slave.launch = dut.u_slave.launching && !dut.u_slave.bridge_rst;
+    end
+  end
+
+  // End the data phase one edge after the fall of hresetn
+  always @(negedge hresetn) begin
+    if (fault == "late_stop") begin
+      force dut.u_slave.rst_early = 1'b0;
+      @(posedge hclk);
+      #0.1;
+      release dut.u_slave.rst_early;
+    end
   end
 
   // Reset each bridge half by its own domain alone, as the failing design did
@@ -945,6 +1247,15 @@ module host_tb;
   always @(core_rst) begin
     if (fault == "replay") begin
       force dut.u_bridge_core.u_reset.bridge_rst = core_rst;
+    end
+  end
+
+  // Ignore an address phase taken in an ERROR's first cycle
+  always @(dut.u_slave.error_first) begin
+    if (fault == "error_priority" && dut.u_slave.error_first) begin
+      force dut.u_slave.taken = 1'b0;
+    end else if (fault == "error_priority") begin
+      release dut.u_slave.taken;
     end
   end
 
@@ -1023,6 +1334,15 @@ module host_tb;
     $display("register accesses took %0d to %0d wait states", register_waits_min, register_waits_max);
     if (count_first < 12 || count_lost < 4 || count_reset_error < 40) begin
       fail("the reset cases were not all reached");
+    end
+
+    test_shared_cases();
+    test_shared_sweep();
+    test_shared_errors();
+    $display("shared bus: %0d first accesses after a fabric reset, %0d cut writes kept the old value, %0d took the written one",
+             count_shared_first, count_cut_kept, count_cut_written);
+    if (count_shared_first < 200 || count_cut_kept < 20 || count_cut_written < 20) begin
+      fail("the shared-bus cases were not all reached");
     end
     if (failures == 0) begin
       $display("BENCH PASS");
