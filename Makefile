@@ -36,7 +36,7 @@ FLOW_SDC = constraints/seille_eq_flow.sdc
 SIGNOFF = signoff/seille_eq.toml
 MODES = func shift
 GRADE_SETTINGS =
-GRADE_FILES =
+GRADE_FILES = flow/reva_pins.txt
 GRADE_DIR =
 else
 GRADE_SETTINGS = flow/grade_$(GRADE).tcl

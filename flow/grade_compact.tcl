@@ -41,6 +41,7 @@ set kernel_last_edge 112.0
 # Pins
 # The outputs stand on the north edge west of the keep-out, in rev B's pin
 # order, and the other groups on rev A's edges.
+set pin_table ""
 set output_pin_edge north
 set output_pin_order [file join [file dirname [info script]] revb_pin_order.txt]
 

@@ -39,11 +39,12 @@ set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25
 
 # Pins
-# Rev A places its pins by interface groups and puts the equalized outputs
-# on the east edge. A grade may place every pin from a pin table instead,
-# with the outputs on the north edge in the order of a pin order file, which
-# the floorplan check reads.
-set pin_table ""
+# Rev A places every pin from its own pin table, with the equalized outputs
+# on the east edge, so that a change of the netlist leaves its pins, and so
+# rev B's, where they stand. A grade may place its pins from rev B's table,
+# or by interface groups, with the outputs on the north edge in the order of
+# a pin order file, which the floorplan check reads.
+set pin_table [file join [file dirname [info script]] reva_pins.txt]
 set output_pin_edge east
 set output_pin_order ""
 set pin_layer_horizontal M4

@@ -12,7 +12,7 @@ run_check_simulation = env THREADS=$(THREADS) bash tools/simulate.sh $(1) $(2)
 # passed_log LOG: the run ended on its own summary with no failure
 passed_log = grep -qE '^[0-9]+ passed, 0 failed$$' $(1) && ! grep -qE '^FAIL ' $(1)
 
-.PHONY: own-checks pin-table-check pin-table-check-negative sram-model-check sram-model-check-negative sram-model-whole-unit \
+.PHONY: own-checks reva-pin-table pin-table-check pin-table-check-negative sram-model-check sram-model-check-negative sram-model-whole-unit \
 	sram-collision-check sram-collision-check-negative scan-shift-check scan-shift-check-negative \
 	chain-list-check chain-list-check-negative reset-x-check reset-x-check-negative \
 	reset-x-rtl reset-x-synth reset-x-routed slvt-check slvt-check-negative nonlinear-start-check \
@@ -325,8 +325,12 @@ sram-collision-check-negative: $(call sram_collision_binaries,same)
 	test $$failed -eq 0
 	@echo "sram collision check: failed on the monitor as it must"
 
-# Pins of a grade against rev B's pin table
-PIN_TABLE = flow/revb_pins.txt
+# Pins of rev A against its own pin table, and of a grade against rev B's
+PIN_TABLE = $(if $(GRADE),flow/revb_pins.txt,flow/reva_pins.txt)
+
+# Write rev A's pin table again from its routed layout
+reva-pin-table:
+	python3 scripts/pin_table.py --def $(BUILD)/layout/7_eco.def --table flow/reva_pins.txt --level reva
 pin-table-check:
 	@echo "pin table check: $(CHECK_STAGE).def against $(PIN_TABLE)"
 	python3 scripts/pin_table.py --def $(CHECK_STAGE).def --table $(PIN_TABLE) --compare
@@ -336,7 +340,7 @@ pin-table-check-negative:
 	@echo "pin table check: negative test with out_s0_i[0] and out_s0_q[0] swapped"
 	@mkdir -p $(OWN_DIR)/pin_table_negative
 	python3 -c 'import sys; rows = [l.split() for l in open(sys.argv[1]) if not l.startswith("#")]; \
-		at = {r[0]: r for r in rows}; a, b = at["out_s0_i[0]"], at["out_s0_q[0]"]; a[2], b[2] = b[2], a[2]; \
+		at = {r[0]: r for r in rows}; a, b = at["out_s0_i[0]"], at["out_s0_q[0]"]; a[2:4], b[2:4] = b[2:4], a[2:4]; \
 		open(sys.argv[2], "w").write("".join(" ".join(r) + "\n" for r in rows))' \
 		$(PIN_TABLE) $(OWN_DIR)/pin_table_negative/swapped.txt
 	@if python3 scripts/pin_table.py --def $(CHECK_STAGE).def --table $(OWN_DIR)/pin_table_negative/swapped.txt --compare \
@@ -384,7 +388,7 @@ pin-order-check-negative:
 	@echo "pin order check: negative test with out_s0_i[0] and out_s0_q[0] swapped"
 	@mkdir -p $(OWN_DIR)/pin_order_negative
 	python3 -c 'import sys; rows = [l.split() for l in open(sys.argv[1]) if not l.startswith("#")]; \
-		at = {r[0]: r for r in rows}; a, b = at["out_s0_i[0]"], at["out_s0_q[0]"]; a[2], b[2] = b[2], a[2]; \
+		at = {r[0]: r for r in rows}; a, b = at["out_s0_i[0]"], at["out_s0_q[0]"]; a[2:4], b[2:4] = b[2:4], a[2:4]; \
 		open(sys.argv[2], "w").write("".join(" ".join(r) + "\n" for r in rows))' \
 		$(PIN_TABLE) $(OWN_DIR)/pin_order_negative/swapped.txt
 	@if $(PIN_ORDER) --table $(OWN_DIR)/pin_order_negative/swapped.txt > $(OWN_DIR)/pin_order_negative/check.log 2>&1; then \
@@ -465,9 +469,10 @@ cell-counts:
 # All own checks
 # Each runs on its own, with the layout databases taken as they are. A check
 # that fails while signoff/pending lists it under its key counts as open.
-# A grade leaves out the nonlinear start, a testbench run of the RTL that
-# the grade shares with rev A, and the SRAM model's bench, which is the same
-# for every level, and adds the comparison of its pins with rev B's. The
+# Rev A compares its pins with its own pin table. A grade leaves out the
+# nonlinear start, a testbench run of the RTL that the grade shares with rev
+# A, and the SRAM model's bench, which is the same for every level, and
+# compares its pins with rev B's. The
 # compact derivative, whose pins stand elsewhere along rev B's edges,
 # compares their order, and adds its spares and keep-out. The low-power
 # derivative adds the keep-out, the negative case of the gate checks in
@@ -494,10 +499,10 @@ OWN_CHECKS = scan-shift-check chain-list-check reve-reset-x-check slvt-check clo
 	floorplan-spares-check-negative reve-mse-reset-check-negative reve-gate-check-negative sram-collision-check-negative
 else
 OWN_CHECKS = scan-shift-check chain-list-check reset-x-check slvt-check clock-tree-check floorplan-check \
-	$(if $(GRADE),pin-table-check,nonlinear-start-check sram-model-check) \
+	pin-table-check $(if $(GRADE),,nonlinear-start-check sram-model-check) \
 	scan-shift-check-negative chain-list-check-negative reset-x-check-negative slvt-check-negative clock-tree-check-negative \
 	floorplan-check-negative \
-	$(if $(GRADE),pin-table-check-negative,sram-model-check-negative)
+	pin-table-check-negative $(if $(GRADE),,sram-model-check-negative)
 endif
 # Rev E's four-state reset runs have a key of their own in the pending
 # list, which holds the miss of its netlists.
