@@ -614,6 +614,77 @@ if {$scan_buffers > 0} {
     }
 }
 
+# Keep rev C1's cells out of every repair
+# Only the new cells are sized and only nets are buffered, so that the
+# change stays within its instance budget and rev C1's logic keeps its cells.
+set kept {}
+foreach inst [$block getInsts] {
+    if {![dict exists $is_new [$inst getName]]} {
+        lappend kept [$inst getName]
+    }
+}
+set_dont_touch [get_cells $kept]
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK"} {
+        set_dont_touch [get_nets [$net getName]]
+    }
+}
+
+# Aim setup repair past zero
+# The new adders are ripple chains that the repair shortens by sizing, and
+# sign-off's own extraction differs from this one by a few ps, so the
+# repair aims at a margin instead of at zero.
+set revd_setup_margin [expr {max($eco_setup_margin, 20)}]
+
+# Let repair spend area on the new logic
+# Options of the repair beyond OpenROAD's own come from the tools hook.
+set hook [file join [file dirname [info script]] .. tools repair_options.tcl]
+if {[file exists $hook]} {
+    source $hook
+}
+
+# Size the new logic on placed wires before routing
+# Synthesis gives the new adders its smallest cells, which miss the clock
+# by far once placed, and each repair after routing gains only part of it
+# before the changed nets are routed again.
+set placed_masters [dict create]
+foreach inst [$block getInsts] {
+    dict set placed_masters [$inst getName] [[$inst getMaster] getName]
+}
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $revd_setup_margin -skip_pin_swap -skip_buffer_removal
+set sized {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $placed_masters $name]} {
+        lappend new_cells $inst
+        dict set is_new $name 1
+        lappend sized $inst
+    } elseif {[dict get $placed_masters $name] ne [[$inst getMaster] getName]} {
+        lappend sized $inst
+    }
+}
+set locked {}
+foreach inst [$block getInsts] {
+    if {[lsearch -exact $sized $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+foreach inst $sized {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            mark_changed $net
+        }
+    }
+}
+puts "revd: [llength $sized] new cells sized or added on placed wires"
+
 # Write the chain list of rev D
 set handle [open $layout_dir/scan_chains.txt w]
 puts $handle "# chain index clock scan_in scan_out length, then each flop from scan_in to scan_out"
@@ -652,24 +723,6 @@ global_connect
 extract_routed $revd_stage
 report_corner_slack
 
-# Repair on the routed layout
-# Clock cells, SRAMs and rev C1's flops are kept out of repair, so that
-# only logic is resized and only data nets are buffered.
-set kept {}
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$inst isBlock] || ([is_flop $master] && ![dict exists $is_new [$inst getName]]) || [string match ICG* [$master getName]]
-        || [string match clk* [$inst getName]] || [string match spare_* [$inst getName]]} {
-        lappend kept [$inst getName]
-    }
-}
-set_dont_touch [get_cells $kept]
-foreach net [$block getNets] {
-    if {[$net getSigType] eq "CLOCK"} {
-        set_dont_touch [get_nets [$net getName]]
-    }
-}
-
 proc hold_ends {} {
     global eco_hold_margin
     set ends [dict create]
@@ -697,18 +750,6 @@ proc failures {} {
     return $counts
 }
 
-# Aim setup repair past zero
-# The new adders are ripple chains that the repair shortens by sizing, and
-# sign-off's own extraction differs from this one by a few ps, so the
-# repair aims at a margin instead of at zero.
-set revd_setup_margin [expr {max($eco_setup_margin, 20)}]
-
-# Let repair spend area on the new logic
-# Options of the repair beyond OpenROAD's own come from the tools hook.
-set hook [file join [file dirname [info script]] .. tools repair_options.tcl]
-if {[file exists $hook]} {
-    source $hook
-}
 set failing [failures]
 puts "revd: failing after routing: $failing"
 for {set round 1} {$round <= $eco_rounds && [tcl::mathop::+ {*}[dict values $failing]] > 0} {incr round} {
