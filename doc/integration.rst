@@ -340,7 +340,8 @@ Scan has 16 chains, 15 on ``core_clk`` and chain 15 on ``hclk``. Each chain
 runs from ``scan_in[i]`` to ``scan_out[i]``. ``scan_out`` is 0 while
 ``scan_en`` is 0. In shift, ``scan_en`` and ``test_mode`` are 1 and both
 clocks run at 10 ns. ``test_mode`` bypasses the two reset synchronizers, so
-the tester controls both resets directly.
+the tester controls both resets directly. Only the AHB slave still stays in
+its reset through the second ``hclk`` edge after ``hresetn`` rises.
 
 The chain list in the views of every level is traced from the netlist in
 the same folder, so it gives the order that the routed layout holds. The

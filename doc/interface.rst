@@ -45,6 +45,12 @@ port               dir    width  clock       function
 
 Every output is driven by a flop.
 
+Each reset acts on the third edge of its domain's clock after it falls, and
+the AHB slave's response on the first ``hclk`` edge after ``hresetn`` falls.
+The logic is out of reset from the fifth edge after the reset rises, which
+after ``core_rst_n`` is the first edge that can accept a sample. The third and
+the fifth edge are each one later when a synchronizer resolves late.
+
 Sample and output buses
 -----------------------
 
@@ -58,8 +64,8 @@ For every accepted symbol ``out_valid`` is 1 for exactly one cycle, with both
 outputs of that symbol on ``out_s0_*`` and ``out_s1_*``. The latency from the
 accepting edge to the edge on which ``out_valid`` is first seen high is a
 fixed number of cycles, ``OUT_LATENCY`` in ``rtl/seille_eq_pkg.sv``. Outputs
-come in the order of the inputs. Between pulses the output data hold their
-last value.
+come in the order of the inputs. Between pulses, and through a core reset, the
+output data hold the values of the last symbol delivered with ``out_valid``.
 
 Register map
 ------------
@@ -82,9 +88,28 @@ offset   name         access  fields                                       reset
 =======  ===========  ======  ===========================================  ============
 
 ``PROFILEp`` resets to code ``p mod 8`` with that code's reset shift from the
-specification's slicer table. ``adapting`` is 1 when the last accepted symbol
-was allowed to update (freeze 0 and the hold-off passed). Writes to ID,
-SYMBOLS and the read-only STATUS bit are ignored and answer OKAY.
+specification's slicer table. ``adapting`` is 1 when the latest symbol to
+reach its update decision was allowed to update (freeze 0 and the hold-off
+passed). Writes to ID, SYMBOLS and the read-only STATUS bit are ignored and
+answer OKAY.
+
+``SYMBOLS`` and ``STATUS`` change on fixed ``core_clk`` edges, counted from
+the edge ``t0`` that accepts or drops a sample:
+
+==================================================  =================
+step                                                ``core_clk`` edge
+==================================================  =================
+sample accepted or dropped                          t0
+``SYMBOLS`` counts it, or ``STATUS.drop`` is set    t0 + 2
+``STATUS.adapting`` takes the symbol's decision     t0 + 9
+last edge whose values a register read returns      C + 3
+==================================================  =================
+
+C is the edge defined in section Rev C1. A read therefore counts every sample
+accepted or dropped by edge C + 1 in ``SYMBOLS`` and ``drop``, and shows in
+``adapting`` the decision of the last symbol accepted by edge C - 6. A read
+whose edge C + 3 comes at most eight edges after an acceptance reports
+``adapting`` of the symbol before.
 
 Kernel window
 -------------
@@ -119,30 +144,46 @@ K7      44-47, 60-63   ``n mod 8 = 7``
 Responses
 ---------
 
-========================================================  ========================
-transfer                                                   response
-========================================================  ========================
-IDLE or BUSY, or ``hsel`` low                              OKAY, no wait state
-``hsize`` other than 3'b010, or ``haddr[1:0]`` not 0       ERROR
-address outside 0x0000..0x00FF and 0x1000..0x1FFF          ERROR
-unlisted offset in 0x0000..0x00FF                          ERROR
-any access while either bridge half is in reset            ERROR
-register or kernel access                                  OKAY after wait states
-========================================================  ========================
+==============================================================  ========================
+transfer                                                        response
+==============================================================  ========================
+IDLE or BUSY, or ``hsel`` low                                   OKAY, no wait state
+``hsize`` other than 3'b010, or ``haddr[1:0]`` not 0            ERROR
+address outside 0x0000..0x00FF and 0x1000..0x1FFF               ERROR
+unlisted offset in 0x0000..0x00FF                               ERROR
+any access in a fabric reset or with a bridge half in reset     ERROR
+register or kernel access                                       OKAY after wait states
+==============================================================  ========================
+
+A register access takes seven or eight wait states at the rated clocks,
+depending on the phase of ``core_clk`` against ``hclk``. Each synchronizer on
+the way that resolves late adds at most one, and a register access takes no
+more than nine in all. A kernel access takes as long plus the storage's own
+time, and a kernel write also waits while its SRAM is under update. A kernel
+read is served within three symbols under line-rate traffic, and at once when
+no symbol is in flight.
 
 An ERROR takes two cycles, ``hreadyout`` low then high, with ``hresp`` high in
-both. Every access that answers OKAY has taken effect. Every access that
-answers ERROR has had no effect, except a kernel write in flight when the core
-is reset, which may already have been written.
+both. An ERROR for the size, the alignment or the address, for a fabric reset
+or for a bridge half in reset starts in the first data cycle, with no wait
+state. An access that a core reset overtakes ends in ERROR after its wait
+states, and so does one that the slave takes before the core reset has reached
+the fabric half of the bridge. Every access that answers OKAY has taken
+effect, unless a fabric reset ended it (see below). Every access that answers
+ERROR has had no effect, except a kernel write in flight when the core is
+reset, which may already have been written.
 
-While ``hresetn`` is low, ``hreadyout`` is high from the fourth ``hclk`` edge
-after it falls, and ``hresp`` is low from the fifth.
-
-A register access takes seven wait states, or up to nine when a synchronizer
-resolves late. A kernel access takes as long plus the storage's own time, and
-a kernel write also waits while its SRAM is under update. A kernel read is
-served within three symbols under line-rate traffic, and at once when no
-symbol is in flight.
+A fabric reset lasts from the fall of ``hresetn`` until the fabric logic is
+out of reset. From the first ``hclk`` edge after ``hresetn`` falls, and for
+the rest of the fabric reset, the slave drives ``hreadyout`` 1 and ``hresp`` 0
+outside a two-cycle ERROR. That edge ends the data phase of the access in
+flight, whatever its wait states, and an ERROR in its first cycle completes
+its second. An access ended so has no effect if it is a read. A write takes
+effect if its launch edge, the second ``hclk`` edge after its address phase,
+comes before the fall of ``hresetn``, and has no effect otherwise. An address
+phase that the bus takes during the fabric reset, such as one in the first
+cycle after ``hresetn`` rises, is answered with a two-cycle ERROR and has no
+effect.
 
 Where requests meet
 -------------------
@@ -174,18 +215,30 @@ profile change, core reset                             no update until 16 symbol
 drop in the cycle of a write that clears it            ``STATUS.drop`` stays set
 ``SYMBOLS`` read while a symbol is accepted            the count before or after it; which one is free
 core reset alone                                       registers reset, pipeline cleared, ``out_valid`` 0,
-                                                       SRAM contents kept, accesses answer ERROR until
-                                                       both bridge halves are out of reset
+                                                       output data and SRAM contents kept, accesses
+                                                       answer ERROR until both bridge halves are out of
+                                                       reset. An update that the reset cuts keeps the
+                                                       write-backs made before the edge on which the
+                                                       reset acts and makes none from that edge on, so
+                                                       each kernel word holds its old or its updated
+                                                       value.
 core reset during an access                            ERROR, or OKAY if the core answered it before the
                                                        reset; a kernel write may have been written in
                                                        either case
-fabric reset alone                                     the core keeps equalizing with its registers; the
-                                                       access in flight is lost with the master's reset
-                                                       and may or may not have taken effect
-access in the first cycle after either reset ends      ERROR, however short the reset, because the
-                                                       bridge halves are still in their reset
+fabric reset alone                                     the core keeps equalizing with its registers, and
+                                                       the access in flight ends as given under
+                                                       Responses
+access in the first cycle after either reset ends      ERROR with no effect, however short the reset,
+                                                       because the slave is still in the fabric reset or
+                                                       the bridge halves are still in their reset
                                                        handshake. Later accesses answer ERROR until
-                                                       both halves are ready, then OKAY.
+                                                       both halves are ready, then OKAY. The first
+                                                       access that can answer OKAY has its address
+                                                       phase end by the 13th ``hclk`` edge after the
+                                                       later reset rises, or by the 16th when a reset
+                                                       comes again before the handshake of the one
+                                                       before it has ended. Each synchronizer on the
+                                                       way that resolves late can add a cycle.
 =====================================================  =================================================
 
 Rev C1
@@ -235,11 +288,11 @@ STATUS read data taken by the core                     C + 4
 =====================================================  =========================
 
 Here C is the first ``core_clk`` edge after the bridge's request toggle,
-which changes on the second ``hclk`` edge after the read's address phase. A
-STATUS read therefore returns ``clip`` = 1 when its address phase ends no
-more than eight core cycles (8 ns) before edge E. If you read STATUS after
-you have seen ``out_valid`` of the saturated symbol, you always see the bit.
-A read whose address phase ends earlier may return either value.
+which changes on the second ``hclk`` edge after the address phase of a read
+or write. A STATUS read therefore returns ``clip`` = 1 when its address phase
+ends no more than eight core cycles (8 ns) before edge E. If you read STATUS
+after you have seen ``out_valid`` of the saturated symbol, you always see the
+bit. A read whose address phase ends earlier may return either value.
 
 Where requests meet, rev C1 adds these cases:
 

@@ -434,8 +434,17 @@ a reset follow, so that assertion and release both reach the logic on a clock
 edge. Datapath flops have no reset. Control flops take this synchronous
 reset, and it is ORed into the enable of every clock gate that drives one, so
 a gated control flop still sees its reset. The datapath gates drive data
-registers only, and the reset stays out of their enables, so a core reset
-keeps the delay line, the product history and the output samples.
+registers only, and the reset stays out of their enables, except that it shuts
+the gate of the output registers. A core reset therefore keeps the delay line,
+the product history and the output samples. A symbol whose delivery edge is
+the edge on which the reset acts changes neither ``out_valid``, which that
+edge clears, nor the outputs.
+
+The fabric synchronizer also gives the AHB slave an early reset, high from the
+fall of ``hresetn`` until the synchronized reset ends. The synchronizer's
+first two flops clear at once, however short the pulse, and the early reset
+is their output ORed with the synchronized reset. The slave reads it as data
+on ``hclk``, and the raw ``hresetn`` reaches only the synchronizer's flops.
 
 A core reset alone clears the control registers and the pipeline, drops
 samples and holds ``out_valid`` low. The SRAM contents are kept. A fabric
@@ -446,8 +455,8 @@ the other domain's reset event. A reset event is latched in its domain and
 held until the other half acknowledges, through a synchronizer, that it has
 been reset, so no held request is replayed after a reset of one domain alone,
 however short. The AHB address phase is captured by flops without reset, and
-the slave answers ERROR to every access that arrives before both bridge halves
-are out of reset.
+the slave answers ERROR to every access that arrives in its early reset or
+before both bridge halves are out of reset.
 
 Each half sends two levels to the other through two-flop synchronizers, its
 reset event and its acknowledge. The event rises in the first cycle of the
@@ -467,17 +476,37 @@ its first transfer only three ``hclk`` cycles after that fall. Every access
 that the slave takes after the handshake therefore finds the core half out of
 reset.
 
-A half that enters reset drops its open request. The slave then answers ERROR,
-and the core half ignores the response. This also ends an access that the
-slave took in the few cycles before the event of a core reset reached it. A kernel access that the control
-registers have already passed to the storage is completed there, and the next
-request waits for it.
+Of single resets, a fabric reset shorter than an ``hclk`` cycle takes the
+longest handshake. Its event rises on the third ``hclk`` edge after the fall.
+The core's acknowledge follows within three core cycles and is first sampled
+by the fifth edge, so the event falls by the seventh. The fall of the
+acknowledge, again within three core cycles, is first sampled by the ninth
+edge, and the fabric half takes its first transfer four edges later. This
+gives the bound of the interface description, Where requests meet. After a
+core reset the chain runs the other way and ends sooner, and after a longer
+reset it starts from the release of the synchronizer and ends sooner after the
+rise. A reset that comes again during the handshake adds the wait for the
+earlier acknowledge to fall.
 
-The slave's response flops have no reset either. The master drives IDLE
-during reset, which returns them to OKAY, so ``hreadyout`` is high from the
-fourth ``hclk`` edge after ``hresetn`` falls. While the reset synchronizer
-still holds the slave after ``hresetn`` rises, and through the handshake,
-every transfer is answered with ERROR.
+A half that enters reset drops its open request, and the core half ignores
+the response of the storage. After a core reset the slave answers the open
+access with ERROR once the fabric half enters its reset, which also ends an
+access that the slave took in the few cycles before the event of the core
+reset reached it. A kernel access that the control registers have already
+passed to the storage is completed there, and the next request waits for it.
+
+The slave's response flops take the early reset instead of a reset of their
+own. From the first ``hclk`` edge after ``hresetn`` falls until the
+synchronized reset ends, they drive ``hreadyout`` 1 and ``hresp`` 0, which
+ends any data phase, and an ERROR already in its first cycle completes its
+second. An address phase that the bus takes in that time gets a two-cycle
+ERROR. A bus whose interconnect was reset with the master can take one with
+``hready`` high in the first cycle after ``hresetn`` rises, so the slave must
+answer it. The early reset also blocks the accept and the launch of a
+transfer, so a write whose launch edge, the second ``hclk`` edge after its
+address phase, does not come before the fall of ``hresetn`` never reaches the
+bridge, and ``hwdata`` is never taken from a master in reset. Through the
+handshake that follows, every transfer is answered with ERROR.
 
 The crossings are the request and response handshakes (toggle synchronizers
 with held data), the reset-event and acknowledge signals, and the two reset
@@ -488,8 +517,10 @@ Clock gates are kit ICG cells behind a wrapper, with the test enable on
 one gate opened by a register write, and ``SYMBOLS`` has one opened by each
 accepted symbol. The design is full scan with 16 chains, 15 on ``core_clk`` and 1
 on ``hclk``. The reset synchronizers are left out of the chains and bypassed
-by ``test_mode``. In mode ``func``, ``scan_en`` and ``test_mode`` are 0. In
-mode ``shift`` they are 1 and both clocks run at 10 ns.
+by ``test_mode``, except the slave's early reset, which in test mode still
+holds the slave through the second ``hclk`` edge after ``hresetn`` rises. In
+mode ``func``, ``scan_en`` and ``test_mode`` are 0. In mode ``shift`` they
+are 1 and both clocks run at 10 ns.
 
 Floorplan
 ---------
@@ -509,6 +540,10 @@ stays free of macros for the rev B output bus.
 A 20 x 20 um keep-out at the north-east corner carries a hard placement
 blockage and routing blockages on M1 to M7. Signals route on M1 to M7; M8 and
 M9 carry only the power mesh, with the block's supply pins on M9.
+
+Every pin is placed from a committed pin table (``flow/reva_pins.txt``), so
+that a change of the netlist leaves rev A's pins, and with them rev B's,
+where the hand-off views of release 1.6 put them.
 
 Size
 ----
@@ -961,10 +996,13 @@ takes its logic from that netlist into a copy of rev C1's routed database:
   scan input.
 - The new and changed nets are routed incrementally, the rest keep their
   wires, and fill is inserted again.
+- Every cell of rev C1 is kept out of repair, so that only new cells are
+  sized and only nets are buffered. The new logic is sized on placed wires
+  before the first routing, because synthesis gives the new adders its
+  smallest cells, which miss the clock by far once placed.
 - Timing and hold are repaired on the routed database in the same script,
-  in up to three rounds, with every clock cell, SRAM, spare and flip-flop
-  of rev C1 kept out of repair. Setup repair aims at 20 ps, since the new
-  adders are ripple chains that only sizing shortens.
+  in up to three rounds. Setup repair aims at 20 ps, since the new adders
+  are ripple chains that only sizing shortens.
 
 At most 1,500 instances may be added, resized or moved, as for rev B.
 Rev D keeps rev B's modes, constraints, port budgets and pins.
