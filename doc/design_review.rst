@@ -738,3 +738,60 @@ as far as the locked files allow.
        sram-collision-check`` with its negative case, a read in the cycle
        of its write on gated clocks, in CI and in the own checks of the
        low-power derivative and rev E.
+
+Ninth review: a reset of one domain
+-----------------------------------
+
+Release 1.7 closes three faults of rev A's RTL, and so of every level,
+that simulation of the reset of one domain found. Each was mended in the
+RTL, every level was laid out again from it in run r18, and each has a
+test in a unit bench that fails on the RTL of release 1.6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - H1
+     - A core reset that acts on the edge that would raise ``out_valid``
+       let the output registers load the cut symbol's values without a
+       pulse, since their clock gate left the reset out. The outputs must
+       hold their last values between pulses.
+     - high
+     - The output registers' clock gate is shut while the core reset is
+       high.
+     - The datapath bench at 5, 7 and 8 taps, which checks that the output
+       buses change only on an ``out_valid`` edge and puts resets on and
+       beside the delivery edge, with the gate forced open in reset as its
+       negative case.
+   * - H2
+     - A fabric reset shorter than the synchronizer's two edges left the
+       AHB slave in the old data phase. On a bus whose interconnect was
+       reset, and so takes the first address phase after the reset with
+       ``hready`` high, that access got the old access's response (an ID
+       read answered OKAY with STEP's value, a CTRL write answered OKAY
+       and not done) or a one-cycle ERROR.
+     - high
+     - The reset synchronizer gives the slave the reset from its fall on
+       (``rst_early``). From the first ``hclk`` edge after ``hresetn``
+       falls the slave ends its data phase with ``hreadyout`` 1 and
+       ``hresp`` 0, and it answers an address phase taken in the reset,
+       in every state, with a two-cycle ERROR.
+     - The host block's bench on a bus with a default slave: the directed
+       cases, a sweep of 240 cut accesses and 30 cut ERRORs, and a check
+       of ``hreadyout`` and ``hresp`` from the first edge after every
+       fall, with five negative cases.
+   * - H3
+     - A write whose launch edge came after ``hresetn`` fell was launched
+       with the data that a master in reset drives on ``hwdata``, so a
+       kernel word or a register took a value that nobody wrote.
+     - high
+     - ``rst_early`` cancels a launch not yet made, so a cut write leaves
+       the old value or takes the written one.
+     - The same bench: kernel and register writes cut in each data cycle
+       and by pulses within one cycle, with the launch gated by the
+       bridge reset alone as its negative case.
