@@ -59,6 +59,88 @@ proc hold_ends {} {
     return $ends
 }
 
+# Swap SLVT cells back to LVT
+# SLVT and LVT cells share footprint and pins, so a swap changes no wire.
+# The cells with the most setup slack go first, in batches, and a batch
+# that takes setup under the stage's margin is taken back.
+proc slvt_cells {} {
+    set logic 0
+    set fixed 0
+    set cells {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [[$inst getMaster] getName]
+        if {[$inst isBlock] || [string match FILLER* $master] || [string match TAPCELL* $master]
+            || [string match DECAP* $master] || [string match spare_* [$inst getName]]} {
+            continue
+        }
+        incr logic
+        if {![string match *_ASAP7_75t_SL $master] || [string match ICG* $master]} {
+            continue
+        }
+        set clocked 0
+        set slack 1e9
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+                set clocked 1
+            }
+            if {[$iterm isOutputSignal]} {
+                set value [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] slack_max]
+                if {[string is double -strict $value] && $value < $slack} {
+                    set slack $value
+                }
+            }
+        }
+        if {$clocked} {
+            incr fixed
+        } else {
+            lappend cells [list [$inst getName] $slack $master]
+        }
+    }
+    return [list $logic $fixed $cells]
+}
+
+proc worst_setup {} {
+    set worst 1e9
+    foreach corner {slow fast} {
+        set worst [expr {min($worst, [sta::worst_slack_scene [sta::find_scene $corner] max] * 1e12)}]
+    }
+    return $worst
+}
+
+if {$slvt_limit_pct ne "" && $eco_mode eq "func"} {
+    lassign [slvt_cells] logic fixed cells
+    set slvt_target [expr {int(floor(($slvt_limit_pct - 2.0) / 100.0 * $logic))}]
+    set slvt_count [expr {[llength $cells] + $fixed}]
+    puts [format "eco: %d of %d logic cells are SLVT, %d of them on clock nets, %.2f%%, target %d" \
+        $slvt_count $logic $fixed [expr {100.0 * $slvt_count / $logic}] $slvt_target]
+    set queue [lsort -real -decreasing -index 1 $cells]
+    set swapped 0
+    set batch 1000
+    while {$slvt_count - $swapped > $slvt_target && [llength $queue] > 0 && $batch >= 50} {
+        set take [expr {min($batch, $slvt_count - $swapped - $slvt_target)}]
+        set group [lrange $queue 0 [expr {$take - 1}]]
+        foreach cell $group {
+            lassign $cell name slack master
+            replace_cell $name [string map {_ASAP7_75t_SL _ASAP7_75t_L} $master]
+        }
+        set worst [worst_setup]
+        if {$worst < $setup_margin} {
+            foreach cell $group {
+                lassign $cell name slack master
+                replace_cell $name $master
+            }
+            set batch [expr {$batch / 2}]
+            puts [format "eco: %d swaps taken back, setup %.1f ps" [llength $group] $worst]
+            continue
+        }
+        set queue [lrange $queue $take end]
+        incr swapped [llength $group]
+        puts [format "eco: %d SLVT cells swapped to LVT, setup %.1f ps" $swapped $worst]
+    }
+    puts [format "eco: SLVT share %.2f%% after %d swaps" [expr {100.0 * ($slvt_count - $swapped) / $logic}] $swapped]
+}
+
 set before [failures]
 puts "eco: failing before repair: $before"
 report_checks -path_delay min_max -group_path_count 20 -format end > $report_dir/${eco_output}_before.rpt
@@ -68,7 +150,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report_
 # The stage then copies the routed database with its figures, so that it can
 # stand in every run of the flow.
 if {[tcl::mathop::+ {*}[dict values $before]] == 0} {
-    puts "eco: nothing fails, the routed layout is kept"
+    puts "eco: nothing fails, the routed wires are kept"
     write_summary $eco_output [summary_value $eco_input overflow] [summary_value $eco_input router_violations]
     save_routed_stage $eco_output
     file copy -force $layout_dir/$eco_input.spef $layout_dir/$eco_output.spef

@@ -21,6 +21,12 @@ set grade_modes {func_fast shift_fast}
 # need it at 909 ps. LVT stays first and gives the flops.
 set grade_synth_vt SLVT
 
+# SLVT budget of the grade
+# The tree stage's setup repair swaps cells to SLVT across the design, more
+# than its paths need, so the routed-layout repair swaps back the cells with
+# the most slack.
+set slvt_limit_pct 32
+
 # Floorplan
 # The footprint, the keep-out and the SRAM places are rev A's. The netlist
 # of the grade has its own area, so it may fill the frozen core within two

@@ -73,6 +73,12 @@ set scan_out_buffer BUFx2_ASAP7_75t_L
 set dont_use_cells {*_ASAP7_75t_R DFFHQx4* DFFLQ* SDF* DHL* DLL* ICG* *x1p*_ASAP7* *xp*_ASAP7*}
 set place_density 0.60
 
+# SLVT budget
+# A level that names a share of SLVT logic cells, in percent, gets SLVT cells
+# swapped back to LVT on its routed layout until it lies two points under it.
+# Rev A's synthesis uses no SLVT, so it names none.
+set slvt_limit_pct ""
+
 # Spare cells
 # A level with spares designed in names the grid pitch in um and the cells
 # of one group, tag and master. Rev A has none.
