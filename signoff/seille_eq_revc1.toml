@@ -50,8 +50,8 @@ output_ns = [0.0, 0.4]
 [frozen]
 start = "$revc/9_revc.def"
 keep = ["ports", "clock_tree", "base_layers", "pins", "pin_order", "outline"]
-except = ["spare_30_dff1", "spare_28_dff0"]
-reason = "the ECO makes spare_30_dff1, beside the merge tree, the register of the clip set term and spare_28_dff0, beside STATUS, the sticky clip bit; both become sinks of ungated core_clk leaves, and no clock cell changes"
+except = ["spare_30_dff0", "spare_29_dff0"]
+reason = "the ECO makes spare_30_dff0, beside the merge tree, the register of the clip set term and spare_29_dff0, beside STATUS, the sticky clip bit; both become sinks of ungated core_clk leaves, and no clock cell changes"
 
 # Metal-only change
 [[goal]]
