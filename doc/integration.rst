@@ -411,20 +411,20 @@ constraints and port budgets. Its registers are in the Seille-EQ interface
 description: ``STATUS`` gains bit 2, ``clip``, and ``ID`` reads revision
 0x02, so your software can tell rev C1 from the earlier levels.
 
-The ECO uses 19 spare cells of four groups and reroutes 44 nets. Two spare
+The ECO uses 19 spare cells of five groups and reroutes 45 nets. Two spare
 flip-flops become registers, and their clock pins join ungated ``core_clk``
 leaves. No clock cell changes:
 
 ===================  =======================================  ============
 spare                register                                 chain
 ===================  =======================================  ============
-``spare_30_dff1``    ``clip_set``, the set term, beside the   7, position
-                     merge tree                               353
-``spare_28_dff0``    ``clip``, the sticky bit, beside STATUS  2, position
-                                                              224
+``spare_30_dff0``    ``clip_set``, the set term, beside the   10, position
+                     merge tree                               202
+``spare_29_dff0``    ``clip``, the sticky bit, beside STATUS  5, position
+                                                              218
 ===================  =======================================  ============
 
-Chains 2 and 7 therefore have 517 flops in rev C1, and the chain list in
+Chains 5 and 10 therefore have 517 flops in rev C1, and the chain list in
 the views gives every chain. Every other chain, the scan ports and the test
 modes are as in rev A. Each new flop has a spare buffer ahead of its scan
 input for hold at the fast corner. Positions count from ``scan_in`` at 0.

@@ -650,3 +650,85 @@ in um2. A record of each run is beside this table.
      - 0
      - as r14
      - signoff_r15
+   * - r16, all levels
+     - commit f57839b, the reset mend
+     - first layouts, stopped
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - signoff_r17
+   * - r17, all levels
+     - commit 8c205b8
+     - layouts of rev A to rev C1; rev D's ECO failed setup, rev B's pin
+       table check failed; stopped
+     - -1.6 (rev D's stage)
+     - -1.6
+     - +5.4 (rev D's stage)
+     - 0
+     - 0
+     - not kept
+     - signoff_r17
+   * - r18, rev B
+     - commit c37ade7, new layout from the mended RTL
+     - sign-off, PASS
+     - +37.1
+     - 0
+     - +5.2
+     - 0
+     - 0
+     - 9,194 (sign-off's count)
+     - signoff_r18
+   * - r18, rev C1
+     - metal-only ECO on r18's rev C
+     - sign-off, FAIL (frozen, spare names)
+     - +37.1
+     - 0
+     - +5.2
+     - 0
+     - 0
+     - 9,297 (spares included)
+     - signoff_r18
+   * - r18, grade
+     - new layout
+     - sign-off, PASS; own SLVT check failed (34.04%)
+     - +31.3 at 909 ps
+     - 0
+     - +6.0
+     - 0
+     - 0
+     - 9,187 (sign-off's count)
+     - signoff_r18
+   * - r18, compact
+     - new layout
+     - sign-off, PASS
+     - +37.1
+     - 0
+     - +3.9
+     - 0
+     - 0
+     - 9,252 (sign-off's count, spares included)
+     - signoff_r18
+   * - r18, low-power
+     - new layout
+     - sign-off, PASS
+     - +36.7
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - 9,075 (sign-off's count)
+     - signoff_r18
+   * - r18, rev A, rev C, rev D, rev E
+     - new layouts (rev D's ECO: 1,223 touched, +20.5 ps into a new flop)
+     - sign-off killed for lack of memory (rev A, rev C) or not ended;
+       stopped
+     - not kept
+     - not kept
+     - not kept
+     - 0
+     - 0
+     - not kept
+     - signoff_r18
