@@ -82,6 +82,17 @@ faults=(
   "error_priority:first access after a fabric reset answered a one-cycle ERROR"
   "first_write:first access after a fabric reset took effect"
   "shared_coverage:shared-bus cases were not all reached"
+  # The raw reset let through the bypass, as test_mode at 1 on one AO22 pin
+  # would, ends each reset at its rise and misses pulses within a cycle
+  "bypass_core:core reset missing"
+  "bypass_fabric:fabric reset missing"
+  "align_short:fabric reset acting"
+  "reset_length_coverage:fabric reset length cases were not all reached"
+  # Loading hrdata in the wait cycles instead of on the response shows at the
+  # ports only outside the last cycle of a read
+  "hrdata_enable:hrdata changed from .* without a response or fabric_rst"
+  "hrdata_value:on a response edge"
+  "hrdata_reset:in fabric_rst, not cleared"
   "watchdog:watchdog"
 )
 for entry in "${faults[@]}"; do

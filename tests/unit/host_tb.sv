@@ -648,6 +648,142 @@ module host_tb;
     rule_check = 1'b0;
   end
 
+  // Reset length, core (0) and fabric (1)
+  // The logic is in reset on an edge exactly when its reset input was low at
+  // some time between the fourth and the second edge before it. A reset thus
+  // acts from the third edge after the fall to the fourth after the rise, and
+  // a pulse within a cycle or a reset that falls again before it has ended
+  // needs no case of its own. No synchronizer resolves late in simulation, so
+  // the check is exact. An input change at the instant of an edge can be
+  // taken on either side of it, so the edges that depend on one are not judged.
+  string   reset_name [2] = '{"core", "fabric"};
+  string   reset_clock [2] = '{"core_clk", "hclk"};
+  string   reset_input [2] = '{"core_rst_n", "hresetn"};
+  bit      reset_low_seen [2] = '{1'b1, 1'b1};
+  bit      reset_low_window [2][2] = '{'{1'b1, 1'b1}, '{1'b1, 1'b1}};
+  bit      reset_low_oldest [2] = '{1'b1, 1'b1};
+  bit      reset_change_at_edge [2][5];
+  realtime reset_edge_time [2] = '{-1.0, -1.0};
+  realtime reset_change_time [2] = '{-1.0, -1.0};
+  int      reset_edge_count [2];
+  int      reset_fall_edge [2];
+  int      reset_rise_edge [2];
+  int      count_short_pulses [2];
+  int      count_early_falls [2];
+  int      count_reset_edges [2];
+  int      count_skipped_edges [2];
+
+  // Record a change of a reset input
+  function automatic void reset_input_change(int domain, logic level);
+    reset_change_time[domain] = $realtime;
+    if ($realtime == reset_edge_time[domain]) begin
+      reset_change_at_edge[domain][0] = 1'b1;
+    end
+    if (!level) begin
+      reset_low_seen[domain] = 1'b1;
+      reset_fall_edge[domain] = reset_edge_count[domain];
+      if (reset_edge_count[domain] - reset_rise_edge[domain] < 4) begin
+        count_early_falls[domain]++;
+      end
+    end else begin
+      reset_rise_edge[domain] = reset_edge_count[domain];
+      if (reset_rise_edge[domain] == reset_fall_edge[domain]) begin
+        count_short_pulses[domain]++;
+      end
+    end
+  endfunction
+
+  // Judge the synchronized reset that the logic samples on an edge
+  function automatic void reset_edge(int domain, logic level, logic synchronized);
+    bit    started;
+    bit    expected;
+    bit    ambiguous;
+    string state;
+    reset_edge_count[domain]++;
+    reset_edge_time[domain] = $realtime;
+    for (int k = 4; k > 0; k--) begin
+      reset_change_at_edge[domain][k] = reset_change_at_edge[domain][k - 1];
+    end
+    reset_change_at_edge[domain][0] = $realtime == reset_change_time[domain];
+
+    // Judge from the fifth edge on, as the align flops have no reset value
+    started = reset_edge_count[domain] > 4;
+    expected = reset_low_oldest[domain] || reset_low_window[domain][1];
+    ambiguous = reset_change_at_edge[domain][2] || reset_change_at_edge[domain][3] || reset_change_at_edge[domain][4];
+    if (started && ambiguous) begin
+      count_skipped_edges[domain]++;
+    end else if (started && synchronized !== expected) begin
+      state = (synchronized === 1'b1) ? "acting" : "missing";
+      fail($sformatf("%s reset %s on the %s edge %0d after the fall of %s%s", reset_name[domain], state, reset_clock[domain],
+                     reset_edge_count[domain] - reset_fall_edge[domain], reset_input[domain],
+                     (reset_rise_edge[domain] < reset_fall_edge[domain]) ? ""
+                     : $sformatf(" and %0d after its rise", reset_edge_count[domain] - reset_rise_edge[domain])));
+    end else if (started && expected) begin
+      count_reset_edges[domain]++;
+    end
+
+    // Shift the intervals between edges
+    reset_low_oldest[domain] = reset_low_window[domain][1];
+    reset_low_window[domain][1] = reset_low_window[domain][0];
+    reset_low_window[domain][0] = reset_low_seen[domain];
+    reset_low_seen[domain] = !level;
+  endfunction
+
+  always @(core_rst_n) begin
+    reset_input_change(0, core_rst_n);
+  end
+
+  always @(hresetn) begin
+    reset_input_change(1, hresetn);
+  end
+
+  always @(posedge core_clk) begin
+    reset_edge(0, core_rst_n, core_rst);
+  end
+
+  always @(posedge hclk) begin
+    reset_edge(1, hresetn, fabric_rst);
+  end
+
+  // Slave read data held between responses
+  // The slave loads hrdata only on an edge where it waits on an access
+  // (hreadyout 0, hresp 0) and the bridge delivers the response, for a write
+  // as for a read, and clears it on an edge in fabric_rst. The ports need
+  // hrdata only in the last cycle of a read, so this is checked inside.
+  bit          hold_armed = 1'b0;
+  bit          hold_check = 1'b0;
+  bit          hold_response;
+  bit          hold_reset;
+  logic [31:0] hold_before;
+  logic [31:0] hold_rdata;
+  int          count_held_waits = 0;
+  int          count_loads = 0;
+
+  always @(posedge hclk) begin
+    hold_check = hold_armed;
+    hold_response = !dut_hreadyout && !dut_hresp && dut.u_bridge_fabric.response;
+    hold_reset = fabric_rst;
+    hold_before = dut_hrdata;
+    hold_rdata = dut.u_bridge_core.response_rdata;
+    if (!dut_hreadyout && !dut_hresp && !dut.u_bridge_fabric.response && !fabric_rst && hold_rdata !== hold_before) begin
+      count_held_waits++;
+    end
+    hold_armed = hold_armed || fabric_rst;
+  end
+
+  always @(negedge hclk) begin
+    if (hold_check && hold_reset && dut_hrdata !== 32'd0) begin
+      fail($sformatf("hrdata %h in fabric_rst, not cleared", dut_hrdata));
+    end else if (hold_check && hold_response && dut_hrdata !== hold_rdata) begin
+      fail($sformatf("hrdata %h on a response edge, response data %h", dut_hrdata, hold_rdata));
+    end else if (hold_check && !hold_reset && !hold_response && dut_hrdata !== hold_before) begin
+      fail($sformatf("hrdata changed from %h to %h without a response or fabric_rst", hold_before, dut_hrdata));
+    end else if (hold_check && hold_response && dut_hrdata !== hold_before) begin
+      count_loads++;
+    end
+    hold_check = 1'b0;
+  end
+
   // Storage model with a random answer time
   int         storage_delay = 0;
   bit         storage_active = 1'b0;
@@ -989,7 +1125,10 @@ module host_tb;
       issue(t);
       repeat ($urandom_range(2, 6)) @(posedge hclk);
     end
-    #($urandom_range(0, 2000) / 1000.0);
+
+    // Keep the delay above zero, because the simulator passes a reset input
+    // changed after a zero delay to the logic only on its next clock edge
+    #($urandom_range(1, 2001) / 1000.0);
 
     // Pulse the reset and access in the first cycle after it
     width = short_pulse ? 0.7 : 20.0 + $urandom_range(0, 20000) / 1000.0;
@@ -1194,6 +1333,36 @@ module host_tb;
     drive_at_release = 1'b0;
   endtask
 
+  // Test: trains of reset pulses of random width and spacing in one domain
+  // Half the pulses are shorter than a cycle, and most gaps end before the
+  // last reset has ended.
+  task automatic test_reset_train(int domain);
+    realtime period = domain ? 2.502 : 1.0;
+    realtime width;
+    $display("%0.1f ns: %s reset trains", $realtime, reset_name[domain]);
+    for (int train = 0; train < 8; train++) begin
+      wait_ready();
+      #(period * $urandom_range(5, 95) / 100.0);
+      repeat ($urandom_range(3, 6)) begin
+        width = period * ($urandom_range(0, 1) ? $urandom_range(5, 50) : $urandom_range(100, 600)) / 100.0;
+        if (domain) begin
+          hresetn = 1'b0;
+        end else begin
+          core_rst_n = 1'b0;
+        end
+        #(width);
+        if (domain) begin
+          hresetn = 1'b1;
+        end else begin
+          core_rst_n = 1'b1;
+        end
+        #(period * $urandom_range(5, 600) / 100.0);
+      end
+    end
+    wait_ready();
+    read_all_registers();
+  endtask
+
   // Checks that must fail when a fault is injected
   initial begin
     void'($value$plusargs("fault=%s", fault));
@@ -1224,6 +1393,42 @@ module host_tb;
     // Launch a write whatever the fabric reset does
     if (fault == "launch") begin
       force dut.u_slave.launch = dut.u_slave.launching && !dut.u_slave.bridge_rst;
+    end
+
+    // Pass the raw reset through the bypass as well, as test_mode at 1 on one
+    // pin of the AO22 would
+    if (fault == "bypass_core") begin
+      force u_core_reset.u_bypass.A1 = 1'b1;
+    end
+    if (fault == "bypass_fabric") begin
+      force u_fabric_reset.u_bypass.A1 = 1'b1;
+    end
+  end
+
+  // Take the reset from the first align flop, one edge early at both ends
+  always @(u_fabric_reset.align_n) begin
+    if (fault == "align_short") begin
+      force u_fabric_reset.u_bypass.B2 = u_fabric_reset.align_n[0];
+    end
+  end
+
+  // Load hrdata in every wait cycle without a response and not on it, spoil
+  // one bit of what it takes, or keep it through fabric_rst
+  logic [31:0] faulty_hrdata = 32'd0;
+  bit          faulty_load;
+
+  always @(posedge hclk) begin
+    faulty_load = dut.u_slave.waiting && (dut.u_slave.response ^ (fault == "hrdata_enable"));
+    if (fabric_rst && fault != "hrdata_reset") begin
+      faulty_hrdata <= 32'd0;
+    end else if (faulty_load) begin
+      faulty_hrdata <= dut.u_slave.response_rdata ^ {31'd0, fault == "hrdata_value"};
+    end
+  end
+
+  always @(faulty_hrdata) begin
+    if (fault == "hrdata_enable" || fault == "hrdata_value" || fault == "hrdata_reset") begin
+      force dut.u_slave.hrdata = faulty_hrdata;
     end
   end
 
@@ -1344,6 +1549,20 @@ module host_tb;
     if (count_shared_first < 200 || count_cut_kept < 20 || count_cut_written < 20) begin
       fail("the shared-bus cases were not all reached");
     end
+
+    if (fault != "reset_length_coverage") begin
+      test_reset_train(0);
+      test_reset_train(1);
+    end
+    for (int domain = 0; domain < 2; domain++) begin
+      $display("%s reset: %0d edges in reset judged, %0d pulses within a cycle, %0d falls before the last reset ended, %0d edges at an input change not judged",
+               reset_name[domain], count_reset_edges[domain], count_short_pulses[domain], count_early_falls[domain], count_skipped_edges[domain]);
+      if (count_short_pulses[domain] < 4 || count_early_falls[domain] < 8) begin
+        fail($sformatf("the %s reset length cases were not all reached", reset_name[domain]));
+      end
+    end
+    $display("hrdata: %0d loads on a response, %0d wait edges with other response data",
+             count_loads, count_held_waits);
     if (failures == 0) begin
       $display("BENCH PASS");
     end else begin
