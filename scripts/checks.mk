@@ -504,8 +504,8 @@ OWN_CHECKS = scan-shift-check chain-list-check reset-x-check slvt-check clock-tr
 	floorplan-check-negative \
 	pin-table-check-negative $(if $(GRADE),,sram-model-check-negative)
 endif
-# Rev E's four-state reset runs have a key of their own in the pending
-# list, which holds the miss of its netlists.
+# Rev E's four-state reset runs have a key of their own, so that a miss of
+# its netlists can stand in the pending list apart from the other levels'.
 .PHONY: reve-reset-x-check
 reve-reset-x-check:
 	@$(MAKE) --no-print-directory reset-x-check
