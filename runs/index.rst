@@ -732,3 +732,93 @@ in um2. A record of each run is beside this table.
      - 0
      - not kept
      - signoff_r18
+   * - r19, rev A
+     - commit d31fa05, new layout from the mended RTL
+     - sign-off, PASS
+     - +37.1
+     - 0
+     - +5.2
+     - 0
+     - 0
+     - 9,194 (sign-off's count)
+     - signoff_r19
+   * - r19, rev B
+     - I/O ECO on r19 rev A
+     - sign-off, PASS
+     - +37.1
+     - 0
+     - +5.2
+     - 0
+     - 0
+     - 9,194 (sign-off's count)
+     - signoff_r19
+   * - r19, rev C
+     - spares on r19 rev B
+     - sign-off, PASS
+     - +37.1
+     - 0
+     - +5.2
+     - 0
+     - 0
+     - 9,297 (spares included)
+     - signoff_r19
+   * - r19, rev C1
+     - metal-only ECO on r19 rev C
+     - sign-off, PASS
+     - +37.1
+     - 0
+     - +5.2
+     - 0
+     - 0
+     - 9,297 (spares included)
+     - signoff_r19
+   * - r19, rev D
+     - ECO on r19 rev C1, patched RTL
+     - sign-off, OPEN (equiv)
+     - +44.4
+     - 0
+     - +5.2
+     - 0
+     - 0
+     - 9,437 (spares included)
+     - signoff_r19
+   * - r19, grade
+     - new layout, SLVT swapped back to 31.01%
+     - sign-off, PASS
+     - +31.3 at 909 ps
+     - 0
+     - +6.0
+     - 0
+     - 0
+     - 9,187 (sign-off's count)
+     - signoff_r19
+   * - r19, compact
+     - new layout
+     - sign-off, PASS
+     - +37.1
+     - 0
+     - +3.9
+     - 0
+     - 0
+     - 9,252 (sign-off's count, spares included)
+     - signoff_r19
+   * - r19, low-power
+     - new layout
+     - sign-off, PASS
+     - +36.7
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - 9,075 (sign-off's count)
+     - signoff_r19
+   * - r19, rev E
+     - new layout
+     - sign-off, PASS
+     - +41.5
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 9,290 (sign-off's count, spares included)
+     - signoff_r19
