@@ -119,9 +119,9 @@ The timing models leave out the path exceptions that name ``-through`` or
 ``-to`` points. This can only make a model tighter than the block.
 
 The area in each timing model is not the block's footprint. It is the
-area of its instances as the model's writer sums them: 11,900 um2 for rev A
-and rev B and 11,920 um2 for the grade (run r7), close to the standard
-cells and the twelve SRAMs together (9,148 and 2,809 um2 in rev A). Reserve
+area of its instances as the model's writer sums them: 11,946 um2 for rev A
+and rev B and 11,939 um2 for the grade (run r19), close to the standard
+cells and the twelve SRAMs together (9,194 and 2,809 um2 in rev A). Reserve
 the die, 184.572 x 124.470 um (22,974 um2), for every revision and the
 grade; the abstract gives that outline.
 
@@ -152,9 +152,9 @@ Your top level's budgets assume a ``core_clk`` insertion delay of at most
 among them. The ECO of rev B leaves the clock tree as it is, so both
 revisions have the same tree. The clock tree check (``make
 clock-tree-check``) measures both figures on the routed layout of the final
-run (r6): insertion 254 ps at SS and 146 ps at FF, skew 41 ps at SS and 23 ps
-at FF. The sign-off command reads a mean ``core_clk`` arrival of 224 ps at
-SS and 133 ps at FF, which is what the port budgets count from.
+run (r19): insertion 260 ps at SS and 148 ps at FF, skew 45 ps at SS and 24 ps
+at FF. The sign-off command reads a mean ``core_clk`` arrival of 225 ps at
+SS and 135 ps at FF, which is what the port budgets count from.
 
 The two clocks meet only in the bridge between the AHB-Lite slave and the
 core, through synchronizers, so you need no timing between them at the top
@@ -321,8 +321,8 @@ order  port               x (um)
 57     ``out_s1_q[13]``   160.572
 =====  =================  =========
 
-The positions come from the rev B layout of run r6 (the same as in r5 and
-r7). ``flow/revb_pins.txt`` lists every pin of rev B, written from its
+The positions come from the rev B layout of run r6 (the same as in r5, r7
+and r19). ``flow/revb_pins.txt`` lists every pin of rev B, written from its
 routed layout, and the 1.1 GHz grade places its pins from it.
 
 Power
@@ -330,8 +330,8 @@ Power
 
 The power figure in the README comes from the workload run of the testbench
 at 1.0 GHz for rev A and rev B, and at 1.1 GHz for the grade, and it is an
-estimate (see Estimates): 118.4 mW for the revisions and 130.8 mW for the
-grade, of which leakage at TT is 1.63 mW and 1.75 mW (run r7).
+estimate (see Estimates): 118.4 mW for the revisions and 131.1 mW for the
+grade, of which leakage at TT is 1.62 mW and 1.75 mW (run r19).
 
 Test
 ----
@@ -392,9 +392,9 @@ The groups stand on a grid of tiles of about 20 um over the core, one at
 each tile's centre. The tile in the keep-out has none. Where a tile's
 centre falls on an SRAM, a group stands beside each of the SRAM's long
 sides instead. Rev C has 59 groups and 767 spare cells (102 um2), and
-every logic cell lies within 14.0 um of a group's centre (``make
+every logic cell lies within 14.2 um of a group's centre (``make
 revc-reach``, against a limit of 15 um). The layout picture of rev C
-(``make picture-revc``, here drawn from run r10's layout) marks each group
+(``make picture-revc``, here drawn from run r19's layout) marks each group
 with a yellow square.
 
 .. image:: layout_revc.png
@@ -426,8 +426,9 @@ spare                register                                 chain
 
 Chains 5 and 10 therefore have 517 flops in rev C1, and the chain list in
 the views gives every chain. Every other chain, the scan ports and the test
-modes are as in rev A. Each new flop has a spare buffer ahead of its scan
-input for hold at the fast corner. Positions count from ``scan_in`` at 0.
+modes are as in rev A. For hold at the fast corner, ``clip_set`` has two
+spare buffers ahead of its scan input, and ``clip`` needs none. Positions
+count from ``scan_in`` at 0.
 
 The 1.1 GHz grade
 -----------------
@@ -438,7 +439,7 @@ built by ``make GRADE=fast`` from the released RTL, unpatched, with the
 stage scripts of rev A and the settings of ``flow/grade_fast.tcl``, and
 signed off at its own level (``signoff/seille_eq_fast.toml``), with
 ``SIGNOFF PASS`` from release 1.1.1 on (run r8); its layout and views are
-those of release 1.1. Its views are those of the table above, written into
+those of run r19. Its views are those of the table above, written into
 ``build/handoff/fast/``.
 
 =====================  ===================================================
@@ -462,10 +463,10 @@ AHB-Lite               1.0 ns in and out, as rev A
 =====================  ===================================================
 
 The grade's clock tree is its own. The clock tree check measures an
-insertion of 274 ps at SS and 160 ps at FF and a skew of 35 ps and 21 ps on
-its routed layout (runs r7 and r8), within the same limits of 350 ps and 80 ps, and
-the sign-off command reads a mean ``core_clk`` arrival of 234 ps at SS and
-142 ps at FF, which its port budgets count from.
+insertion of 263 ps at SS and 149 ps at FF and a skew of 48 ps and 26 ps on
+its routed layout (run r19), within the same limits of 350 ps and 80 ps, and
+the sign-off command reads a mean ``core_clk`` arrival of 227 ps at SS and
+135 ps at FF, which its port budgets count from.
 
 The grade's cells differ from the revisions': synthesis maps it at 909 ps
 with SLVT beside LVT, so its netlist, flops' names aside, and its clock
@@ -483,7 +484,7 @@ line with a smaller slot: rev A's synthesized netlist, byte for byte, laid
 out again at 1.0 GHz in a smaller outline with spare cells designed in. It
 is built by ``make GRADE=compact`` with the settings of
 ``flow/grade_compact.tcl``, signed off at its own level
-(``signoff/seille_eq_compact.toml``) with ``SIGNOFF PASS`` in run r11, and
+(``signoff/seille_eq_compact.toml``) with ``SIGNOFF PASS`` in run r19, and
 its views are those of the table above, written into
 ``build/handoff/compact/`` by ``make GRADE=compact views``, with its spare
 inventory as ``seille_eq_spares.txt`` in rev C's format. Its function,
@@ -514,20 +515,20 @@ supplies               as rev A: ``VDD`` and ``VSS`` on the M9 straps
 spare cells            59 groups of 13 cells (767), named
                        ``spare_<group>_<cell>``, every input on the
                        group's tie-low cell and every output open, every
-                       logic cell within 14.63 um of a group
+                       logic cell within 14.52 um of a group
 =====================  ===================================================
 
 The derivative's clock tree is its own. The clock tree check measures an
-insertion of 259.7 ps at SS and 146.8 ps at FF and a skew of 35.8 ps and
-20.2 ps on its routed layout (run r11), within the limits of 350 ps and
-80 ps, and the sign-off command reads a mean ``core_clk`` arrival of 232 ps
-at SS and 137 ps at FF, which its port budgets count from. Its SRAMs are
-clocked at 223.9 to 229.1 ps at SS, ahead of the flops.
+insertion of 258.5 ps at SS and 146.2 ps at FF and a skew of 43.6 ps and
+23.7 ps on its routed layout (run r19), within the limits of 350 ps and
+80 ps, and the sign-off command reads a mean ``core_clk`` arrival of 228 ps
+at SS and 135 ps at FF, which its port budgets count from. Its SRAMs are
+clocked at 214.9 to 224.5 ps at SS, ahead of the flops.
 
 The spares stay off the scan chains: its 16 chains hold the same 7,844
 flops as rev A's, in an order of their own, and the chain list is the
 layout's own (``build/layout_compact/scan_chains.txt``). Its power at the
-workload is rev B's within 0.1%, 118.4 mW at TT with 1.63 mW of leakage
+workload is rev B's within 0.1%, 118.3 mW at TT with 1.64 mW of leakage
 (an estimate, as for the other levels).
 
 Rev D
@@ -585,12 +586,12 @@ ECO
 ~~~
 
 The ECO adds the 100 flip-flops of the link-quality unit and its logic
-(956 cells with the scan hold and repair buffers), removes 85 cells of rev
-C1's read and decode logic that the new cones replace, resizes 7 and moves
-7, so 970 instances are touched of the 1,500 allowed. It uses no spare
-cells; rev C's 767 spares stay free for later changes. No clock cell
-changes. The new flip-flops hang on 14 ungated ``core_clk`` leaves,
-at most ten to a leaf, and every core chain gains six to eight of them:
+(1,199 cells with the scan hold and repair buffers), removes 85 cells of
+rev C1's read and decode logic that the new cones replace, resizes none and
+moves 24, so 1,223 instances are touched of the 1,500 allowed. It uses no
+spare cells; the 748 spares that rev C1 leaves stay free for later changes. No clock cell
+changes. The new flip-flops hang on 10 ungated ``core_clk`` leaves,
+at most ten to a leaf, and every core chain gains six or seven of them:
 
 =====================  ===================================================
 item                   rev D
@@ -646,12 +647,12 @@ view:
 =======================================  ==========  ==========
 figure (mW)                              rev B       derivative
 =======================================  ==========  ==========
-streaming at line rate (1,712 to         127.4       100.0
+streaming at line rate (1,712 to         127.3       100.3
 11,308 ns)
-whole workload run, preload, drain and   118.4       81.3
+whole workload run, preload, drain and   118.4       81.5
 readback included
 SRAMs, of that at line rate              90.8        63.9
-leakage                                  1.63        1.62
+leakage                                  1.62        1.63
 =======================================  ==========  ==========
 
 The lower power also lowers the static IR drop at line rate, from 1.50% to
@@ -666,16 +667,16 @@ open during scan shift, so the tester sees the SRAM clocks as on rev B.
 
 Inside the block the SRAM clock pins now arrive through their gates. Each
 gate is clocked one level up the tree, so the SRAM pins still arrive early
-in the flops' spread: 204 to 250 ps at SS and 119 to 146 ps at FF, against
-flops at 248 to 280 ps and 144 to 165 ps. The clock tree check counts the
-SRAM pins among the sinks, which gives an insertion of 279.5 ps at SS and
-164.5 ps at FF and a skew of 75.1 ps and 45.0 ps, within the limits of
-350 ps and 80 ps. The skew is larger than rev B's 41 ps because the SRAM
-pins lead the flops, and it leaves 4.9 ps of the limit at SS. The mean
+in the flops' spread: 203 to 230 ps at SS and 120 to 130 ps at FF, against
+flops at 230 to 255 ps and 128 to 143 ps. The clock tree check counts the
+SRAM pins among the sinks, which gives an insertion of 254.7 ps at SS and
+142.9 ps at FF and a skew of 51.3 ps and 22.9 ps, within the limits of
+350 ps and 80 ps. The skew is larger than rev B's 45 ps because the SRAM
+pins lead the flops, and it leaves 28.7 ps of the limit at SS. The mean
 ``core_clk`` arrival at the flops, which the port budgets count from, is
-244 ps at SS and 149 ps at FF, against rev B's 224 ps and 133 ps, so a
-top that balanced its own clock to rev B's arrival must allow 20 ps more
-for this derivative. The timing models in the views carry the new arrival.
+223 ps at SS and 131 ps at FF, against rev B's 225 ps and 135 ps, so a
+top that balanced its own clock to rev B's arrival needs no change for
+this derivative. The timing models in the views carry the new arrival.
 
 Rev E
 -----
@@ -729,29 +730,28 @@ come from its abstract view:
 =======================================  ==========  ==========
 figure (mW)                              low-power   rev E
 =======================================  ==========  ==========
-streaming at line rate (1,712 to         99.98       100.82
+streaming at line rate (1,712 to         100.31      100.78
 11,308 ns)
-whole workload run, preload, drain and   81.29       81.67
+whole workload run, preload, drain and   81.52       81.62
 readback included
-leakage                                  1.62        1.63
+leakage                                  1.63        1.64
 =======================================  ==========  ==========
 
-Rev E draws 0.84 mW more than the low-power derivative at line rate, for
-rev D's link-quality unit, the spares' leakage and its longer hold repair
-at the SRAM inputs. The static IR drop at line rate is 1.04% of the
-supply.
+Rev E draws 0.47 mW more than the low-power derivative at line rate,
+mostly for rev D's link-quality unit. The static IR drop at line rate is
+1.04% of the supply.
 
 SRAM clock arrival
 ~~~~~~~~~~~~~~~~~~
 
 Each SRAM clock pin arrives through its port's clock gate, and each gate
 is clocked from a leaf of the tree, as every other clock gate is. On the
-routed layout the SRAM pins arrive at 222 to 242 ps at SS and 124 to
-137 ps at FF, against flops at 232 to 261 ps and 130 to 147 ps. The clock
-tree check counts the SRAM pins among the sinks: insertion is 260.7 ps at
-SS and 147.0 ps at FF, and skew 38.6 ps and 23.1 ps, which keeps more
+routed layout the SRAM pins arrive at 214 to 228 ps at SS and 120 to
+127 ps at FF, against flops at 232 to 255 ps and 128 to 145 ps. The clock
+tree check counts the SRAM pins among the sinks: insertion is 254.5 ps at
+SS and 144.9 ps at FF, and skew 40.5 ps and 25.2 ps, which keeps more
 than the 15 ps margin that rev E holds of the 80 ps limit. The mean
 ``core_clk`` arrival at the port registers, which the port budgets count
-from, is 226.5 ps at SS and 133.7 ps at FF, within a few picoseconds of
+from, is 225.1 ps at SS and 132.6 ps at FF, within a few picoseconds of
 rev B's, so a top balanced to rev B's arrival needs no change. The timing
 models in the views carry these arrivals.

@@ -568,7 +568,7 @@ linear path has five taps per path (``h[0]`` to ``h[4]``). The table comes
 from the first synthesis, which filled the kernel SRAMs in unit order and
 left K3 out at 5 and 6 taps. With the map of section Kernel slots all 12 SRAM
 macros are built at every tap count, and the frozen RTL at 5 taps has
-56,451 cells before scan, 7,852 flops and 12 macros.
+56,777 cells before scan, 7,852 flops and 12 macros.
 
 RTL freeze
 ----------
@@ -780,7 +780,7 @@ SRAM clocks
 The SRAMs stay on the register tree. Their clock pins take an arrival early
 in the flops' spread, within the skew limit of 80 ps, for two reasons. The
 read data leave the kernel SRAMs with less setup margin than any other
-SRAM path (about 120 to 155 ps at the slow corner), so an earlier read
+SRAM path (about 150 to 190 ps at the slow corner), so an earlier read
 clock gives that path more time. The write side has more than 190 ps to
 spare, so the hold buffers at the pin edges stay few. Advancing the SRAM
 clocks beyond the flops' earliest leaves would cost hold margin into the
@@ -976,9 +976,11 @@ takes its logic from that netlist into a copy of rev C1's routed database:
   states almost never give. The bridge's reset flops are therefore drawn
   near 0, the core's access flops near 1, and the offsets from the low
   words. The simulation then finds 31 changed registers: bits 15 to 0 of
-  the core's response data, eleven request flops of the fabric bridge and
-  three of the AHB slave. The proofs of the finished layout against the
-  synthesized patched RTL confirm every choice.
+  the core's response data, twelve request flops of the fabric bridge and
+  three of the AHB slave. The project's own proof of the finished layout
+  against the patched RTL confirms every choice. The sign-off command's
+  proof against the synthesized patched RTL leaves 7 registers of the
+  nonlinear units undecided, which the ECO does not change.
 - The new cells are placed at the mean position of the cells that they
   connect to, found over 60 rounds with rev C1's cells held, and are
   legalized into the free sites after the fill there is removed. Every
@@ -1233,12 +1235,13 @@ paths set the arrival:
 
 The SRAM pins must therefore arrive as early as the window allows, but no
 earlier than the latest flop less 65 ps. The low-power derivative clocks
-its SRAM gates one level up the tree, which brought its SRAM pins to
-204 ps at the slow corner against flops at 248 to 280 ps, inside the 80 ps
-limit but outside this window. Rev E clocks each SRAM gate from a leaf of
-the tree, like every other clock gate, and the gate's delay then puts the
-SRAM pins at the early edge of the flops' spread. The price is a longer
-hold repair at the SRAM inputs than the low-power derivative's.
+its SRAM gates one level up the tree, which puts its SRAM pins ahead of
+all its flops (203 to 230 ps at the slow corner against 230 to 255 ps in
+run r19), and nothing in that choice holds them within the window. Rev E
+clocks each SRAM gate from a leaf of the tree, like every other clock gate,
+and the gate's delay then puts the SRAM pins at the early edge of the
+flops' spread. Its hold repair at the SRAM inputs is then no longer than
+the low-power derivative's (2,702 hold buffers against 2,797 in run r19).
 
 Spare cells
 ~~~~~~~~~~~
