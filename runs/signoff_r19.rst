@@ -79,7 +79,7 @@ Rev D's ECO touched 1,223 instances (1,199 added, 24 moved, 85 removed),
 and its new logic has +20.5 ps into a new flop at SS in the stage's own
 timing. The grade's repair swapped 1,937 SLVT cells back to LVT, which
 leaves 31.01% of its logic cells SLVT. The power-only runs gave 127.32 mW
-for rev B over the low-power derivative's window, and 81.53 and 81.62 mW
+for rev B over the low-power derivative's window, and 81.52 and 81.62 mW
 for the low-power derivative and rev E over the whole run; over the window
 they draw 100.31 and 100.78 mW (goal 106.6 mW). The README and the
 integration notes give the other figures, each from this run.
