@@ -822,3 +822,13 @@ in um2. A record of each run is beside this table.
      - 0
      - 9,290 (sign-off's count, spares included)
      - signoff_r19
+   * - r20, rev D
+     - ECO on rev C1, patched RTL, as r19
+     - sign-off, OPEN (equiv)
+     - +44.4
+     - 0
+     - +5.2
+     - 0
+     - 0
+     - 9,437 (spares included)
+     - signoff_r20
